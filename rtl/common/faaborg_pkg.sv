@@ -4,7 +4,7 @@ package faaborg_pkg;
   // SIZES
   localparam int BINS_PER_CYCLE    = 4;
   localparam int NUM_SLICES        = 8;
-  localparam int PKT_DEPTH         = 2;   // packet buffer entries per slice
+  localparam int PKT_DEPTH         = 4;   // covers the credit round trip at one packet per two cycles
   localparam int SLICE_SCAN_CHAINS = 10;
   localparam int TOP_SCAN_CHAINS   = 24;
   localparam int SCAN_PORTS        = TOP_SCAN_CHAINS + NUM_SLICES * SLICE_SCAN_CHAINS;
