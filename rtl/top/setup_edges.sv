@@ -1,0 +1,138 @@
+// Final edge coefficients and sample offsets by primitive type and orientation.
+module setup_edges
+  import faaborg_pkg::*;
+(
+  input  logic [1:0]         ptype,
+  input  logic               area_zero,
+  input  logic               area_negative,
+  input  logic [1:0]         line_edge,       // triangle edge that runs S->T, or T->S
+  input  logic               line_negate,     // the triangle edge runs T->S
+  input  logic               x_major,
+  input  logic signed [21:0] tri_a [3],
+  input  logic signed [21:0] tri_b [3],
+  input  logic signed [42:0] tri_c [3],
+  input  logic [36:0]        line_offset,     // M * w
+  input  logic signed [21:0] low_x,
+  input  logic signed [21:0] high_x,
+  input  logic signed [21:0] low_y,
+  input  logic signed [21:0] high_y,
+  input  logic [31:0]        pattern,
+  output logic signed [21:0] edge_a [4],
+  output logic signed [21:0] edge_b [4],
+  output logic signed [43:0] edge_c [4],
+  output logic signed [8:0]  edge_dx [4],
+  output logic signed [8:0]  edge_dy [4]
+);
+
+  logic               as_line;
+  logic               is_point;
+  logic [1:0]         base_edge;
+  logic               base_negate;
+  logic signed [43:0] offset;
+  logic               negate [3];
+  logic signed [21:0] source_a [3];
+  logic signed [21:0] source_b [3];
+  logic signed [42:0] source_c [3];
+  logic signed [21:0] general_a [3];
+  logic signed [21:0] general_b [3];
+  logic signed [43:0] general_c [3];
+  logic signed [21:0] axis_low;
+  logic signed [21:0] axis_high;
+  logic signed [21:0] major_a;
+  logic signed [21:0] major_b;
+
+  // MODE
+  // A zero-area triangle becomes a line of half-width 0; a real line runs v0->v1, which is triangle edge 2.
+  assign as_line     = (ptype == PTYPE_LINE) || ((ptype == PTYPE_TRIANGLE) && area_zero);
+  assign is_point    = (ptype == PTYPE_POINT);
+  assign base_edge   = (ptype == PTYPE_LINE) ? 2'd2 : line_edge;
+  assign base_negate = (ptype == PTYPE_LINE) ? 1'b0 : line_negate;
+  assign offset      = as_line ? 44'(line_offset) : 44'sd0;
+
+  // GENERAL EDGES
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      if (as_line && (base_edge == 2'd0)) begin
+        source_a[e] = tri_a[0];
+        source_b[e] = tri_b[0];
+        source_c[e] = tri_c[0];
+      end else if (as_line && (base_edge == 2'd1)) begin
+        source_a[e] = tri_a[1];
+        source_b[e] = tri_b[1];
+        source_c[e] = tri_c[1];
+      end else if (as_line) begin
+        source_a[e] = tri_a[2];
+        source_b[e] = tri_b[2];
+        source_c[e] = tri_c[2];
+      end else begin
+        source_a[e] = tri_a[e];
+        source_b[e] = tri_b[e];
+        source_c[e] = tri_c[e];
+      end
+      negate[e]    = as_line ? (base_negate ^ (e == 1)) : area_negative;
+      general_a[e] = negate[e] ? -source_a[e] : source_a[e];
+      general_b[e] = negate[e] ? -source_b[e] : source_b[e];
+      general_c[e] = negate[e] ? (offset - 44'(source_c[e])) : (offset + 44'(source_c[e]));
+    end
+  end
+
+  // AXIS EDGES
+  assign axis_low  = x_major ? low_x : low_y;
+  assign axis_high = x_major ? high_x : high_y;
+  assign major_a   = x_major ? 22'sd1 : 22'sd0;
+  assign major_b   = x_major ? 22'sd0 : 22'sd1;
+
+  // SLOTS
+  always_comb begin
+    if (is_point) begin
+      edge_a[0] = 22'sd1;
+      edge_b[0] = 22'sd0;
+      edge_c[0] = -44'(low_x);
+      edge_a[1] = -22'sd1;
+      edge_b[1] = 22'sd0;
+      edge_c[1] = 44'(high_x);
+      edge_a[2] = 22'sd0;
+      edge_b[2] = 22'sd1;
+      edge_c[2] = -44'(low_y);
+      edge_a[3] = 22'sd0;
+      edge_b[3] = -22'sd1;
+      edge_c[3] = 44'(high_y);
+    end else if (as_line) begin
+      edge_a[0] = general_a[0];
+      edge_b[0] = general_b[0];
+      edge_c[0] = general_c[0];
+      edge_a[1] = general_a[1];
+      edge_b[1] = general_b[1];
+      edge_c[1] = general_c[1];
+      edge_a[2] = major_a;
+      edge_b[2] = major_b;
+      edge_c[2] = -44'(axis_low);
+      edge_a[3] = -major_a;
+      edge_b[3] = -major_b;
+      edge_c[3] = 44'(axis_high);
+    end else begin
+      edge_a[0] = general_a[0];
+      edge_b[0] = general_b[0];
+      edge_c[0] = general_c[0];
+      edge_a[1] = general_a[1];
+      edge_b[1] = general_b[1];
+      edge_c[1] = general_c[1];
+      edge_a[2] = general_a[2];
+      edge_b[2] = general_b[2];
+      edge_c[2] = general_c[2];
+      edge_a[3] = 22'sd0;
+      edge_b[3] = 22'sd0;
+      edge_c[3] = 44'sd1;
+    end
+  end
+
+  // SAMPLE OFFSETS
+  // x_max - 256 is x_max with a set sign bit in 9 bits; likewise y_max.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      edge_dx[e] = (edge_a[e] > 22'sd0) ? {1'b1, pattern[15:8]} : {1'b0, pattern[7:0]};
+      edge_dy[e] = (edge_b[e] > 22'sd0) ? {1'b1, pattern[31:24]} : {1'b0, pattern[23:16]};
+    end
+  end
+
+endmodule
