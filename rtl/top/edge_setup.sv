@@ -129,6 +129,10 @@ module edge_setup
   logic signed [21:0] s1_a [3];
   logic signed [21:0] s1_b [3];
   logic signed [21:0] s1_low_x;
+  logic signed [21:0] s1_low_wide_x;
+  logic signed [21:0] s1_high_wide_x;
+  logic signed [21:0] s1_low_wide_y;
+  logic signed [21:0] s1_high_wide_y;
   logic signed [21:0] s1_high_x;
   logic signed [21:0] s1_low_y;
   logic signed [21:0] s1_high_y;
@@ -159,6 +163,8 @@ module edge_setup
     .size   (s1_size),
     .low    (s1_low_x),
     .high   (s1_high_x),
+    .low_wide  (s1_low_wide_x),
+    .high_wide (s1_high_wide_x),
     .first  (s1_first_x),
     .last   (s1_last_x)
   );
@@ -169,6 +175,8 @@ module edge_setup
     .size   (s1_size),
     .low    (s1_low_y),
     .high   (s1_high_y),
+    .low_wide  (s1_low_wide_y),
+    .high_wide (s1_high_wide_y),
     .first  (s1_first_y),
     .last   (s1_last_y)
   );
@@ -218,6 +226,14 @@ module edge_setup
   logic signed [21:0] s2_a [3];
   logic signed [21:0] s2_b [3];
   logic signed [21:0] s2_low_x;
+  logic signed [21:0] s2_low_wide_x;
+  logic signed [21:0] s2_high_wide_x;
+  logic signed [21:0] s2_low_wide_y;
+  logic signed [21:0] s2_high_wide_y;
+  logic signed [21:0] s2_box_low_x;
+  logic signed [21:0] s2_box_high_x;
+  logic signed [21:0] s2_box_low_y;
+  logic signed [21:0] s2_box_high_y;
   logic signed [21:0] s2_high_x;
   logic signed [21:0] s2_low_y;
   logic signed [21:0] s2_high_y;
@@ -238,8 +254,12 @@ module edge_setup
     s2_b          <= s1_b;
     s2_low_x      <= s1_low_x;
     s2_high_x     <= s1_high_x;
+    s2_low_wide_x  <= s1_low_wide_x;
+    s2_high_wide_x <= s1_high_wide_x;
     s2_low_y      <= s1_low_y;
     s2_high_y     <= s1_high_y;
+    s2_low_wide_y  <= s1_low_wide_y;
+    s2_high_wide_y <= s1_high_wide_y;
     s2_first_x    <= s1_first_x;
     s2_last_x     <= s1_last_x;
     s2_first_y    <= s1_first_y;
@@ -268,11 +288,17 @@ module edge_setup
   logic [20:0]        s2_magnitude_b;
   logic [20:0]        s2_magnitude;
 
+  // The minor axis of a line takes its 2w extent
+  assign s2_box_low_x  = s2_x_major ? s2_low_x : s2_low_wide_x;
+  assign s2_box_high_x = s2_x_major ? s2_high_x : s2_high_wide_x;
+  assign s2_box_low_y  = s2_x_major ? s2_low_wide_y : s2_low_y;
+  assign s2_box_high_y = s2_x_major ? s2_high_wide_y : s2_high_y;
+
   setup_box u_box (
-    .low_x   (s2_low_x),
-    .high_x  (s2_high_x),
-    .low_y   (s2_low_y),
-    .high_y  (s2_high_y),
+    .low_x   (s2_box_low_x),
+    .high_x  (s2_box_high_x),
+    .low_y   (s2_box_low_y),
+    .high_y  (s2_box_high_y),
     .scissor_low_x  (scissor[4:0]),
     .scissor_low_y  (scissor[12:8]),
     .scissor_high_x (scissor[20:16]),

@@ -7,6 +7,8 @@ module setup_extent
   input  logic signed [20:0] size,        // line half-width or point half-size
   output logic signed [21:0] low,
   output logic signed [21:0] high,
+  output logic signed [21:0] low_wide,    // line widened by 2w, for its minor axis
+  output logic signed [21:0] high_wide,
   output logic [1:0]         first,       // lowest vertex, ties to the lower index
   output logic [1:0]         last         // highest vertex, ties to the lower index
 );
@@ -51,6 +53,18 @@ module setup_extent
         high = 22'(coord[last]);
       end
     endcase
+  end
+
+  // A line's end edges lie w beyond its endpoints, where the centre line has moved
+  // up to w along the minor axis, so the minor extent needs 2w.
+  always_comb begin
+    if (ptype == PTYPE_LINE) begin
+      low_wide  = 22'(pair_low) - 22'({size, 1'b0});
+      high_wide = 22'(pair_high) + 22'({size, 1'b0});
+    end else begin
+      low_wide  = low;
+      high_wide = high;
+    end
   end
 
 endmodule
