@@ -1,0 +1,134 @@
+=========================
+faaborg-bin design review
+=========================
+
+The plan was reviewed twice before design work, by reviewers who had no part
+in it and were given only the requirements and the plan. Both reviews were
+done by reading: the reviewers worked concrete cases through the plan and
+recomputed its budgets, and no flow or simulation was run. The first review
+found R1 to R9, the second cases 1 to 5. Every fix below is now part of the
+specification and the interface document. The tests are runs of the top-level
+testbench (``+test=NAME``) and the layout runs are recorded with the other
+runs of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Four small triangles fill the line of bin (0,0) and a full-screen
+       triangle follows, and the walker holds on free bins behind the full
+       line while the plan counts those cycles as stalls, so the lost count
+       reads 0 when it is not.
+     - serious
+     - One pending slot per list macro, free notice when row 0 is read, the
+       stall flop's next state taken from the notices, and an exact
+       definition of a lost cycle checked by an assertion in the slice.
+     - +test=r1, +test=workload
+   * - R2
+     - A core reset with AW taken and W pending leaves the fabric with half a
+       write, and B responses of writes from before the reset count against
+       new ones, so DONE comes early.
+     - serious
+     - AW and W go as a pair and stay valid through the reset, and the epoch
+       bit in AWID marks old responses, which are dropped and counted.
+     - +test=axi_errors_and_core_reset, +test=resets
+   * - R3
+     - Eight 38 um slices with 10 um channels fill 374 um of a 375 um core and
+       leave no room for the FIFO and offset macros or the pin channels.
+     - serious
+     - Channels of 2 to 4 um, early clocking of the list macros, top
+       utilization counted flat, and the outline derived again from the
+       first synthesis.
+     - top placement with global route
+   * - R4
+     - The single-port offset table can't take a grant every cycle, so
+       single-beat grants run the AXI port at 0.5 beat per cycle, not 1.
+     - moderate
+     - One grant every two cycles carrying every full line of its block, and
+       the sustained rate derived in the specification.
+     - +test=workload
+   * - R5
+     - About 50 ps of hold at 4,798 SRAM inputs needs some 24,000 hold
+       buffers, more than the top's whole logic, beside 28 um pin edges.
+     - moderate
+     - The list macros are clocked about 50 ps ahead of the slice flops, and
+       the remaining buffers are budgeted in the pin channels.
+     - top hold at FF after CTS
+   * - R6
+     - M5 straps over the SRAMs and M7 straps are both vertical and can't be
+       joined, giving about 22% drop, and a wide M6 strap doesn't fit
+       between two reserved tracks.
+     - moderate
+     - M6 straps in the list band join M5 to M7, and the slice uses
+       single-track M6 supply wires with single V6 cuts.
+     - signoff ir at both levels
+   * - R7
+     - With exactly 256 entries at STRIDE_LOG2 = 10 the flush line falls out
+       of the region and the list has no end, and at STRIDE_LOG2 = 21 the
+       16-bit offset wraps onto the first beat.
+     - moderate
+     - The last beat of a region is kept for the flush line, and
+       STRIDE_LOG2 is limited to 5 to 20 with PSLVERR outside.
+     - +test=overflow
+   * - R8
+     - A scissor written as two words is torn for about 28 primitives, and a
+       pattern read twice per primitive can mix two patterns.
+     - moderate
+     - The scissor is one register in bin units, and setup samples the
+       pattern and the scissor once per primitive.
+     - +test=r8
+   * - R9
+     - The throughput figure equals 32 whenever nothing is lost, so it checks
+       nothing, it fails by construction at BINS_PER_CYCLE = 2, and the
+       fallback changed the macro count.
+     - moderate
+     - The bound is 8 x BINS_PER_CYCLE, the lost count is the real test, and
+       BINS_PER_CYCLE = 2 keeps four list macros per slice.
+     - +test=workload
+   * - 1
+     - At power-up the AXI VALID flops, which a core reset must not clear,
+       can hold 1 with a random address, so the fabric takes a random write,
+       and AWID stays unknown.
+     - serious
+     - fabric_rst_n, asserted at power-up and with the fabric's reset,
+       clears both VALIDs, BREADY, the epoch bit and the outstanding count.
+     - +test=power_up
+   * - 2
+     - An old write with ID 0 still pending after a core reset can land after
+       the new pass's write to the same address with ID 1, and after two
+       resets a late response matches the epoch again.
+     - serious
+     - A count of unanswered writes that a core reset keeps, and no new pair
+       until it reaches zero, with every response meanwhile treated as stale.
+     - +test=axi_errors_and_core_reset
+   * - 3
+     - With a scissor of x_min = 1, the block (0,0) must be walked for bin
+       (1,0), and the packet's block limits can't stop bin (0,0) from being
+       listed.
+     - moderate
+     - The packet carries the clipped box in bins (527 bits, two 264-bit
+       beats), and the slice marks bins outside it as none.
+     - +test=scissor
+   * - 4
+     - The reserved M6 tracks are empty at sign-off but carry switching
+       return buses in the GPU, so a step-loop or packet path with a few
+       picoseconds of slack can fail in silicon.
+     - moderate
+     - Time a copy of the layout with every reserved track filled, coupling
+       counted twice for setup and dropped for hold, and write the Liberty
+       views from it.
+     - flat timing with the reserved M6 tracks filled
+   * - 5
+     - If start values come one cycle late, the walker is not active in that
+       cycle, so it is neither stalled nor lost, and the figure still reads
+       32 at a real rate of 21.3.
+     - moderate
+     - bin_tests_per_cycle divides issued bin tests by the elapsed cycles of
+       a measured window in which every slice always has a primitive waiting.
+     - +test=workload

@@ -1,0 +1,469 @@
+=======================
+faaborg-bin interface
+=======================
+
+This document gives what is seen at the ports and registers of faaborg-bin,
+fully enough to verify the unit from. The function behind it, the reset
+lengths and the timing budgets are in the specification (*faaborg-bin
+specification*). Bit fields are written MSB first, as ``[high:low]``.
+
+
+Top ports
+=========
+
+============  ===  =====  ========  ==========================================
+port          dir  width  clock     meaning
+============  ===  =====  ========  ==========================================
+core_clk      in   1                core clock, 888.9 ps (func), 10 ns (shift)
+apb_clk       in   1                APB clock, 10 ns, asynchronous to core_clk
+core_rst_n    in   1      async     core domain reset, active low
+apb_rst_n     in   1      async     APB domain reset, active low
+fabric_rst_n  in   1      async     clears the AXI state that a core reset
+                                    keeps, active low
+prim_valid    in   1      core_clk  a link word is offered
+prim_data     in   160    core_clk  link word
+prim_ready    out  1      core_clk  registered, the word is taken at this edge
+axi_awvalid   out  1      core_clk  write address valid
+axi_awready   in   1      core_clk  write address ready
+axi_awaddr    out  40     core_clk  beat address, bits 3:0 zero
+axi_awid      out  1      core_clk  epoch bit
+axi_awlen     out  8      core_clk  0 (one beat)
+axi_awsize    out  3      core_clk  4 (16 bytes)
+axi_awburst   out  2      core_clk  1 (INCR)
+axi_wvalid    out  1      core_clk  write data valid
+axi_wready    in   1      core_clk  write data ready
+axi_wdata     out  128    core_clk  one line of four entries
+axi_wstrb     out  16     core_clk  all ones
+axi_wlast     out  1      core_clk  1
+axi_bvalid    in   1      core_clk  write response valid
+axi_bready    out  1      core_clk  high outside reset
+axi_bid       in   1      core_clk  epoch bit of the response
+axi_bresp     in   2      core_clk  response, OKAY = 0
+apb_psel      in   1      apb_clk   slave selected
+apb_penable   in   1      apb_clk   access phase
+apb_pwrite    in   1      apb_clk   write
+apb_paddr     in   12     apb_clk   byte address
+apb_pwdata    in   32     apb_clk   write data
+apb_prdata    out  32     apb_clk   read data
+apb_pready    out  1      apb_clk   access complete
+apb_pslverr   out  1      apb_clk   access failed, valid with apb_pready
+scan_en       in   1      (shift)   0 in func mode, 1 in shift
+scan_in       in   104    (shift)   chain inputs, 24 top chains then 10 per
+                                    slice
+scan_out      out  104    (shift)   chain outputs, in the same order
+============  ===  =====  ========  ==========================================
+
+All AXI outputs and prim_ready come straight from flops.
+
+
+Primitive link
+==============
+
+The link is a valid/ready interface in core_clk. A word is transferred at a
+rising edge where prim_valid and prim_ready are both high. Once prim_valid is
+high, prim_valid and prim_data must hold until the word is taken.
+prim_ready does not depend on prim_valid in the same cycle.
+
+The link takes at most one word every two cycles. prim_ready is low during a
+core reset and the offset-table clear after it (STATUS.INIT), from a FLUSH
+until DONE is set, and while the FIFO is full.
+
+=========  =======  ==========================================
+bits       field    meaning
+=========  =======  ==========================================
+[159:156]  pattern  sample pattern select, 0 to 15
+[155:154]  ptype    0 triangle, 1 line, 2 point, 3 reserved
+[153:126]  prim_id  primitive ID, copied into every list entry
+[125:105]  v2y      signed 13.8
+[104:84]   v2x      signed 13.8; half-width of a line
+[83:63]    v1y      signed 13.8
+[62:42]    v1x      signed 13.8; half-size of a point
+[41:21]    v0y      signed 13.8
+[20:0]     v0x      signed 13.8
+=========  =======  ==========================================
+
+AXI4 write master
+=================
+
+Every write is a single 16-byte beat: AWLEN 0, AWSIZE 4, AWBURST INCR,
+WSTRB all ones and WLAST 1. The port has no AWLOCK, AWCACHE, AWPROT or AWQOS,
+and no read channels.
+
+Pairs
+-----
+
+AW and W are issued as a pair. AWVALID and WVALID rise in the same cycle.
+Each stays high, with its address or data stable, until its own handshake,
+and is then low unless a new pair starts. A new pair can start in the cycle
+after the last handshake of the one before, so the port can carry one beat a
+cycle. The fabric never holds half a write.
+
+Outstanding writes
+------------------
+
+The writer counts the pairs issued and not yet answered by a B response. A
+held pair counts from the cycle in which it is raised. At most 255 writes are
+outstanding. A core reset does not clear the count, and only fabric_rst_n
+does. The fabric must not return a B response for which no write is
+outstanding.
+
+Epoch
+-----
+
+AWID carries an epoch bit. It is 0 after fabric_rst_n and toggles once at
+each core reset, when the core domain enters reset. A pair keeps the AWID
+with which it was raised.
+
+After a core reset no new pair is issued until every write issued before the
+reset has its response. Every B response taken meanwhile is stale, whatever
+its BID. Later, a response whose BID differs from the current epoch is stale
+too. A stale response is dropped: it sets no status bit, completes no write
+of the new epoch, and is counted in STALE_B_COUNT.
+
+Because the unit waits for the old writes, a write from before a reset can't
+land after a write of the new pass to the same address, even though the two
+have different IDs.
+
+Responses and errors
+--------------------
+
+axi_bready is high whenever neither the core domain nor the AXI state is in
+reset. A response that is not stale and whose BRESP is not OKAY sets the
+sticky STATUS.AXI_ERROR. The write still counts as done, and it is not
+retried. BEAT_COUNT counts the W handshakes of the current epoch. The W
+handshake of a pair held through a core reset is not counted.
+
+Order
+-----
+
+No two beats of one pass go to the same address, so the fabric may complete
+writes in any order. The beats of one bin leave in offset order, and the
+order between bins and slices is free.
+
+
+APB slave
+=========
+
+The slave is APB3 (PREADY and PSLVERR, no PSTRB or PPROT) in apb_clk, with
+32-bit data and a 12-bit byte address. An access starts when PSEL is seen and
+completes when PREADY is high in its access phase. Accesses pass to the core
+domain through the bridge, so each takes several apb_clk cycles, typically
+five or six, and the testbench must not rely on a fixed count. Accesses are
+served one at a time, in order, and a write has taken effect in the core
+domain before its PREADY.
+
+An address that is not in the map, including any address with bits 1:0 not
+zero, completes with PSLVERR = 1, read data 0 and no effect. A write to a
+read-only register is ignored with PSLVERR = 0. Bits not listed read 0, and
+writes to them are ignored.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 16 30
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - CTRL
+     - W, reads 0
+     - 0
+     - commands
+   * - 0x004
+     - STATUS
+     - R, W1C
+     - 0x20, then 0
+     - state and sticky bits
+   * - 0x008
+     - SCISSOR
+     - RW
+     - 0x1F1F0000
+     - scissor in bins
+   * - 0x00C
+     - STRIDE_LOG2
+     - RW
+     - 10
+     - log2 of the bytes per bin region
+   * - 0x010
+     - LIST_BASE_LO
+     - RW
+     - 0
+     - list base, address bits 31:4
+   * - 0x014
+     - LIST_BASE_HI
+     - RW
+     - 0
+     - list base, address bits 39:32
+   * - 0x020
+     - PRIM_COUNT
+     - R
+     - 0
+     - primitives accepted from the link
+   * - 0x024
+     - DROP_COUNT
+     - R
+     - 0
+     - primitives dropped by setup
+   * - 0x028
+     - ISSUE_COUNT
+     - R
+     - 0
+     - sum of perf_issue over the slices
+   * - 0x02C
+     - STALL_COUNT
+     - R
+     - 0
+     - sum of perf_stall
+   * - 0x030
+     - LOST_COUNT
+     - R
+     - 0
+     - sum of perf_lost
+   * - 0x034
+     - BEAT_COUNT
+     - R
+     - 0
+     - W handshakes of the current epoch
+   * - 0x038
+     - STALE_B_COUNT
+     - R
+     - 0
+     - stale B responses dropped
+   * - 0x040 + 4i
+     - PATTERN[i], i = 0 to 15
+     - RW
+     - 0x80808080
+     - sample pattern i
+
+Every register is reset by the core reset. STATUS reads 0x20 from the end of
+the core reset until the offset-table clear has ended.
+
+Fields
+------
+
+============  =======  ==============  =======================================
+register      bits     field           meaning
+============  =======  ==============  =======================================
+CTRL          0        FLUSH           1 starts a flush. Ignored while BUSY.
+                                       Held until the clear ends if written
+                                       while INIT.
+CTRL          1        CLEAR_COUNTERS  1 clears the seven counters
+STATUS        0        DONE            set when a flush ends, cleared by
+                                       writing 1 or by a new FLUSH
+STATUS        1        BUSY            read only, a flush is accepted and not
+                                       yet done
+STATUS        2        OVERFLOW        sticky, a full line was dropped because
+                                       its region was full
+STATUS        3        PRIM_ERROR      sticky, a line or point was dropped for
+                                       its size
+STATUS        4        AXI_ERROR       sticky, a response that was not stale
+                                       had BRESP other than OKAY
+STATUS        5        INIT            read only, the offset-table clear after
+                                       a core reset is running
+SCISSOR       [4:0]    x_min           first bin column kept
+SCISSOR       [12:8]   y_min           first bin row kept
+SCISSOR       [20:16]  x_max           last bin column kept
+SCISSOR       [28:24]  y_max           last bin row kept
+STRIDE_LOG2   [4:0]    stride          5 to 20. A write outside that range
+                                       completes with PSLVERR = 1 and changes
+                                       nothing.
+LIST_BASE_LO  [31:4]   base            address bits 31:4; bits 3:0 read 0
+LIST_BASE_HI  [7:0]    base            address bits 39:32
+PATTERN[i]    [7:0]    x_min           smallest sample x offset in the pixel,
+                                       in units
+PATTERN[i]    [15:8]   x_max           largest sample x offset
+PATTERN[i]    [23:16]  y_min           smallest sample y offset
+PATTERN[i]    [31:24]  y_max           largest sample y offset
+============  =======  ==============  =======================================
+
+A scissor with a minimum above its maximum drops every primitive as empty.
+The counters are 32 bits and wrap. A counter read returns one consistent
+value. DROP_COUNT counts reserved types, size errors and empty boxes.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - PATTERN or SCISSOR write while primitives are in flight
+     - Setup samples both once per primitive, so each primitive uses all of
+       the old value or all of the new one. Which primitive first sees the
+       new value is free. Every primitive accepted after the write's PREADY
+       sees it.
+   * - STRIDE_LOG2 or LIST_BASE write during a pass
+     - Takes effect within a few cycles. Each beat uses the values current
+       when it is addressed, so the lists of that pass are undefined, and
+       every beat lands between LIST_BASE and LIST_BASE + 2^30 for the base
+       then current. Software writes them only when the unit is idle.
+   * - FLUSH while primitives arrive
+     - prim_ready falls within a few cycles of the write and stays low until
+       DONE. Every primitive accepted before DONE is set is listed in the
+       lists that this DONE completes, and none accepted later is. Which
+       primitive is the last of the pass is free.
+   * - FLUSH while BUSY
+     - Ignored, with PSLVERR = 0. The running flush completes as before.
+   * - FLUSH while INIT
+     - BUSY is set at once, and the flush starts when the clear ends.
+   * - FLUSH while DONE is set
+     - DONE is cleared and the flush starts.
+   * - flush end and a write of 1 to DONE in one cycle
+     - DONE is set.
+   * - sticky event and its W1C in one cycle
+     - The bit stays set.
+   * - CLEAR_COUNTERS while events are counted
+     - All seven counters clear in one cycle. An event near that cycle may
+       be counted or lost, and which is free. Every event after the write's
+       PREADY is counted.
+   * - two APB accesses
+     - Served in order, one at a time.
+   * - core_rst_n alone, in traffic
+     - The link drops prim_ready, accepted primitives and unwritten lines are
+       lost, and every register returns to its reset value. A held AW/W pair
+       stays valid until taken. After the reset, STATUS.INIT is set for the
+       offset-table clear, the old writes are answered, and then the unit
+       accepts primitives again.
+   * - apb_rst_n alone, in traffic
+     - Core state and traffic are not touched. PREADY is low during the
+       reset. A write in flight takes effect whole or not at all.
+   * - core_rst_n and apb_rst_n together
+     - Both of the above. The bridge is idle afterwards.
+   * - all three resets together
+     - Everything returns to reset, AWVALID and WVALID fall, AWID is 0, and
+       no write appears until a primitive or a FLUSH causes one.
+   * - fabric_rst_n without core_rst_n
+     - Not allowed. The writes in flight would be lost, and a later FLUSH
+       could complete with lists incomplete.
+   * - core reset during a flush
+     - The flush is abandoned. DONE stays 0 and the lists of that pass are
+       undefined.
+   * - B response of an old epoch
+     - Dropped and counted in STALE_B_COUNT, as under Epoch above.
+   * - APB access during a core reset
+     - Completes with PSLVERR = 1, read data 0 and no effect.
+   * - APB access as the core reset starts
+     - One that the core served before it entered reset completes normally,
+       and the reset then clears its effect. Otherwise it completes with
+       PSLVERR = 1.
+   * - APB access as the core reset ends
+     - One that starts within two apb_clk cycles after core_rst_n rises
+       completes with PSLVERR = 1 and no effect. One that starts 40 ns or
+       more after it completes normally. In between, either.
+   * - APB access as the APB reset ends
+     - One whose PSEL is high in the first cycle after apb_rst_n rises is
+       served normally, once the APB domain has left reset.
+   * - full line at the region's last beat
+     - Dropped, OVERFLOW set, offset unchanged. The flush line is still
+       written there.
+
+
+Slice ports
+===========
+
+``bin_slice`` is placed eight times as ``u_slice_0`` to ``u_slice_7``. All
+its ports are in core_clk, and every output comes from a flop.
+
+==========  ===  =====  =======================================================
+port        dir  width  meaning
+==========  ===  =====  =======================================================
+core_clk    in   1      clock
+core_rst_n  in   1      synchronous reset, active low, a registered copy from
+                        the top
+slice_id    in   3      slice number s, tied at the top
+pkt_valid   in   1      a beat is on pkt_data (two consecutive cycles a packet)
+pkt_first   in   1      high on beat 0
+pkt_data    in   264    beat
+pkt_credit  out  1      pulse, one packet buffer entry freed, also for a
+                        dropped packet or a flush marker
+lw_en       out  4      write an entry into list macro b (bit b)
+lw_row      out  24     row address of macro b at [6b+5:6b]
+lw_mask     out  8      half select of macro b at [2b+1:2b], bit 0 for bits
+                        31:0
+lw_entry    out  128    entry for macro b at [32b+31:32b]
+dq_valid    out  4      pulse, a line of macro b is ready to drain
+dq_block    out  20     its local block lb at [5b+4:5b]
+dq_count    out  12     at [3b+2:3b]: 4 for a full line, 0 to 3 for a flush
+                        line with that many entries
+da_valid    in   4      free notice, the line of macro b at da_block was read
+                        (row 0)
+da_block    in   20     local block at [5b+4:5b]
+flush_done  out  1      pulse, the flush marker is processed and every flush
+                        line requested
+perf_issue  out  1      pulse, a block was issued
+perf_stall  out  1      pulse, active and stalled
+perf_lost   out  1      pulse, active, neither issued nor stalled
+scan_en     in   1      shift enable
+scan_in     in   10     chain inputs
+scan_out    out  10     chain outputs
+==========  ===  =====  =======================================================
+
+A bin never has more than one line in flight. While its line is busy, from
+dq_valid with count 4 until da_valid, no entry is written for it. After a
+flush marker and every earlier entry, the slice requests a line for each of
+its 128 bins as it becomes free, with the count of entries in it, resets the
+counts, and then pulses flush_done. The top's credit counter for each slice
+starts at PKT_DEPTH (2).
+
+Packet
+------
+
+A packet is 527 bits. Beat 0 carries packet[263:0], and beat 1 carries
+{0, packet[526:264]}. A flush marker has flush = 1 and every other field 0.
+
+===============  ==================  ====================================
+bits             field               meaning
+===============  ==================  ====================================
+[526]            flush               flush marker
+[525:524]        ptype               type from the link word
+[523:496]        prim_id             primitive ID
+[495:491]        by_max              box in bins, clipped
+[490:486]        by_min
+[485:481]        bx_max
+[480:476]        bx_min
+[119e+118:119e]  edge e, e = 0 to 3  a [118:97], b [96:75], e0 [74:31], p
+                                     [30:0] within the edge
+===============  ==================  ====================================
+
+A, B, E0 and P are signed, with widths 22, 22, 44 and 31.
+
+
+List memory
+===========
+
+Each of the 1,024 bins has a region of 2^STRIDE_LOG2 bytes:
+
+   region(bx, by) = LIST_BASE + (32 by + bx) x 2^STRIDE_LOG2
+
+Beat j of a region is at region + 16 j. Entry k of a beat (k = 0 to 3) is the
+32-bit little-endian word at byte offset 4k, which is wdata[32k+31:32k]. The
+whole table spans 1,024 x 2^STRIDE_LOG2 bytes, 32 KiB at STRIDE_LOG2 = 5 and
+1 GiB at 20. Addresses wrap at 2^40.
+
+=======  ========  =======================================================
+bits     field     meaning
+=======  ========  =======================================================
+[31:30]  coverage  01 partial, 10 full, 00 null (end of list); 11 is never
+                   written
+[29:28]  ptype     type from the link word (a zero-area triangle stays 0)
+[27:0]   prim_id   primitive ID
+=======  ========  =======================================================
+
+A list is read from beat 0, entry 0, up to the first null entry. Its entries
+are in the order in which the primitives were accepted from the link. Beats
+after the one that holds the null entry were not written in the pass and may
+hold data of an older pass.
+
+The last beat of a region, 2^(STRIDE_LOG2-4) - 1, is kept for the flush
+line, so a list holds at most 4 x (2^(STRIDE_LOG2-4) - 1) + 3 entries. When
+STATUS.OVERFLOW is set, some bin dropped a full line. Only a bin whose list
+reaches the last beat can have lost entries, and its list then holds the first
+entries of the pass, the entries of its last partial line, and the null.

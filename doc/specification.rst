@@ -1,0 +1,891 @@
+=========================
+faaborg-bin specification
+=========================
+
+faaborg-bin is the conservative bin-raster setup unit of the GPU's binning
+pass. It takes primitives from the geometry stage, computes exact edge
+equations, and lists every primitive in each 64x64-pixel bin that it may
+touch, marked full or partial. The lists go to memory over AXI4. The unit is
+hardened on ASAP7 at 1.125 GHz (888.9 ps) as one top, ``faaborg_bin``, which
+holds eight instances of one hardened slice, ``bin_slice``, and 35 SRAM macros.
+
+This document is the plan of the unit and its specification. The ports, the
+registers, the list memory and the outcome of requests that meet are given in
+the interface document (*faaborg-bin interface*). The chip integration notes
+(*faaborg-bin integration notes*) cover what the GPU top needs, and the design
+review table (*faaborg-bin design review*) records the faults found in the
+plan and their fixes. Where a figure below rests on a synthesis or layout that
+has not been run yet, it is marked as an estimate.
+
+
+Function
+========
+
+Numbers and grid
+----------------
+
+Coordinates are signed 21-bit fixed point with 8 fraction bits (13.8), in
+units of 1/256 pixel, so a vertex lies between -4096 and +4096 pixels. The
+render target is at most 2048x2048 pixels (2^19 units a side). We use three
+grid sizes:
+
+- a pixel is 2^8 units;
+- a bin is 64x64 pixels, 2^14 units, and the target holds 32x32 bins;
+- a block is 2x2 bins, 2^15 units, and the target holds 16x16 blocks.
+
+A bin is numbered ``bin = 32 by + bx`` in raster order. Bin and block indices
+of a coordinate are taken by an arithmetic shift right (by 14 and 15), which
+rounds towards minus infinity.
+
+Each primitive carries three vertices, a 28-bit primitive ID, a type
+(triangle, line, point or reserved) and a 4-bit pattern select. Its bit layout
+on the link is in the interface document.
+
+Edge setup
+----------
+
+Nothing in the unit rounds. Setup forms every edge as exact integers, so the
+RTL and the reference model agree bit for bit. A directed edge from P to Q is
+
+   A = Py - Qy,  B = Qx - Px,  C = Px Qy - Qx Py,  E(x, y) = A x + B y + C.
+
+A and B are 22-bit signed. E is held in 44 bits. At every corner that the
+walker or the classifier evaluates, including the candidates one step beyond
+the box, the magnitude of E stays below about 2^41.7, so 44 bits hold every
+value with margin.
+
+**Triangle** (type 0). The edges are e0 = v1 to v2, e1 = v2 to v0 and
+e2 = v0 to v1. D = E_e2(v2) is twice the signed area.
+
+- D > 0: the edges are kept.
+- D < 0: A, B and C of all three edges are negated, so inside is positive.
+- D = 0: the triangle becomes a line of half-width 0 between S and T (below).
+
+The fourth edge of a triangle is A = 0, B = 0, C = 1 with no push-out, so it
+is always inside.
+
+For a zero-area triangle the major axis is x if the x extent of the three
+vertices is at least the y extent, else y. S is the vertex with the smallest
+coordinate on that axis and T the one with the largest. Ties go to the lowest
+vertex index, and if all three are equal on the axis, S = v0 and T = v1.
+
+**Line** (type 1). The endpoints are S = v0 and T = v1, and the half-width w
+is v2.x. The line is x-major if abs(Tx - Sx) >= abs(Ty - Sy). With the base
+edge L from S to T, and M = abs(B_L) for an x-major line or abs(A_L) for a
+y-major one, the four edges are as follows. Where e2 and e3 give two values,
+the first is for an x-major line.
+
+===== ========= ========= ===================================================
+edge  A         B         C
+===== ========= ========= ===================================================
+e0    A_L       B_L       C_L + M w
+e1    -A_L      -B_L      -C_L + M w
+e2    1 or 0    0 or 1    w - min(Sx, Tx), or w - min(Sy, Ty) when y-major
+e3    -1 or 0   0 or -1   max(Sx, Tx) + w, or max(Sy, Ty) + w when y-major
+===== ========= ========= ===================================================
+
+e0 and e1 are the two long sides, offset by w along the minor axis, and e2
+and e3 close the ends, each moved out by w along the major axis. The
+parallelogram so formed covers the line's footprint without rounding.
+
+**Point** (type 2). The centre is v0 and the half-size h is v1.x. The edges
+form an axis-aligned square: e0 (A = 1, C = h - x0), e1 (A = -1, C = x0 + h),
+e2 (B = 1, C = h - y0) and e3 (B = -1, C = y0 + h).
+
+The half-width of a line and the half-size of a point must lie in
+[0, 2^16) units (0 to 256 pixels, exclusive). A value outside, including a
+negative one, drops the primitive and sets the sticky PRIM_ERROR bit. A
+reserved type (3) is dropped without an error bit. Both are counted in
+DROP_COUNT.
+
+Sample patterns and push-out
+----------------------------
+
+A pattern is four unsigned 8-bit sample offsets inside the pixel: x_min,
+x_max, y_min and y_max. The 16 patterns are held in flops and written over
+APB. Each edge is pushed out by the selected pattern's extreme samples:
+
+   P = A dx + B dy,  dx = x_max - 256 if A > 0 else x_min,
+   dy = y_max - 256 if B > 0 else y_min.
+
+P is at most 0 and fits in 31 signed bits. For a rectangle with corners on
+the bin grid, E + P at the corner where E is largest equals the largest E over
+the samples of every pixel in that rectangle. A pattern with x_min > x_max or
+y_min > y_max is not checked and gives no useful result.
+
+Bounding box and scissor
+------------------------
+
+The box in bins is taken from the primitive's extent before clipping:
+
+- triangle, including a zero-area one: minimum and maximum of the three
+  vertices;
+- line: on its major axis, from the lower endpoint minus w to the higher
+  endpoint plus w; on its minor axis, from the lower endpoint minus 2w to the
+  higher endpoint plus 2w, because the end edges lie w beyond the endpoints,
+  where the centre line has moved by up to w on the minor axis;
+- point: x0 - h to x0 + h, and likewise in y.
+
+Each limit is shifted right by 14 and clipped to [0, 31] and to the scissor,
+which is held in bin units with inclusive limits. A primitive whose clipped
+box is empty is dropped and counted in DROP_COUNT.
+
+E0, the value sent to the slices, is E at the lower corner of the box's first
+block: X = (bx_min >> 1) << 15 and Y = (by_min >> 1) << 15.
+
+Setup samples the pattern and the scissor once per primitive, so every
+primitive uses one consistent value of each.
+
+Walk and classification
+-----------------------
+
+Slice s owns the blocks (kx, ky) with kx mod 4 = s mod 4 and
+ky mod 2 = s div 4, which is 32 of the 256 blocks. Its local block index is
+``lb = {ky[3:1], kx[3:2]}``. The box in blocks runs from kx0 = bx_min >> 1 to
+kx1 = bx_max >> 1, and from ky0 to ky1 likewise. The first owned column is
+c0 = kx0 + ((s mod 4 - kx0) mod 4), and the first owned row is
+r0 = ky0 + ((s div 4 - ky0) mod 2). If c0 > kx1 or r0 > ky1, the slice owns no
+block of the box and drops the packet at its input.
+
+The walker visits rows r0, r0 + 2, ... up to ky1, and in each row the columns
+c0, c0 + 4, ... up to kx1, one block a cycle. After it issues block (c, r) it
+leaves the row if c + 4 > kx1, or if some edge with A <= 0 finds the block
+outside:
+
+   E(Xb, Yb) + P < 0,  Xb = 2^15 c + (A > 0 ? 2^15 : 0),
+   Yb = 2^15 r + (B > 0 ? 2^15 : 0).
+
+Such an edge only falls further to the right, so every later block of the row
+is outside too. Leaving the last row ends the primitive. A step is four
+blocks right (2^17 units) or two block rows down (2^16 units), so each step
+is a shift of A or B and the walker holds no multiplier. Every issued block
+counts as one issue, even when all its bins turn out to be none.
+
+Bin b (0 to 3) of block (c, r) is bin (2c + b mod 2, 2r + b div 2). For each
+bin with lower corner (X0, Y0) = (2^14 bx, 2^14 by) and each edge:
+
+- E_max = E(X0 + (A > 0 ? 2^14 : 0), Y0 + (B > 0 ? 2^14 : 0));
+- E_min = E(X0 + (A < 0 ? 2^14 : 0), Y0 + (B < 0 ? 2^14 : 0));
+- the edge says none if E_max + P < 0, and full if E_min > 0.
+
+A bin outside the packet's box in bins is none. Otherwise it is none if any
+edge says none, full if every edge says full, and partial in every other
+case. E = 0 is neither full nor none, so no tie rule is needed. Every partial
+or full bin gets one list entry.
+
+The box is sent in bins, not blocks, because a scissor with an odd minimum or
+an even maximum cuts through a block. The walk still covers whole blocks, and
+the classifier marks the bins outside the box as none.
+
+Lists and offsets
+-----------------
+
+A list entry is 32 bits and holds the coverage (partial or full), the type
+from the link word and the primitive ID. Entries of one bin stay in the order
+in which their primitives were accepted from the link. Four entries make a
+line of 128 bits, which leaves as one AXI write beat.
+
+Each bin has a region in memory at LIST_BASE + bin x 2^STRIDE_LOG2. STRIDE_LOG2
+is 5 to 20, so a region holds 2 to 65,536 beats of 16 bytes and a 16-bit
+offset can't wrap. An offset table holds the next free beat of every bin. A
+full line is written at the bin's offset, and the offset then steps by one.
+
+The region's last beat (offset 2^(STRIDE_LOG2-4) - 1) is kept for the flush
+line. A full line that would take it is dropped, sets the sticky OVERFLOW bit
+and leaves the offset as it was. The flush line is still written there, so the
+list still ends in a null entry.
+
+Flush
+-----
+
+A write of FLUSH ends a pass. The unit then
+
+1. stops the link (prim_ready low);
+2. sends a flush marker to the slices behind every accepted primitive, in the
+   same packet stream, so it stays in order;
+3. in each slice, waits until every earlier entry is written and then, for
+   each of its 128 bins, waits until the bin's line is free and requests its
+   line with the count of entries in it (0 to 3);
+4. writes each of these 1,024 flush lines, padded with null entries, at the
+   bin's current offset, even when it holds no entry;
+5. waits for the B response of every write;
+6. clears the offset table (256 cycles);
+7. sets DONE and opens the link again.
+
+After a flush every list in memory ends in a null entry. The exact outcome of
+FLUSH against other requests is in the interface document.
+
+
+Pipeline and units
+==================
+
+A primitive passes the units in the order of the table. The instance names
+are those that the floorplan scripts find by query.
+
+- ``u_link`` (``link_input``) captures the 160-bit link word in flops at the
+  pins. prim_ready is registered and is raised only where the FIFO has a
+  write slot, so the link accepts at most one primitive every two cycles.
+- ``u_fifo`` (``prim_fifo``) holds 256 entries in ``fakeram_256x128``
+  (bits 127:0) and ``fakeram7_256x32`` (bits 159:128). Both macros are
+  single-port, so write and read slots alternate.
+- ``u_setup`` (``edge_setup``) takes one primitive every two cycles over six
+  stages, with each multiplier used twice per primitive. It decodes the type,
+  forms the edges, applies the sign and the line, point and zero-area forms,
+  computes the push-out and the clipped box, evaluates E0, and drops empty,
+  reserved and oversized primitives.
+- ``u_bcast`` (``broadcast``) sends each 527-bit packet to all eight slices
+  as two 264-bit beats on consecutive cycles. It holds a credit counter per
+  slice, starting at PKT_DEPTH (2), and sends only when every slice has a
+  credit.
+- ``u_slice_0`` to ``u_slice_7`` (``bin_slice``) hold the ownership filter,
+  start values, walker, classifier, and the list writer with one pending slot
+  per list macro, drain requests and perf pulses.
+- ``u_list_0`` to ``u_list_7`` (``list_buffer``) each hold four
+  ``fakeregfile_64x64`` and the slice's drain engine ``u_drain``, which reads
+  full lines into a beat queue.
+- ``u_axi`` (``axi_writer``) grants one block's lines every two cycles,
+  addresses them from the offset table in ``fakeram_256x64``, and drives the
+  AXI4 write channels.
+- ``u_apb``, ``u_bridge`` and ``u_regs`` are the APB slave in apb_clk, the
+  four-phase bridge, and the core registers in core_clk.
+- ``u_flush``, ``u_reset`` and ``u_perf`` sequence the flush and the
+  offset-table clear, synchronize the resets, and count events.
+
+Slice pipeline
+--------------
+
+The packet buffer holds PKT_DEPTH packets. The start values of a primitive's
+first owned block,
+
+   E = E0 + 2^15 A (c0 - kx0) + 2^15 B (r0 - ky0),
+
+are computed from the buffered packet while the walker is still busy with the
+one before, so the next primitive starts in the cycle after the last block of
+the previous one. Row and primitive changes cost no cycle.
+
+The classifier runs one cycle behind the walker. A skid between the
+classifier and the list writer covers the latency of the step loop's stall
+decision.
+
+The list writer has one pending slot per list macro. A bin's line is busy from
+its drain request (count 4) until the drain engine's free notice. An entry for
+a busy bin waits in its macro's slot while entries for other bins are
+written, so one full line holds up nothing else, and per-bin order holds
+because a later entry for that bin waits behind it. The slot's entry takes the
+write port whenever its line is free and the incoming entry can't be written.
+Only an entry for a busy bin that finds the slot holding another entry for a
+busy bin stops the walker, and then its own bin has no room.
+
+The drain engine reads a full line as row 0 and then row 1 on the read port,
+and sends the free notice in the cycle in which it reads row 0. This is safe
+because new entries 0 and 1 go to row 0, and row 1 has been read before entry
+2 can arrive. The stall flop's next state is computed from the free notices,
+so the walker issues again in the cycle in which room appears.
+
+Back end
+--------
+
+The AXI writer grants one slice at a time, round robin. A grant takes every
+full line of one block (one to four beats) and uses the single-port offset
+table twice, a read slot and then a write slot, so grants are at least two
+cycles apart. The grant's beats are addressed from the offsets read, and the
+new offsets are written back before the next grant reads. AW and W go out as
+pairs. The epoch bit in AWID, the count of outstanding writes and the fabric
+reset are described in the interface document.
+
+Perf pulses and figures
+-----------------------
+
+A walker is active while it holds a primitive whose start values are ready and
+that has blocks left to issue. In each active cycle exactly one of three
+registered pulses is raised:
+
+- ``perf_issue``: a block went out;
+- ``perf_stall``: no block went out, and the oldest block not yet written
+  holds an entry for a busy bin whose pending slot is taken;
+- ``perf_lost``: neither.
+
+An assertion in the slice checks the three against the line states. The top
+sums them into ISSUE_COUNT, STALL_COUNT and LOST_COUNT. The testbench checks
+the issued blocks of each slice against the walk that the model predicts.
+
+The sustained workload runs with AXI always ready and prints:
+
+- ``FIGURE walker_lost_cycles N``: the summed lost cycles of the run. It must
+  be 0.
+- ``FIGURE bin_tests_per_cycle X``: BINS_PER_CYCLE times the issued blocks of
+  all eight slices, divided by the elapsed cycles of a measured window. In
+  that window a packet is always waiting in every slice when its walker
+  finishes a primitive, each slice owns at least two blocks of each primitive
+  on average, and few enough bins are covered that the lines drain at the AXI
+  rate without a stall. It must be at least 8 x BINS_PER_CYCLE (32).
+- ``FIGURE axi_beats_per_cycle X`` and the stall count, with no bound.
+
+The window divides by elapsed cycles, not by active ones, because a walker
+that waits for its start values is not active and such a cycle would be
+neither stalled nor lost. Over the window each walker must therefore issue a
+block in every cycle.
+
+
+The step loop
+=============
+
+The walker's step is one cycle. Per edge it holds the current block's values
+and the row-start values in flops, and both candidate next values (next
+column, next row) are added every cycle from flops. The choice among next
+column, next row, next primitive and hold uses only flop outputs: the exit
+signs of the current block for the edges with A <= 0, the column and row
+limits, the ready flag of the next buffered primitive and the stall flop. The
+exit signs of the candidates are formed in the same cycle, through a
+carry-save stage ahead of the add, and selected with the values. The loop
+holds one 44-bit add and one four-way select.
+
+The budget at the slow corner with scan flops, clock gates, 5% OCV and the
+setup uncertainty is as follows. The path delays are estimates until the
+first placement.
+
+=================================================  =========
+item                                               ps
+=================================================  =========
+clock period                                       888.9
+setup uncertainty                                  -27
+5% OCV on launch clock and data path               -45
+available                                          about 815
+flop clock to output                               60
+carry-save stage and 44-bit prefix add             270
+four-way select and its select fan-out (352 bits)  90
+wire                                               30
+setup of the capture flop                          20
+loop total (estimate)                              about 470
+=================================================  =========
+
+The loop has about 345 ps of room, which we keep for the SLVT cap of 32% of
+cells. Should it close only with more SLVT than that, the select fan-out is
+split per edge first. A second cycle is never an option, because it would
+halve the block rate on every row. The flat timing run reports the loop's
+slack in all eight slice instances, and each must meet setup.
+
+
+Memories
+========
+
+=================  =====================  =====  ============  =====================
+use                macro                  count  size (um)     ports
+=================  =====================  =====  ============  =====================
+FIFO bits 127:0    ``fakeram_256x128``    1      16.72 x 84.0  one, read or write
+FIFO bits 159:128  ``fakeram7_256x32``    1      8.36 x 42.0   one, read or write
+offset table       ``fakeram_256x64``     1      16.72 x 42.0  one, read or write
+list buffers       ``fakeregfile_64x64``  32     8.36 x 28.0   one write with bit
+                                                               mask, one read
+=================  =====================  =====  ============  =====================
+
+Every macro sits behind a wrapper (``fifo_ram_data``, ``fifo_ram_tag``,
+``offset_ram``, ``list_ram``) as ``u_macro``. All macro pins are on M4 at the
+west edge, and the macros block M1 to M4 only.
+
+List macro b of slice s holds bin b of each of the slice's 32 blocks, as two
+64-bit rows per bin: row ``{lb, k[1]}`` holds entries k = 0, 1 or 2, 3, and
+entry k sits in half k[0]. The write mask writes one 32-bit entry a cycle. A
+row is never read and written in the same cycle. The offset table has one
+row per global block ``{ky, kx}``, with the 16-bit offset of bin b at
+bits 16b+15:16b.
+
+The SRAM timing models are typical only. We derate them by 10%, which gives a
+clock-to-output of 240 ps and a setup and hold of 55 ps at the list macros,
+and every figure that rests on them is an estimate.
+
+BINS_PER_CYCLE is 4 (2x2-bin blocks). 2 (2x1-bin blocks) is the only other
+legal value, and it keeps four ``fakeregfile_64x64`` per slice and 35 macros
+in all, with a block's two bins going to the macro pair that its block row
+selects. Three bins don't tile the bin grid.
+
+
+Clocks and modes
+================
+
+========  ========  =====  ================================================
+clock     func      shift  domain
+========  ========  =====  ================================================
+core_clk  888.9 ps  10 ns  everything but the APB slave and its side of the
+                           bridge
+apb_clk   10 ns     10 ns  APB slave and its side of the bridge
+========  ========  =====  ================================================
+
+The clocks are asynchronous. Setup is checked at SS (0.63 V, 100 C) and hold
+at SS and FF, with 5% OCV. Uncertainty is 27 ps (setup) on core_clk, 300 ps
+(setup) on apb_clk, and 8 ps (hold) on both.
+
+In func mode scan_en is 0. In shift mode scan_en is 1, every flop takes its
+scan input and every clock gate is open, and both clocks run at 10 ns.
+
+Crossings
+---------
+
+Only the APB bridge and the reset synchronizers cross between the clocks:
+
+- The bridge uses a four-phase request and acknowledge, each through a
+  two-flop synchronizer. The address, write data, read data and error are
+  held stable while the request or the acknowledge is high, so they need no
+  synchronizer. Their paths are held to a maximum delay of one core_clk
+  period, shorter than the two cycles that the request takes through its
+  synchronizer.
+- Each reset pin is synchronized in its own domain. The core side also sees
+  the APB reset through a synchronizer, and the APB side sees the core reset,
+  so the bridge returns to idle when either side is reset.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with test enable
+on scan_en. They gate the link capture, packet buffers, walker registers,
+pattern store, setup stages, drain queues and the AXI pair registers. A
+register with a reset value is gated only where its clock gate is open while
+its reset is asserted.
+
+
+Resets
+======
+
+The unit has three reset inputs, all active low and asynchronous at the pins:
+
+- ``core_rst_n`` resets the core_clk domain;
+- ``apb_rst_n`` resets the apb_clk domain;
+- ``fabric_rst_n`` clears the AXI state that a core reset keeps. It is
+  asserted at power-up and together with the fabric's own reset, and only
+  while core_rst_n is asserted too.
+
+Each is synchronized by two flops in its clock domain and then used as a
+synchronous reset. The top takes one more register stage for its units and a
+registered copy for each slice, so the whole core domain enters and leaves
+reset in the same cycle, three core_clk cycles after the pin.
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - clears
+     - keeps, and what follows
+   * - core_rst_n alone
+     - FIFO, setup, broadcast and credits, slices, list line states, drain
+       engines, the AXI writer's grants and queues, all core registers
+       (patterns, scissor, stride, list base, status, counters) and the
+       flush sequencer. The epoch bit toggles once.
+     - The AW/W pair that was valid stays valid until accepted, and the
+       outstanding count is kept. After release the offset table is cleared
+       (STATUS.INIT, 256 cycles) with prim_ready low. No new pair is issued
+       until every write from before the reset has its response.
+   * - apb_rst_n alone
+     - APB slave and the APB side of the bridge. The core side of the bridge
+       returns to idle.
+     - All core state and traffic run on. A write that was in flight takes
+       effect whole or not at all.
+   * - fabric_rst_n
+     - AWVALID, WVALID, BREADY, the epoch bit (to 0) and the outstanding
+       count.
+     - Used with core_rst_n. Alone it would lose the writes in flight, and a
+       later FLUSH could complete with incomplete lists.
+   * - all three
+     - Everything above. No AXI write appears until a primitive or a FLUSH
+       causes one, and AWID starts at 0.
+     - This is the power-up reset.
+
+SRAM contents are not reset. The FIFO's pointers are, the list lines' states
+are, and the offset table is cleared after every core reset, so no stale
+content is ever used.
+
+Minimum length
+--------------
+
+Every reset must be asserted for at least 64 core_clk cycles and 8 apb_clk
+cycles, with both clocks running. At the functional clocks that is 80 ns, and
+in shift mode, with both clocks at 10 ns, 640 ns. The length is set by the longest sequence that a reset must complete while it is
+still asserted:
+
+- Synchronous reset of a pipeline. The synchronizer and the registered copy
+  take three core_clk cycles, after which every core flop sees an active edge.
+  Clock gates of reset registers are open in reset. This needs 4 core_clk
+  cycles.
+- Core reset against the bridge. The APB side must see the core in reset
+  (three core_clk cycles, then up to three apb_clk cycles through its
+  synchronizer), end any access with PSLVERR and drop its request (one
+  apb_clk cycle), and the dropped request must reach the core side (up to
+  three core_clk cycles) before the core leaves reset. Otherwise the core
+  would serve a request that the APB side has already failed. This needs
+  about 6 core_clk and 4 apb_clk cycles, 45 ns.
+- APB reset against the bridge. The core side must see the APB reset (up to
+  three core_clk cycles), drop its acknowledge (one cycle), and the dropped
+  acknowledge must reach the APB side (up to three apb_clk cycles) before
+  the APB side leaves reset, which is two apb_clk cycles after the pin.
+  Otherwise a stale acknowledge would complete the next access. This needs
+  about 4 core_clk and 5 apb_clk cycles, 54 ns.
+- Fabric reset. Three core_clk cycles clear the AXI state. The AXI handshakes
+  themselves need no time in reset, because a held pair stays valid.
+
+80 ns leaves more than 25 ns of margin over the longest of these, and the 64
+core_clk cycles leave room for one more reset register stage should the placed
+reset tree need it. The core reset does not include the offset-table clear, which follows it with the link
+held.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- prim_ready is low from the cycle in which the core domain enters reset
+  until the offset-table clear after it has ended.
+- BREADY is low while the core domain or the fabric state is in reset.
+- During a core reset, an APB access completes with PSLVERR and has no
+  effect. During an APB reset, PREADY is low.
+- AWVALID and WVALID are raised for a new pair only outside reset. A pair held
+  through a core reset is the only transfer offered then, and the flops behind
+  it are not in reset.
+
+
+Floorplan
+=========
+
+.. code-block:: text
+
+                 north: APB, clocks, resets, scan
+   +--------+-------------------------------------------+---------+
+   | APB    | drain engines and beat bus           ---> | offset  |
+   | FIFO   | 32 list macros, four above each slice     | AXI     |
+   | macros +----+----+----+----+----+----+----+----+---+ writer  |
+   |        | s0 | s1 | s2 | s3 | s4 | s5 | s6 | s7 |   |         | east:
+   | setup  |    |    |    |    |    |    |    |    |   |         | AXI
+   |        +----+----+----+----+----+----+----+----+   |         |
+   |        |  broadcast band, two-beat bus      --->   |         |
+   +--------+-------------------------------------------+---------+
+                west: primitive link
+
+The top is a rectangle of about 2:1. Data enters at the west, fans out along
+the broadcast band under the slice row, rises through the slices, leaves them
+at their north edges into the list macros, and runs east along the north band
+to the AXI writer and the east edge.
+
+- The eight slices sit in one row, all placed R0 on one outline, with
+  channels of 2 to 4 um between them. The packet enters on the south edge and
+  list writes leave by the north edge.
+- The slices' y origin is a multiple of 8.64 um, which lies on both the
+  0.27 um row grid and the 0.192 um period of the M6 reservation, so the
+  reserved tracks of every slice line up with those of the top.
+- The four list macros of each slice sit directly above it as two facing
+  pairs. In each pair one macro is mirrored (MY), so the west-edge pins of
+  both face one channel. The drain engine sits in and above these channels.
+- The broadcast band runs under the row from setup, in the south-west, to
+  every slice. The beats are registered at setup and again at each slice's
+  input. One more register stage, for all slices alike, is added only if the
+  placed span misses.
+- The eight drain engines share one 128-bit beat bus that runs east along the
+  north band, selected slice by slice along the way, because eight separate
+  buses would need about 1,100 horizontal tracks above the list macros.
+- Setup and the FIFO macros are at the west with the link pins, and the APB
+  slave is at the north-west. The offset macro and the AXI writer are at the
+  north-east, with the AXI pins on the east edge.
+
+Pins
+----
+
+=====  =====  ==============================================================  =====
+level  edge   pins                                                            layer
+=====  =====  ==============================================================  =====
+top    west   prim_valid, prim_data, prim_ready (162)                         M4
+top    east   axi_* (208)                                                     M4
+top    north  apb_p* (81), clocks and resets (5), scan (209)                  M5
+slice  south  pkt_valid, pkt_first, pkt_data, pkt_credit, slice_id (270)      M5
+slice  north  lw_*, dq_*, da_* (224), core_clk, core_rst_n, flush_done,       M5
+              perf_*, scan (27)
+=====  =====  ==============================================================  =====
+
+No pin of either level is on M6.
+
+Layers
+------
+
+- The slices route signals and supply on M1 to M6.
+- The top routes signals up to M7.
+- M8 and M9 carry only power.
+
+M6 reservation
+--------------
+
+Every third M6 track, the tracks whose index on the platform's M6 grid is
+divisible by 3, is kept free of wires, vias and straps over every slice and
+across the whole width of the unit over the height of the slice row. The
+GPU top runs the shader cores' return buses on these tracks. Both flows place
+routing blockages on them, and the top's abstract leaves them open. Over a
+137 um slice row that is about 710 tracks for the GPU.
+
+The unit is signed off with those tracks empty, but the buses will switch
+beside every slice wire on M6. The flat timing run therefore also times a copy
+of the routed top in which every reserved track carries a minimum-width M6
+wire. The coupling capacitance is counted twice for setup at SS and dropped
+for hold at FF, which covers neighbours that switch against or with the
+victim. Setup and hold must pass in that run too.
+
+
+Clock tree
+==========
+
+- core_clk enters at the middle of the north edge, apb_clk at the north-west.
+- Each slice's clock pin is on its north edge. The slice has its own tree, and
+  the top's tree is balanced to the slices' insertion delay taken from their
+  timing views.
+- SRAM clock pins are hung on the top's register tree after CTS.
+- The 64 clock pins of the list macros (wclk and rclk) are clocked about
+  50 ps ahead of the slice flops that launch into them. The skew then covers
+  most of the macros' 55 ps hold, which would otherwise need several thousand
+  hold buffers (about five at each of 142 inputs a macro). The write paths
+  are short hops and keep their setup margin, and the read data gains 50 ps.
+- Skew and insertion delay are measured flat by our own script, and the
+  number of hold buffers at SRAM pins is recorded after CTS.
+
+
+Power grid
+==========
+
+The slice grid:
+
+- M1 and M2 rails on the cell rows;
+- M5 straps;
+- M6 supply wires on free tracks only. A wide M6 strap needs 0.304 um with
+  its spacing, but only 0.16 um lies between two reserved tracks, so these are
+  single-track wires with single V6 cuts, as many as the slice's share of the
+  drop needs. They are the slice's supply pins.
+
+The top grid:
+
+- the same low grid in the top's own standard-cell areas;
+- M5 straps over the SRAMs, whose supply rails are on M4;
+- M6 straps in the list band, which is outside the slice row and so not
+  reserved, to join M5 to M7, because both are vertical and no via joins
+  them directly;
+- M7 straps over everything, the slices included, landing on the slices' M6
+  wires;
+- an M8 and M9 mesh, with the unit's supply pins on M9.
+
+IR drop split
+-------------
+
+Static IR drop may be 3% per rail in total. The drops of the two levels add,
+so the limit is shared out: 1.0% for the slice's own grid, measured from its
+M6 pins, and 2.0% for the top's grid, measured from the M9 pins to the slice
+pins and the top's cells. Each SRAM counts at 4 mW, 140 mW for the 35 macros.
+The logic's power comes from the sustained workload's activity.
+
+
+Scan
+====
+
+- Full scan, with the flops swapped to scan flops from the first synthesis.
+- Chains stay inside one level and one clock domain and hold at most 450
+  flops each, under the 500 limit. No chain crosses a partition.
+- Chains are stitched by location after the first global placement and never
+  end on a synchronizer's first stage.
+- The slice has SLICE_SCAN_CHAINS (10) chains, which allows up to 4,500
+  flops. The top has TOP_SCAN_CHAINS (24) of its own, one or more of them in
+  the apb_clk domain, which allows up to 10,800 flops. Both counts are set
+  again from the first synthesis.
+- Scan ports are declared in the RTL at both levels. The top has SCAN_PORTS
+  (104) inputs and outputs, and each slice's chains are wired to their own
+  top ports.
+- A scan shift simulation runs through every chain at both levels.
+
+
+Sizes and margins
+=================
+
+Cells
+-----
+
+The cell counts, areas and flop counts below are estimates that the plan
+started from. They are
+to be replaced by the counts of the first synthesis at SS, and the outline is
+derived again from those. The locked limits plan 52,000 cells for the slice
+and 36,000 for the top's own logic as the reference of the size check.
+
+================================  ==========  ===========  =======
+level                             cells       cell area    flops
+================================  ==========  ===========  =======
+slice                             26,000      3,000 um2    4,000
+top, own logic                    18,000      2,080 um2    7,000
+top, flat (eight slices and top)  226,000     26,080 um2   39,000
+================================  ==========  ===========  =======
+
+The cell area takes about 0.115 um2 a cell with scan, the mean of the mix
+expected in the slice.
+
+Area
+----
+
+Utilization of the slice is standard-cell area over core area. Utilization of
+the top is all standard cells of the block, flat, plus the macro area, over
+the top's core. Taps, fill and decap are not counted.
+
+- Slice: 3,000 um2 at 58% gives 5,170 um2, about 38 x 137 um.
+- Macros: 32 x 234.1 um2 (list) + 1,404.5 + 351.1 (FIFO) + 702.2 (offsets)
+  = 9,948 um2.
+- Top: (26,080 + 9,948) um2 at 52% gives about 69,300 um2, which at 2:1 is
+  about 372 x 186 um. We plan 375 x 187 um.
+
+Width of the top:
+
+==================================  =============
+item                                um
+==================================  =============
+eight slices of 38 um               304
+seven channels of 3 um (2 to 4 um)  21 (14 to 28)
+slice row                           325
+west and east columns               50
+core width                          375
+==================================  =============
+
+With 10 um channels the row alone would be 374 um and leave no room for the
+west and east columns, so the channels are kept at 2 to 4 um. The columns
+hold the FIFO macros (16.72 um wide), the offset macro (16.72 um), setup, the
+link and the AXI writer, about 9,300 um2 against about 4,500 um2 of top cells
+and macros. The broadcast band carries about 310 wires on M4 and M6 at half
+their tracks.
+
+Height of the top:
+
+=======================================  ===
+item                                     um
+=======================================  ===
+broadcast band                           12
+slice row                                137
+list macros with 1 um halos              30
+north band (beat bus and drain engines)  6
+core margins                             2
+core height                              187
+=======================================  ===
+
+Pin channels
+------------
+
+Each slice pitch of about 41 um holds four list macros of 8.36 um (33.4 um),
+which leaves about 7.5 um for the two pin channels of about 3.7 um. Each
+channel serves two facing macro edges of 208 pins on 28 um, which has 583 M4
+tracks per edge. The slice's list pins on M5 run up over the macros, since M5
+is free there, and drop into the channels. The hold buffers that remain after
+the early macro clock also sit in these channels, about 100 um2 each.
+
+Pins against tracks
+-------------------
+
+We count pins against every second track of the pin layer.
+
+===========  ===========  ============  =========  ==========
+edge         length (um)  layer, pitch  pin slots  pins (use)
+===========  ===========  ============  =========  ==========
+slice south  38           M5, 48 nm     395        270 (68%)
+slice north  38           M5, 48 nm     395        251 (64%)
+top west     187          M4, 48 nm     1,948      162 (8%)
+top east     187          M4, 48 nm     1,948      208 (11%)
+top north    375          M5, 48 nm     3,906      295 (8%)
+===========  ===========  ============  =========  ==========
+
+The slice edges are the tight ones, and they still leave every third slot
+free.
+
+Port budgets
+------------
+
+The locked port budgets of the top are external delays, in ps. The room
+inside is the period less the budget and the setup uncertainty, before OCV.
+
+================  ========  ======  ==================================================
+ports             external  inside  path inside
+================  ========  ======  ==================================================
+prim_* in, out    320       542     pin to capture flop, prim_ready flop to pin
+axi_* in          400       462     AWREADY, WREADY, BVALID to the writer's flops
+axi_* out         445       417     writer's output flops to the east edge
+apb_p* in, out    4,000     5,700   APB slave at the north-west
+================  ========  ======  ==================================================
+
+Every AXI and link output comes straight from a flop, and the AXI writer sits
+next to the east pins, so 417 ps covers the clock insertion, the flop and
+about 100 um of wire.
+
+The slice's budgets are derived from the top's paths and kept in its own
+constraints. Each path between a top flop and a slice flop has 862 ps
+(888.9 less 27), shared between the two sides.
+
+==================================  ========  ======  ==================================
+slice ports                         external  inside  outside path
+==================================  ========  ======  ==================================
+pkt_*, core_rst_n, slice_id in      450       412     setup or reset register, up to
+                                                      400 um of band
+pkt_credit, flush_done, perf_* out  450       412     back along the band to the west
+                                                      end of the row
+lw_*, dq_* out                      250       612     about 30 um to the macros (55 ps
+                                                      setup, 50 ps early clock)
+da_* in                             250       612     drain engine just above
+==================================  ========  ======  ==================================
+
+slice_id is tied at the top. scan_en is held at 0 in func mode. The scan
+ports have 450 ps in func mode and 3 ns in shift mode.
+
+Broadcast span
+--------------
+
+From setup's output register at the west to the south pins of slice 7 is
+about 400 um of buffered wire, about 250 ps at SS, with the fan-out to eight
+slices along it. With 50 ps of clock to output this fits the 450 ps external
+budget of the slice's packet inputs. The beat is 264 bits, not 527, because it
+crosses the whole row and the top can't route over the slices below M7.
+
+AXI rate
+--------
+
+The offset table has one port, so a grant takes two cycles, and the W channel
+takes at most one beat a cycle. With n beats in a grant (1 to 4):
+
+   rate = min(1, n / 2) beats per cycle.
+
+Single-beat grants, as from meshes of small triangles, give 0.5 beat per
+cycle (9.0 GB/s). Grants of two beats or more give 1 beat per cycle
+(18.0 GB/s at 16 bytes and 1.125 GHz). The fabric's round trip bounds the rate
+too: with L cycles from AW to B and at most 255 writes outstanding, the rate
+is at most 255 / L. A beat holds four entries, so the lists sustain 2 to 4
+entries a cycle, against up to 32 bin tests a cycle.
+
+Throughput
+----------
+
+==============================  =========  ================
+quantity                        per cycle  per second
+==============================  =========  ================
+primitives (link and setup)     0.5        562.5 M
+blocks per slice                1          1.125 G
+bin tests (8 x BINS_PER_CYCLE)  32         36.0 G
+AXI beats                       0.5 to 1   9.0 to 18.0 GB/s
+list entries to memory          2 to 4     2.25 to 4.5 G
+==============================  =========  ================
+
+The walkers keep up with the AXI port when at most one bin test in eight (or
+one in 16 for single-beat grants) makes an entry. A flush writes 1,024 flush
+lines, at best in 256 four-beat grants, then clears the offset table, so it
+takes at least about 1,300 cycles (1.2 us) plus the fabric's round trip.
+
+
+Verification
+============
+
+The specification and a bit-exact reference model come before the RTL. The
+model writes the test inputs and the expected memory images. The top-level
+testbench is written from this specification and the interface document by
+another author than the RTL. It checks every AXI beat against the model, the
+registers, and the link and AXI protocols. The slice is tested where it
+stands, by the top's testbench. Its runs include the sustained workload,
+random back-pressure, degenerate and clipped primitives, lines, points, every
+pattern, flush, overflow, AXI error responses, and each reset alone in
+mid-traffic, all together, at minimum length, from a random start state, in
+each cycle of a transfer between clocks, and with an access in the first
+cycle after each reset ends.
+
+Our own scripts cover a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after the
+power-up reset, flat timing of the step loop in all eight slice instances and
+of the whole unit (with the reserved M6 tracks empty and filled), and the
+floorplan checks: utilization, channels, pin sides, macro orientation, scan
+chains, routing layers, SLVT share (at most 32% of cells, per level and
+flat), the M6 reservation, and clock skew and insertion delay.
