@@ -1,0 +1,20 @@
+// Per-bin write offset table: one fakeram_256x64 row per 2x2-bin block.
+module offset_ram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  row,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (row),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

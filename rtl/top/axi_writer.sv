@@ -1,0 +1,526 @@
+// AXI writer: grants beat groups of the eight drain engines, addresses them from the offset table, and writes them.
+module axi_writer (
+  input  logic           core_clk,
+  input  logic           core_rst_n,
+  input  logic           fabric_rst_n,     // clears the AXI state that survives a core reset
+  input  logic           scan_en,
+
+  // CONFIGURATION
+  input  logic [39:4]    list_base,
+  input  logic [4:0]     stride_log2,
+
+  // DRAIN ENGINES
+  input  logic [7:0]     group_valid,
+  input  logic [39:0]    group_block,
+  input  logic [31:0]    group_mask,
+  input  logic [31:0]    group_flush,
+  output logic [7:0]     group_grant,
+  input  logic [1023:0]  beat_data,
+  output logic [7:0]     beat_pop,
+  input  logic [7:0]     drain_empty,
+
+  // STATUS AND CONTROL
+  output logic           overflow,
+  output logic           axi_error,
+  output logic           stale_b,
+  output logic           beat_done,
+  output logic           drain_idle,
+  input  logic           clear_start,
+  output logic           clear_busy,
+
+  // AXI4 WRITE MASTER
+  output logic           axi_awvalid,
+  input  logic           axi_awready,
+  output logic [39:0]    axi_awaddr,
+  output logic           axi_awid,
+  output logic [7:0]     axi_awlen,
+  output logic [2:0]     axi_awsize,
+  output logic [1:0]     axi_awburst,
+  output logic           axi_wvalid,
+  input  logic           axi_wready,
+  output logic [127:0]   axi_wdata,
+  output logic [15:0]    axi_wstrb,
+  output logic           axi_wlast,
+  input  logic           axi_bvalid,
+  output logic           axi_bready,
+  input  logic           axi_bid,
+  input  logic [1:0]     axi_bresp
+);
+
+  localparam int SLICES    = 8;
+  localparam int JOB_DEPTH = 3;
+
+  // CONFIGURATION REGISTERS
+  logic [39:4]  base_q;
+  logic [4:0]   shift_q;                 // STRIDE_LOG2 - 4, region size in beats as a power of two
+  logic [25:0]  shift_bit_q;             // 1 << shift_q
+  logic [15:0]  last_q;                  // region's last beat
+
+  // GRANT AND OFFSET READ
+  logic [SLICES-1:0] offer_valid_q;      // drain proposals, registered at the writer
+  logic [39:0]       offer_block_q;
+  logic [31:0]       offer_mask_q;
+  logic [31:0]       offer_flush_q;
+  logic [SLICES-1:0] eligible;
+  logic [SLICES-1:0] slice_pick;
+  logic              grant_allowed;
+  logic              grant_fire;
+  logic [2:0]        pick_slice;
+  logic [SLICES-1:0] slice_busy_q;       // granted, beats not all taken
+  logic [SLICES-1:0] grant_q;
+  logic              read_valid_q;
+  logic [2:0]        read_slice_q;
+  logic [4:0]        read_block_q;
+  logic [3:0]        read_mask_q;
+  logic [3:0]        read_flush_q;
+  logic [7:0]        read_row;
+  logic [9:0]        read_bin;
+  logic [25:0]       read_region;
+
+  // OFFSET UPDATE
+  logic              update_valid_q;
+  logic [SLICES-1:0] update_slice_q;
+  logic [7:0]        update_row_q;
+  logic [3:0]        update_mask_q;
+  logic [3:0]        update_flush_q;
+  logic [25:0]       update_region_q;
+  logic [63:0]       offset_read;
+  logic [15:0]       old_offset [4];
+  logic [15:0]       new_offset [4];
+  logic [3:0]        dropped;
+  logic [3:0]        bumped;
+
+  // OFFSET TABLE PORT
+  logic              table_enable;
+  logic              table_write;
+  logic [7:0]        table_row;
+  logic [63:0]       table_data;
+  logic              clear_busy_q;
+  logic [7:0]        clear_row_q;
+  logic              clear_write;
+
+  // JOB QUEUE
+  logic [SLICES-1:0] job_slice_q     [JOB_DEPTH];
+  logic [3:0]        job_remaining_q [JOB_DEPTH];
+  logic [3:0]        job_send_q      [JOB_DEPTH];
+  logic [25:0]       job_region_q    [JOB_DEPTH];
+  logic [15:0]       job_offset_q    [JOB_DEPTH][4];
+  logic [1:0]        job_read_q;
+  logic [1:0]        job_write_q;
+  logic [1:0]        job_count_q;
+  logic              job_push;
+  logic              job_pop;
+
+  // BEAT SELECTION
+  logic [SLICES-1:0] head_slice;
+  logic [3:0]        head_remaining;
+  logic [3:0]        head_send;
+  logic [25:0]       head_region;
+  logic [3:0]        head_bit;
+  logic              head_write;
+  logic [15:0]       head_offset;
+  logic [25:0]       beat_low;
+  logic [39:4]       beat_address;
+  logic [127:0]      beat_word;
+  logic              take;
+
+  // AXI PAIR AND SKID
+  logic              skid_valid_q;
+  logic [39:4]       skid_address_q;
+  logic [127:0]      skid_data_q;
+  logic              skid_load;
+  logic              skid_clk;
+  logic              pair_free;
+  logic              pair_allowed;
+  logic              pair_load;
+  logic              pair_clk;
+  logic              awvalid_q;
+  logic              wvalid_q;
+  logic              awid_q;
+  logic [39:4]       awaddr_q;
+  logic [127:0]      wdata_q;
+
+  // RESPONSES AND EPOCH
+  logic              bready_q;
+  logic              epoch_q;
+  logic              reset_seen_q;       // core reset was asserted last cycle
+  logic              drain_old_q;        // writes from before a core reset still unanswered
+  logic [7:0]        outstanding_q;
+  logic              b_fire;
+  logic              b_stale;
+  logic              w_fire;
+
+  // PULSES
+  logic              overflow_q;
+  logic              axi_error_q;
+  logic              stale_b_q;
+  logic              beat_done_q;
+
+  // CONFIGURATION
+  always_ff @(posedge core_clk) begin
+    base_q      <= list_base;
+    shift_q     <= stride_log2 - 5'd4;
+    shift_bit_q <= 26'd1 << (stride_log2 - 5'd4);
+    last_q      <= 16'((17'd1 << (stride_log2 - 5'd4)) - 17'd1);
+  end
+
+  // GRANT
+  // Proposals cross the list band, so they are registered here first. A
+  // slice's proposal is cleared two cycles after its grant, and the slice is
+  // held busy for longer than that, so a stale copy is never granted.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      offer_valid_q <= '0;
+    else
+      offer_valid_q <= group_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    offer_block_q <= group_block;
+    offer_mask_q  <= group_mask;
+    offer_flush_q <= group_flush;
+  end
+
+  // One grant every two cycles, because the offset table has one port and a
+  // grant takes a read slot and then a write slot. A slice is granted again
+  // only after every beat of its last group has been taken.
+  assign grant_allowed = core_rst_n && !clear_busy_q && !read_valid_q &&
+                         (3'(update_valid_q) + 3'(job_count_q)) < 3'(JOB_DEPTH);
+  assign eligible      = grant_allowed ? (offer_valid_q & ~slice_busy_q) : '0;
+  assign grant_fire    = |eligible;
+
+  round_robin #(
+    .WIDTH (SLICES)
+  ) u_slice_pick (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .request (eligible),
+    .advance (grant_fire),
+    .pick    (slice_pick)
+  );
+
+  always_comb begin
+    pick_slice = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_pick[s])
+        pick_slice = pick_slice | 3'(s);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_valid_q <= 1'b0;
+      grant_q      <= '0;
+    end else begin
+      read_valid_q <= grant_fire;
+      grant_q      <= slice_pick & {SLICES{grant_fire}};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (grant_fire) begin
+      read_slice_q <= pick_slice;
+      read_block_q <= offer_block_q[5*pick_slice +: 5];
+      read_mask_q  <= offer_mask_q[4*pick_slice +: 4];
+      read_flush_q <= offer_flush_q[4*pick_slice +: 4];
+    end
+  end
+
+  // Global block {ky, kx} and its first bin {ky, 0, kx, 0}
+  assign read_row    = {read_block_q[4:2], read_slice_q[2], read_block_q[1:0], read_slice_q[1:0]};
+  assign read_bin    = {read_row[7:4], 1'b0, read_row[3:0], 1'b0};
+  assign read_region = 26'(read_bin) << shift_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      update_valid_q <= 1'b0;
+    else
+      update_valid_q <= read_valid_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_valid_q) begin
+      update_slice_q  <= SLICES'(1) << read_slice_q;
+      update_row_q    <= read_row;
+      update_mask_q   <= read_mask_q;
+      update_flush_q  <= read_flush_q;
+      update_region_q <= read_region;
+    end
+  end
+
+  // OFFSET UPDATE
+  // A full line at the region's last beat is dropped, because that beat is
+  // kept for the flush line. A flush line is written at the current offset.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      old_offset[b] = offset_read[16*b +: 16];
+      dropped[b]    = update_mask_q[b] && !update_flush_q[b] && old_offset[b] == last_q;
+      bumped[b]     = update_mask_q[b] && !update_flush_q[b] && old_offset[b] != last_q;
+      new_offset[b] = old_offset[b] + 16'(bumped[b]);
+    end
+  end
+
+  // OFFSET TABLE PORT
+  // Grants are two cycles apart, so each write lands before the next read and
+  // no forwarding is needed. The clear takes the port in cycles without a grant.
+  assign clear_write  = clear_busy_q && !read_valid_q && !update_valid_q;
+  assign table_enable = update_valid_q || read_valid_q || clear_write;
+  assign table_write  = update_valid_q || clear_write;
+
+  always_comb begin
+    if (update_valid_q) begin
+      table_row  = update_row_q;
+      table_data = {new_offset[3], new_offset[2], new_offset[1], new_offset[0]};
+    end else if (read_valid_q) begin
+      table_row  = read_row;
+      table_data = '0;
+    end else begin
+      table_row  = clear_row_q;
+      table_data = '0;
+    end
+  end
+
+  offset_ram u_offsets (
+    .clk          (core_clk),
+    .enable       (table_enable),
+    .write_enable (table_write),
+    .row          (table_row),
+    .write_data   (table_data),
+    .read_data    (offset_read)
+  );
+
+  // TABLE CLEAR
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      clear_busy_q <= 1'b0;
+      clear_row_q  <= '0;
+    end else if (!clear_busy_q) begin
+      if (clear_start) begin
+        clear_busy_q <= 1'b1;
+        clear_row_q  <= '0;
+      end
+    end else if (clear_write) begin
+      clear_row_q <= clear_row_q + 8'd1;
+      if (clear_row_q == 8'd255)
+        clear_busy_q <= 1'b0;
+    end
+  end
+
+  // JOB QUEUE
+  assign job_push = update_valid_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      job_read_q  <= '0;
+      job_write_q <= '0;
+      job_count_q <= '0;
+    end else begin
+      if (job_push)
+        job_write_q <= (job_write_q == 2'(JOB_DEPTH - 1)) ? 2'd0 : job_write_q + 2'd1;
+      if (job_pop)
+        job_read_q <= (job_read_q == 2'(JOB_DEPTH - 1)) ? 2'd0 : job_read_q + 2'd1;
+      job_count_q <= job_count_q + 2'(job_push) - 2'(job_pop);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < JOB_DEPTH; j++) begin
+      if (job_push && job_write_q == 2'(j)) begin
+        job_slice_q[j]     <= update_slice_q;
+        job_remaining_q[j] <= update_mask_q;
+        job_send_q[j]      <= update_mask_q & ~dropped;
+        job_region_q[j]    <= update_region_q;
+        for (int b = 0; b < 4; b++)
+          job_offset_q[j][b] <= old_offset[b];
+      end else if (take && job_read_q == 2'(j)) begin
+        job_remaining_q[j] <= job_remaining_q[j] & ~head_bit;
+      end
+    end
+  end
+
+  // BEAT SELECTION
+  // The head job's beats go out lowest bin first, the order in which the
+  // drain engine presents them. A dropped beat is taken without a write.
+  always_comb begin
+    head_slice     = '0;
+    head_remaining = '0;
+    head_send      = '0;
+    head_region    = '0;
+    for (int j = 0; j < JOB_DEPTH; j++) begin
+      if (job_read_q == 2'(j)) begin
+        head_slice     = job_slice_q[j];
+        head_remaining = job_remaining_q[j];
+        head_send      = job_send_q[j];
+        head_region    = job_region_q[j];
+      end
+    end
+  end
+
+  assign head_bit   = head_remaining & ~(head_remaining - 4'd1);
+  assign head_write = |(head_bit & head_send);
+  assign take       = core_rst_n && job_count_q != 2'd0 && !(head_write && skid_valid_q);
+  assign job_pop    = take && head_remaining == head_bit;
+  assign beat_pop   = head_slice & {SLICES{take}};
+
+  always_comb begin
+    head_offset = '0;
+    for (int j = 0; j < JOB_DEPTH; j++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (job_read_q == 2'(j) && head_bit[b])
+          head_offset = head_offset | job_offset_q[j][b];
+      end
+    end
+  end
+
+  // Bin bit 0 is the block's column bit and bin bit 5 its row bit. The offset
+  // stays below 1 << shift, so it fills the low bits without a carry.
+  always_comb begin
+    beat_low = head_region | 26'(head_offset);
+    if (head_bit[1] || head_bit[3])
+      beat_low = beat_low | shift_bit_q;
+    if (head_bit[2] || head_bit[3])
+      beat_low = beat_low | (shift_bit_q << 5);
+  end
+
+  assign beat_address = base_q + 36'(beat_low);
+
+  always_comb begin
+    beat_word = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (head_slice[s])
+        beat_word = beat_word | beat_data[128*s +: 128];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      slice_busy_q <= '0;
+    else
+      slice_busy_q <= (slice_busy_q & ~(head_slice & {SLICES{job_pop}})) | (slice_pick & {SLICES{grant_fire}});
+  end
+
+  // AXI PAIR
+  // AW and W are loaded together and each VALID stays high until its own
+  // handshake, through a core reset too. The skid register lets a beat be
+  // taken from the drain on registered state alone, so READY reaches only
+  // the pair's load.
+  assign pair_free    = !(awvalid_q && !axi_awready) && !(wvalid_q && !axi_wready);
+  assign pair_allowed = core_rst_n && !drain_old_q && outstanding_q != 8'hff;
+  assign pair_load    = pair_free && pair_allowed && (skid_valid_q || (take && head_write));
+  assign skid_load    = take && head_write && !pair_load;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      skid_valid_q <= 1'b0;
+    else if (pair_load)
+      skid_valid_q <= 1'b0;
+    else if (skid_load)
+      skid_valid_q <= 1'b1;
+  end
+
+  clock_gate u_skid_gate (
+    .clk_in      (core_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .clk_out     (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_address_q <= beat_address;
+    skid_data_q    <= beat_word;
+  end
+
+  clock_gate u_pair_gate (
+    .clk_in      (core_clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .clk_out     (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (skid_valid_q) begin
+      awaddr_q <= skid_address_q;
+      wdata_q  <= skid_data_q;
+    end else begin
+      awaddr_q <= beat_address;
+      wdata_q  <= beat_word;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!fabric_rst_n) begin
+      awvalid_q <= 1'b0;
+      wvalid_q  <= 1'b0;
+      awid_q    <= 1'b0;
+    end else begin
+      awvalid_q <= pair_load || (awvalid_q && !axi_awready);
+      wvalid_q  <= pair_load || (wvalid_q && !axi_wready);
+      if (pair_load)
+        awid_q <= epoch_q;
+    end
+  end
+
+  // EPOCH AND OUTSTANDING WRITES
+  // Only the fabric reset clears these. After a core reset no pair is loaded
+  // until every older write is answered, so every response taken meanwhile
+  // is stale, whatever its ID.
+  assign b_fire  = axi_bvalid && bready_q;
+  assign b_stale = drain_old_q || axi_bid != epoch_q;
+  assign w_fire  = wvalid_q && axi_wready;
+
+  always_ff @(posedge core_clk) begin
+    if (!fabric_rst_n) begin
+      bready_q      <= 1'b0;
+      epoch_q       <= 1'b0;
+      reset_seen_q  <= 1'b1;
+      drain_old_q   <= 1'b0;
+      outstanding_q <= '0;
+    end else begin
+      bready_q      <= core_rst_n;
+      reset_seen_q  <= !core_rst_n;
+      if (!core_rst_n && !reset_seen_q)
+        epoch_q <= !epoch_q;
+      drain_old_q   <= !core_rst_n || (drain_old_q && outstanding_q != '0);
+      outstanding_q <= outstanding_q + 8'(pair_load) - 8'(b_fire);
+    end
+  end
+
+  // STATUS PULSES
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      overflow_q  <= 1'b0;
+      axi_error_q <= 1'b0;
+      stale_b_q   <= 1'b0;
+      beat_done_q <= 1'b0;
+    end else begin
+      overflow_q  <= update_valid_q && |dropped;
+      axi_error_q <= b_fire && !b_stale && axi_bresp != 2'b00;
+      stale_b_q   <= b_fire && b_stale;
+      beat_done_q <= w_fire && !drain_old_q;
+    end
+  end
+
+  // OUTPUTS
+  assign group_grant = grant_q;
+  assign overflow    = overflow_q;
+  assign axi_error   = axi_error_q;
+  assign stale_b     = stale_b_q;
+  assign beat_done   = beat_done_q;
+  assign clear_busy  = clear_busy_q;
+  assign drain_idle  = (&drain_empty) && !read_valid_q && !update_valid_q &&
+                       job_count_q == 2'd0 && !skid_valid_q &&
+                       (drain_old_q || outstanding_q == '0);
+
+  assign axi_awvalid = awvalid_q;
+  assign axi_awaddr  = {awaddr_q, 4'h0};
+  assign axi_awid    = awid_q;
+  assign axi_awlen   = 8'd0;
+  assign axi_awsize  = 3'd4;
+  assign axi_awburst = 2'b01;
+  assign axi_wvalid  = wvalid_q;
+  assign axi_wdata   = wdata_q;
+  assign axi_wstrb   = '1;
+  assign axi_wlast   = 1'b1;
+  assign axi_bready  = bready_q;
+
+endmodule
