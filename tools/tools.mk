@@ -1,0 +1,46 @@
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+THREADS ?= 8
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
+ASAP7_LEF := $(ASAP7_DIR)/lef
+
+# LIBRARIES FOR SYNTHESIS
+# SS at 0.63 V and 100 C; LVT first, then RVT and SLVT.
+vt_libs = $(foreach group,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  OA_$(1)_SS_nldm_211120.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib,\
+  $(ASAP7_LIB)/asap7sc7p5t_$(group))
+SYNTH_CELL_LIBS := $(call vt_libs,LVT) $(call vt_libs,RVT) $(call vt_libs,SLVT)
+SYNTH_LEFS      := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SYNTH_EFFORT    ?= medium
+SYNTH_FIGURES   ?=
+
+# $(call synthesize,TOP,RTL,SDC,NETLIST,BLACKBOXES,MORE_LIBERTY)
+define synthesize
+	mkdir -p $(dir $(4))
+	SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+	SYNTH_BLACKBOX="$(5)" SYNTH_LIBERTY="$(SYNTH_CELL_LIBS) $(6)" SYNTH_LEF="$(SYNTH_LEFS)" \
+	SYNTH_INCLUDE="" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FIGURES="$(SYNTH_FIGURES)" \
+	$(GATESYN) tools/synth.tcl > $(basename $(4)).log 2>&1 || (tail -20 $(basename $(4)).log; exit 1)
+	scripts/vt_mix.sh $(4)
+endef
+
+# LAYOUT
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and scan flops and clock gates are placed by script.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
+
+# $(call layout,LEVEL,TARGETS)
+define layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	  FLOW_VARIANT=base NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) \
+	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	  -o $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil \
+	  $(addprefix $(CURDIR)/,$(2))
+endef
+
+# Own Tcl on a saved database runs in the layout tool.
+LAYOUT_SHELL := $(LAYPNR) -exit -no_init -threads $(THREADS)
