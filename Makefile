@@ -1,0 +1,72 @@
+include tools/tools.mk
+
+SLICE_RTL := rtl/common/faaborg_pkg.sv rtl/common/clock_gate.sv $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL   := rtl/common/faaborg_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/top/*.sv))
+
+SLICE_BUILD   := build/bin_slice
+SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/bin_slice/base
+TOP_BUILD     := build/faaborg_bin
+TOP_RESULTS   := $(TOP_BUILD)/orfs/results/asap7/faaborg_bin/base
+
+STEP_LOOP_REGISTERS := u_walker.value_q*/CLK u_walker.row_value_q*/CLK
+
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice abstract-slice check-slice early-slice \
+        synth-top floorplan-top place-top grt-top check-top early-top
+
+# SLICE SYNTHESIS
+synth-slice: $(SLICE_BUILD)/synth/bin_slice.v
+
+$(SLICE_BUILD)/synth/bin_slice.v: $(SLICE_RTL) constraints/bin_slice.sdc tools/synth.tcl
+	$(call synthesize,bin_slice,$(SLICE_RTL),constraints/bin_slice.sdc,$@,,)
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth/bin_slice.v
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: constraints/bin_slice.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# SLICE LAYOUT
+# A stage's stamp removes its results, and those of later stages, when its
+# scripts or settings change, so that the flow restarts from that stage.
+$(SLICE_BUILD)/stamps/floorplan: flow/bin_slice/config.mk flow/bin_slice/pdn.tcl \
+    flow/common/scan_swap.tcl flow/common/m6_reserve.tcl flow/common/m6_supply.tcl \
+    flow/common/pre_floorplan.tcl flow/bin_slice/post_pdn.tcl constraints/bin_slice.sdc
+	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-6]_*
+	mkdir -p $(dir $@) && touch $@
+
+$(SLICE_BUILD)/stamps/place: $(SLICE_BUILD)/stamps/floorplan flow/bin_slice/pins.tcl flow/common/scan_stitch.tcl
+	rm -f $(SLICE_RESULTS)/[3-6]_*
+	touch $@
+
+$(SLICE_BUILD)/stamps/cts: $(SLICE_BUILD)/stamps/place flow/common/post_cts.tcl
+	rm -f $(SLICE_RESULTS)/[4-6]_*
+	touch $@
+
+SLICE_INPUTS := $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+
+floorplan-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/floorplan
+	$(call layout,bin_slice,$(SLICE_RESULTS)/2_floorplan.odb)
+
+place-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/place
+	$(call layout,bin_slice,$(SLICE_RESULTS)/3_place.odb)
+	DB=$(SLICE_RESULTS)/3_place.odb DEF=$(SLICE_BUILD)/placed.def $(LAYOUT_SHELL) flow/common/export_def.tcl
+	DB=$(SLICE_RESULTS)/3_place.odb REPORTS=$(SLICE_BUILD)/reports/placed MODE_SDC=constraints/bin_slice_func.sdc \
+	  LIBERTY="$(SYNTH_CELL_LIBS)" STEP_LOOP_REGISTERS="$(STEP_LOOP_REGISTERS)" \
+	  $(LAYOUT_SHELL) flow/common/report_placed.tcl
+
+cts-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
+	$(call layout,bin_slice,$(SLICE_RESULTS)/4_cts.odb)
+
+grt-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
+	$(call layout,bin_slice,$(SLICE_RESULTS)/5_1_grt.odb)
+
+check-slice:
+	LEVEL=bin_slice DB=$(SLICE_RESULTS)/3_place.odb CONFIG=flow/bin_slice/config.mk \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+
+early-slice:
+	signoff run signoff/bin_slice.toml --early $(SLICE_BUILD)/placed.def
+
+include flow/faaborg_bin/top.mk

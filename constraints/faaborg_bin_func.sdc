@@ -1,0 +1,3 @@
+set scan_shift 0
+
+source [file join [file dirname [info script]] faaborg_bin.sdc]
