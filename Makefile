@@ -10,8 +10,7 @@ TOP_RESULTS   := $(TOP_BUILD)/orfs/results/asap7/faaborg_bin/base
 
 STEP_LOOP_REGISTERS := u_walker.value_q*/CLK u_walker.row_value_q*/CLK
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice abstract-slice check-slice early-slice \
-        synth-top floorplan-top place-top grt-top check-top early-top
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice abstract-slice check-slice early-slice
 
 # SLICE SYNTHESIS
 synth-slice: $(SLICE_BUILD)/synth/bin_slice.v
@@ -61,6 +60,15 @@ cts-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 
 grt-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 	$(call layout,bin_slice,$(SLICE_RESULTS)/5_1_grt.odb)
+
+# The top takes the slice's views from its placed database until the slice is routed.
+abstract-slice: $(SLICE_BUILD)/abstract/bin_slice.lef
+
+$(SLICE_BUILD)/abstract/bin_slice.lef: $(SLICE_RESULTS)/3_place.odb constraints/bin_slice.sdc flow/common/abstract.tcl
+	DB=$(SLICE_RESULTS)/3_place.odb VIEWS=$(SLICE_BUILD)/abstract DESIGN=bin_slice CORNER=fast \
+	  MODE_SDC=constraints/bin_slice_func.sdc LIBERTY="$(FAST_CELL_LIBS)" $(LAYOUT_SHELL) flow/common/abstract.tcl
+	DB=$(SLICE_RESULTS)/3_place.odb VIEWS=$(SLICE_BUILD)/abstract DESIGN=bin_slice CORNER=slow \
+	  MODE_SDC=constraints/bin_slice_func.sdc LIBERTY="$(SYNTH_CELL_LIBS)" $(LAYOUT_SHELL) flow/common/abstract.tcl
 
 check-slice:
 	LEVEL=bin_slice DB=$(SLICE_RESULTS)/3_place.odb CONFIG=flow/bin_slice/config.mk \
