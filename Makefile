@@ -60,6 +60,11 @@ cts-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 
 grt-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 	$(call layout,bin_slice,$(SLICE_RESULTS)/5_1_grt.odb)
+	DB=$(SLICE_RESULTS)/5_1_grt.odb REPORTS=$(SLICE_BUILD)/reports/grt_slow MODE_SDC=constraints/bin_slice_func.sdc \
+	  AFTER_TREE=1 ROUTED_GLOBALLY=1 LIBERTY="$(SYNTH_CELL_LIBS)" STEP_LOOP_REGISTERS="$(STEP_LOOP_REGISTERS)" \
+	  $(LAYOUT_SHELL) flow/common/report_placed.tcl
+	DB=$(SLICE_RESULTS)/5_1_grt.odb REPORTS=$(SLICE_BUILD)/reports/grt_fast MODE_SDC=constraints/bin_slice_func.sdc \
+	  AFTER_TREE=1 ROUTED_GLOBALLY=1 LIBERTY="$(FAST_CELL_LIBS)" $(LAYOUT_SHELL) flow/common/report_placed.tcl
 
 # The top takes the slice's views from its placed database until the slice is routed.
 abstract-slice: $(SLICE_BUILD)/abstract/bin_slice.lef

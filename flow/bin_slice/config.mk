@@ -30,7 +30,7 @@ export MAX_ROUTING_LAYER  = M6
 # POWER GRID
 export PDN_TCL                = $(FLOW_LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL           = $(FLOW_LEVEL_DIR)/post_pdn.tcl
-export M6_SUPPLY_GROUPS       = 56
+export M6_SUPPLY_GROUPS       = 42
 export M6_SUPPLY_PINS         = 1
 
 # PLACEMENT

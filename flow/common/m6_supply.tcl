@@ -1,7 +1,7 @@
 # A wide M6 strap does not fit between two reserved tracks, and the grid builder
 # makes no via to a single-track M6 wire. So VDD and VSS run here as single-track
 # M6 wires on the two free tracks of a group of three (index 1 and 2 mod 3),
-# every M6_SUPPLY_GROUPS groups. Each wire gets two VIA56 cuts to every M5 strap
+# one pair every M6_SUPPLY_GROUPS groups. Each wire gets two VIA56 cuts to every M5 strap
 # of its net below, and two VIA67 cuts to every M7 strap above. The wires stop
 # short of hardened blocks, whose own M6 supply pins get a VIA67 cut under every
 # M7 strap of their net instead. With M6_SUPPLY_PINS set, the wires are the
@@ -16,7 +16,7 @@ set via67 [$tech findVia VIA67]
 set half [expr {[$m6 getWidth] / 2}]
 set core [$block getCoreArea]
 set groups $::env(M6_SUPPLY_GROUPS)
-set margin [expr {4 * $units}]
+set margin [expr {1 * $units}]
 set keep_out [expr {round(0.5 * $units)}]
 set cut_offset [expr {round(0.036 * $units)}]
 set make_pins [expr {[info exists ::env(M6_SUPPLY_PINS)] && $::env(M6_SUPPLY_PINS)}]
@@ -101,28 +101,50 @@ foreach name {VDD VSS} {
   }
 }
 
+# Each pair takes tracks 1 and 2 of a group of three. The pairs are shifted
+# within their pitch so that the outermost ones stand about equally far from
+# the bottom and the top of the core.
+set grid_y [[$block findTrackGrid $m6] getGridY]
+set pitch [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set pairs {}
 set index 0
+foreach y $grid_y {
+  if {$index % 3 == 1 && $y - $half >= [$core yMin] + $margin && $y + $pitch + $half <= [$core yMax] - $margin} {
+    lappend pairs $y
+  }
+  incr index
+}
+set best_gap ""
+for {set shift 0} {$shift < $groups && $shift < [llength $pairs]} {incr shift} {
+  set chosen {}
+  for {set i $shift} {$i < [llength $pairs]} {incr i $groups} {
+    lappend chosen [lindex $pairs $i]
+  }
+  set gap [expr {max([lindex $chosen 0] - [$core yMin], [$core yMax] - [lindex $chosen end])}]
+  if {$best_gap eq "" || $gap < $best_gap} {
+    set best_gap $gap
+    set tracks $chosen
+  }
+}
+
 set drawn 0
 set cuts 0
-foreach y [[$block findTrackGrid $m6] getGridY] {
-  set phase [expr {$index % (3 * $groups)}]
-  incr index
-  if {$phase != 1 && $phase != 2} continue
-  if {$y - $half < [$core yMin] + $margin || $y + $half > [$core yMax] - $margin} continue
-  set name [expr {$phase == 1 ? "VDD" : "VSS"}]
-  set swire [dict get $wires $name]
-  foreach span [free_spans $y [$core xMin] [$core xMax] $blocks $keep_out] {
-    lassign $span x1 x2
-    if {$x2 - $x1 < 2 * $units} continue
-    odb::dbSBox_create $swire $m6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
-    if {$make_pins} {
-      set pin [odb::dbBPin_create [dict get $terms $name]]
-      odb::dbBox_create $pin $m6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]
-      $pin setPlacementStatus FIRM
+foreach pair $tracks {
+  foreach {name y} [list VDD $pair VSS [expr {$pair + $pitch}]] {
+    set swire [dict get $wires $name]
+    foreach span [free_spans $y [$core xMin] [$core xMax] $blocks $keep_out] {
+      lassign $span x1 x2
+      if {$x2 - $x1 < 2 * $units} continue
+      odb::dbSBox_create $swire $m6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
+      if {$make_pins} {
+        set pin [odb::dbBPin_create [dict get $terms $name]]
+        odb::dbBox_create $pin $m6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]
+        $pin setPlacementStatus FIRM
+      }
+      incr drawn
+      incr cuts [add_cuts $swire $via56 $x1 $x2 $y [dict get $straps $name M5] [list -$cut_offset $cut_offset]]
+      incr cuts [add_cuts $swire $via67 $x1 $x2 $y [dict get $straps $name M7] [list -$cut_offset $cut_offset]]
     }
-    incr drawn
-    incr cuts [add_cuts $swire $via56 $x1 $x2 $y [dict get $straps $name M5] [list -$cut_offset $cut_offset]]
-    incr cuts [add_cuts $swire $via67 $x1 $x2 $y [dict get $straps $name M7] [list -$cut_offset $cut_offset]]
   }
 }
 

@@ -1,5 +1,5 @@
-# Placed timing at SS with scan, clock gates, derates and uncertainty in, and the
-# figures of the floorplan. Clocks are ideal before the tree.
+# Timing with scan, clock gates, derates and uncertainty in, and the figures of
+# the floorplan. Clocks are ideal before the tree and propagated after it.
 
 set out $::env(REPORTS)
 file mkdir $out
@@ -8,9 +8,15 @@ foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
 read_db $::env(DB)
+set after_tree [expr {[info exists ::env(AFTER_TREE)] && $::env(AFTER_TREE)}]
+set ::clock_tree_built $after_tree
 read_sdc $::env(MODE_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ROUTED_GLOBALLY)] && $::env(ROUTED_GLOBALLY)} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
