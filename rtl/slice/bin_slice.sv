@@ -18,7 +18,7 @@ module bin_slice
 
   output logic [3:0]                   dq_valid,
   output logic [19:0]                  dq_block,
-  output logic [11:0]                  dq_count,
+  output logic [3:0]                   dq_flush,
   input  logic [3:0]                   da_valid,
   input  logic [19:0]                  da_block,
 
@@ -206,7 +206,7 @@ module bin_slice
     .lw_entry   (lw_entry),
     .dq_valid   (dq_valid),
     .dq_block   (dq_block),
-    .dq_count   (dq_count),
+    .dq_flush   (dq_flush),
     .da_valid   (da_valid),
     .da_block   (da_block),
     .perf_issue (perf_issue),

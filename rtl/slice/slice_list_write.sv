@@ -30,7 +30,7 @@ module slice_list_write
   output logic [127:0]                   lw_entry,
   output logic [3:0]                     dq_valid,
   output logic [19:0]                    dq_block,
-  output logic [11:0]                    dq_count,
+  output logic [3:0]                     dq_flush,
   input  logic [3:0]                     da_valid,
   input  logic [19:0]                    da_block,
 
@@ -144,15 +144,25 @@ module slice_list_write
   assign retire  = head_valid_q & ~blocked;
 
   // FLUSH LINES
-  // Each macro walks its 32 bins on its own, waiting at a busy one.
+  // Each macro walks its 32 bins on its own, waiting at a busy one. The open
+  // line is completed with null entries before it is requested: a count of 0
+  // or 1 first pads row 0 and counts as 2, and row 1 is padded together with
+  // the request.
   logic       flush_start;
   logic       flush_finish;
+  logic [3:0] flush_pad;
   logic [3:0] flush_request;
 
   assign flush_start   = head_flush & ~flush_run_q & ~active & (occupancy_q == '0) & ~(|slot_valid_q);
   assign flush_finish  = flush_run_q & (&flush_last_q);
-  assign flush_request = {4{flush_run_q}} & ~flush_last_q & ~head_busy_q;
   assign flush_free    = flush_finish;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      flush_pad[b]     = flush_run_q & ~flush_last_q[b] & ~head_busy_q[b];
+      flush_request[b] = flush_pad[b] & head_count_q[b][1];
+    end
+  end
 
   logic            flush_run_next;
   logic [3:0][4:0] flush_block_next;
@@ -191,8 +201,8 @@ module slice_list_write
             busy_next[b][x] = 1'b1;
           end
         end
-        if (flush_request[b] && (flush_block_q[b] == 5'(x))) begin
-          count_next[b][x] = 2'd0;
+        if (flush_pad[b] && (flush_block_q[b] == 5'(x))) begin
+          count_next[b][x] = flush_request[b] ? 2'd0 : 2'd2;
         end
       end
     end
@@ -413,14 +423,24 @@ module slice_list_write
   logic [3:0][31:0] lw_entry_q;
   logic [3:0]       dq_valid_q;
   logic [3:0][4:0]  dq_block_q;
-  logic [3:0][2:0]  dq_count_q;
+  logic [3:0]       dq_flush_q;
+  logic [3:0][4:0]  port_block;
+  logic [3:0][1:0]  port_count;
+
+  // A flush leaves the head and the slots empty, so its padding has the port to itself.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      port_block[b] = flush_run_q ? flush_block_q[b] : write_block[b];
+      port_count[b] = flush_run_q ? head_count_q[b] : write_count[b];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       lw_en_q    <= '0;
       dq_valid_q <= '0;
     end else begin
-      lw_en_q    <= write_valid;
+      lw_en_q    <= write_valid | flush_pad;
       dq_valid_q <= fill | flush_request;
     end
   end
@@ -431,7 +451,7 @@ module slice_list_write
 
     clock_gate u_gate_write (
       .clk_in      (core_clk),
-      .enable      (write_valid[b]),
+      .enable      (write_valid[b] | flush_pad[b]),
       .test_enable (scan_en),
       .clk_out     (write_clk)
     );
@@ -441,9 +461,9 @@ module slice_list_write
     logic [31:0] entry;
 
     always_ff @(posedge write_clk) begin
-      row   <= {write_block[b], write_count[b][1]};
-      mask  <= write_count[b][0] ? 2'b10 : 2'b01;
-      entry <= write_entry[b];
+      row   <= {port_block[b], port_count[b][1]};
+      mask  <= {port_count[b][0] | flush_run_q, ~port_count[b][0]};
+      entry <= flush_run_q ? 32'd0 : write_entry[b];
     end
 
     assign lw_row_q[b]   = row;
@@ -458,20 +478,15 @@ module slice_list_write
     );
 
     logic [4:0] request_block;
-    logic [2:0] request_count;
+    logic       request_flush;
 
     always_ff @(posedge request_clk) begin
-      if (flush_request[b]) begin
-        request_block <= flush_block_q[b];
-        request_count <= {1'b0, head_count_q[b]};
-      end else begin
-        request_block <= write_block[b];
-        request_count <= 3'd4;
-      end
+      request_block <= port_block[b];
+      request_flush <= flush_run_q;
     end
 
     assign dq_block_q[b] = request_block;
-    assign dq_count_q[b] = request_count;
+    assign dq_flush_q[b] = request_flush;
   end
 
   assign lw_en    = lw_en_q;
@@ -480,7 +495,7 @@ module slice_list_write
   assign lw_entry = lw_entry_q;
   assign dq_valid = dq_valid_q;
   assign dq_block = dq_block_q;
-  assign dq_count = dq_count_q;
+  assign dq_flush = dq_flush_q;
 
   // PERFORMANCE PULSES
   logic perf_issue_q;

@@ -54,13 +54,14 @@ module broadcast
     if (!rst_n) begin
       second_beat <= 1'b0;
       pkt_valid   <= 1'b0;
-      pkt_first   <= 1'b0;
     end else begin
       second_beat <= start;
       pkt_valid   <= start || second_beat;
-      pkt_first   <= start;
     end
   end
+
+  // Beat 0 is on the bus while beat 1 is loaded
+  assign pkt_first = second_beat;
 
   clock_gate u_beat_gate (
     .clk_in      (clk),

@@ -7,7 +7,7 @@ module drain_engine (
   // SLICE REQUESTS AND FREE NOTICES
   input  logic [3:0]   dq_valid,
   input  logic [19:0]  dq_block,
-  input  logic [11:0]  dq_count,
+  input  logic [3:0]   dq_flush,
   output logic [3:0]   da_valid,
   output logic [19:0]  da_block,
 
@@ -32,15 +32,12 @@ module drain_engine (
 
   // LINE REQUESTS
   logic [BLOCKS-1:0] pending_q [MACROS];
-  logic [2:0]        count_q   [MACROS][BLOCKS];   // entries in the line, 4 = full
+  logic [BLOCKS-1:0] flush_q   [MACROS];           // a flush line, written at the current offset
 
   // READ PIPELINE
   logic [MACROS-1:0] read_first_q;                 // row 0 on the read port
   logic [MACROS-1:0] read_second_q;                // row 1 on the read port, row 0 on the data
   logic [MACROS-1:0] read_last_q;                  // row 1 on the data
-  logic [2:0]        read_count_q [MACROS];
-  logic [MACROS-1:0] read_enable_q;
-  logic [5:0]        read_row_q   [MACROS];
 
   // BEAT SLOTS
   logic [MACROS-1:0] slot_taken_q;                 // from the read start until the group has gone
@@ -59,19 +56,15 @@ module drain_engine (
   logic [MACROS-1:0] active_q;                     // granted group
   logic [MACROS-1:0] sent_q;                       // its beats already taken
 
-  // FREE NOTICES
-  logic [MACROS-1:0] da_valid_q;
-  logic [4:0]        da_block_q [MACROS];
-
   logic [BLOCKS-1:0] block_request;
   logic [BLOCKS-1:0] block_pick;
   logic [4:0]        pick_start_block;
   logic [MACROS-1:0] pick_start;
-  logic [2:0]        pick_count  [MACROS];
+  logic [MACROS-1:0] pick_flush;
   logic [MACROS-1:0] start;                        // registered choice, applied this cycle
   logic [4:0]        start_block;
   logic [BLOCKS-1:0] start_pick;
-  logic [2:0]        start_count [MACROS];
+  logic [MACROS-1:0] start_flush;
   logic [MACROS-1:0] ready_slots;
   logic [MACROS-1:0] slot_pick;
   logic              group_form;
@@ -116,11 +109,7 @@ module drain_engine (
   always_comb begin
     for (int b = 0; b < MACROS; b++) begin
       pick_start[b] = !slot_taken_q[b] && !start[b] && |(pending_q[b] & block_pick);
-      pick_count[b] = '0;
-      for (int i = 0; i < BLOCKS; i++) begin
-        if (block_pick[i])
-          pick_count[b] = pick_count[b] | count_q[b][i];
-      end
+      pick_flush[b] = |(flush_q[b] & block_pick);
     end
   end
 
@@ -134,8 +123,7 @@ module drain_engine (
   always_ff @(posedge core_clk) begin
     start_block <= pick_start_block;
     start_pick  <= block_pick;
-    for (int b = 0; b < MACROS; b++)
-      start_count[b] <= pick_count[b];
+    start_flush <= pick_flush;
   end
 
   // REQUEST TABLE
@@ -158,7 +146,7 @@ module drain_engine (
     for (int b = 0; b < MACROS; b++) begin
       for (int i = 0; i < BLOCKS; i++) begin
         if (dq_valid[b] && dq_block[5*b +: 5] == 5'(i))
-          count_q[b][i] <= dq_count[3*b +: 3];
+          flush_q[b][i] <= dq_flush[b];
       end
     end
   end
@@ -166,39 +154,30 @@ module drain_engine (
   // READ SEQUENCE
   // Row 1 is read in the cycle right after row 0. The slice may write row 0
   // again from the cycle after the free notice, and it reaches row 1 only two
-  // entries later, so neither read meets a write of the same row.
+  // entries later, so neither read meets a write of the same row. The free
+  // notice goes out with the read of row 0.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       read_first_q  <= '0;
       read_second_q <= '0;
       read_last_q   <= '0;
-      read_enable_q <= '0;
-      da_valid_q    <= '0;
     end else begin
       read_first_q  <= start;
       read_second_q <= read_first_q;
       read_last_q   <= read_second_q;
-      read_enable_q <= start | read_first_q;
-      da_valid_q    <= start;
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < MACROS; b++) begin
       if (start[b]) begin
-        read_row_q[b]   <= {start_block, 1'b0};
-        read_count_q[b] <= start_count[b];
         slot_block_q[b] <= start_block;
-        slot_flush_q[b] <= start_count[b] != 3'd4;
-        da_block_q[b]   <= start_block;
-      end else if (read_first_q[b]) begin
-        read_row_q[b][0] <= 1'b1;
+        slot_flush_q[b] <= start_flush[b];
       end
     end
   end
 
   // BEAT CAPTURE
-  // Entries at or above the line's count are stale and go out as null.
   for (genvar b = 0; b < MACROS; b++) begin : g_slot
     clock_gate u_low_gate (
       .clk_in      (core_clk),
@@ -218,13 +197,11 @@ module drain_engine (
     logic [63:0] row1_q;
 
     always_ff @(posedge slot_low_clk[b]) begin
-      row0_q[31:0]  <= read_data[64*b +: 32] & {32{read_count_q[b] > 3'd0}};
-      row0_q[63:32] <= read_data[64*b + 32 +: 32] & {32{read_count_q[b] > 3'd1}};
+      row0_q <= read_data[64*b +: 64];
     end
 
     always_ff @(posedge slot_high_clk[b]) begin
-      row1_q[31:0]  <= read_data[64*b +: 32] & {32{read_count_q[b] > 3'd2}};
-      row1_q[63:32] <= read_data[64*b + 32 +: 32] & {32{read_count_q[b] > 3'd3}};
+      row1_q <= read_data[64*b +: 64];
     end
 
     assign slot_beat[b] = {row1_q, row0_q};
@@ -323,12 +300,12 @@ module drain_engine (
   assign group_block = group_block_q;
   assign group_mask  = group_mask_q;
   assign group_flush = group_flush_q;
-  assign da_valid    = da_valid_q;
+  assign da_valid    = read_first_q;
+  assign read_enable = read_first_q | read_second_q;
 
   for (genvar b = 0; b < MACROS; b++) begin : g_ports
-    assign da_block[5*b +: 5]    = da_block_q[b];
-    assign read_enable[b]        = read_enable_q[b];
-    assign read_row[6*b +: 6]    = read_row_q[b];
+    assign da_block[5*b +: 5] = slot_block_q[b];
+    assign read_row[6*b +: 6] = {slot_block_q[b], read_second_q[b]};
   end
 
 endmodule

@@ -109,16 +109,49 @@ module edge_setup
   logic [ID_W-1:0]    s1_id;
   logic [3:0]         s1_select;
   logic               s1_flush;
+  logic               vertex_clk;
 
   assign fifo_fields = fifo_word;
 
+  // CROSS PRODUCTS
+  // Three multipliers, wired straight to the vertex registers, form x_i*y_j
+  // of edge (i,j) while the primitive is in stage 1. On entry to stage 2 the
+  // x registers rotate down and the y registers up, which stage 1 no longer
+  // reads, so the same multipliers then form x_j*y_i.
+  logic signed [41:0] cross_product [3];
+
+  clock_gate u_vertex_gate (
+    .clk_in      (clk),
+    .enable      (take || stage_enable[2]),
+    .test_enable (scan_en),
+    .clk_out     (vertex_clk)
+  );
+
+  always_ff @(posedge vertex_clk) begin
+    if (stage_valid[1]) begin
+      s1_x[0] <= s1_x[1];
+      s1_x[1] <= s1_x[2];
+      s1_x[2] <= s1_x[0];
+      s1_y[0] <= s1_y[2];
+      s1_y[1] <= s1_y[0];
+      s1_y[2] <= s1_y[1];
+    end else begin
+      s1_x[0] <= fifo_fields.v0x;
+      s1_y[0] <= fifo_fields.v0y;
+      s1_x[1] <= fifo_fields.v1x;
+      s1_y[1] <= fifo_fields.v1y;
+      s1_x[2] <= fifo_fields.v2x;
+      s1_y[2] <= fifo_fields.v2y;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      cross_product[k] = s1_x[(k + 1) % 3] * s1_y[(k + 2) % 3];
+    end
+  end
+
   always_ff @(posedge stage_clk[1]) begin
-    s1_x[0]   <= fifo_fields.v0x;
-    s1_y[0]   <= fifo_fields.v0y;
-    s1_x[1]   <= fifo_fields.v1x;
-    s1_y[1]   <= fifo_fields.v1y;
-    s1_x[2]   <= fifo_fields.v2x;
-    s1_y[2]   <= fifo_fields.v2y;
     s1_ptype  <= fifo_fields.ptype;
     s1_id     <= fifo_fields.prim_id;
     s1_select <= fifo_fields.pattern;
@@ -133,6 +166,7 @@ module edge_setup
   logic signed [21:0] s1_high_wide_x;
   logic signed [21:0] s1_low_wide_y;
   logic signed [21:0] s1_high_wide_y;
+  logic signed [7:0]  s1_wide_bins [4];    // bins of the 2w extents: low x, high x, low y, high y
   logic signed [21:0] s1_high_x;
   logic signed [21:0] s1_low_y;
   logic signed [21:0] s1_high_y;
@@ -181,59 +215,22 @@ module edge_setup
     .last   (s1_last_y)
   );
 
-  // CROSS PRODUCTS
-  // Three multipliers form x_i*y_j of edge (i,j) while the primitive is in
-  // stage 1, and x_j*y_i while it is in stage 2. Their operands are loaded
-  // into registers on entry to each stage, so no select sits in front of them.
-  logic signed [20:0] cross_left [3];
-  logic signed [20:0] cross_right [3];
-  logic signed [41:0] cross_product [3];
-  logic               cross_clk;
-
-  clock_gate u_cross_gate (
-    .clk_in      (clk),
-    .enable      (take || stage_enable[2]),
-    .test_enable (scan_en),
-    .clk_out     (cross_clk)
-  );
-
-  always_ff @(posedge cross_clk) begin
-    if (stage_valid[1]) begin
-      cross_left[0]  <= s1_x[2];
-      cross_right[0] <= s1_y[1];
-      cross_left[1]  <= s1_x[0];
-      cross_right[1] <= s1_y[2];
-      cross_left[2]  <= s1_x[1];
-      cross_right[2] <= s1_y[0];
-    end else begin
-      cross_left[0]  <= fifo_fields.v1x;
-      cross_right[0] <= fifo_fields.v2y;
-      cross_left[1]  <= fifo_fields.v2x;
-      cross_right[1] <= fifo_fields.v0y;
-      cross_left[2]  <= fifo_fields.v0x;
-      cross_right[2] <= fifo_fields.v1y;
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      cross_product[k] = cross_left[k] * cross_right[k];
-    end
-  end
+  // Only the bins of the 2w extents are kept
+  assign s1_wide_bins[0] = 8'(s1_low_wide_x >>> 14);
+  assign s1_wide_bins[1] = 8'(s1_high_wide_x >>> 14);
+  assign s1_wide_bins[2] = 8'(s1_low_wide_y >>> 14);
+  assign s1_wide_bins[3] = 8'(s1_high_wide_y >>> 14);
 
   // STAGE 2
   logic signed [41:0] s2_forward [3];
   logic signed [21:0] s2_a [3];
   logic signed [21:0] s2_b [3];
   logic signed [21:0] s2_low_x;
-  logic signed [21:0] s2_low_wide_x;
-  logic signed [21:0] s2_high_wide_x;
-  logic signed [21:0] s2_low_wide_y;
-  logic signed [21:0] s2_high_wide_y;
-  logic signed [21:0] s2_box_low_x;
-  logic signed [21:0] s2_box_high_x;
-  logic signed [21:0] s2_box_low_y;
-  logic signed [21:0] s2_box_high_y;
+  logic signed [7:0]  s2_wide_bins [4];
+  logic signed [7:0]  s2_box_low_x;
+  logic signed [7:0]  s2_box_high_x;
+  logic signed [7:0]  s2_box_low_y;
+  logic signed [7:0]  s2_box_high_y;
   logic signed [21:0] s2_high_x;
   logic signed [21:0] s2_low_y;
   logic signed [21:0] s2_high_y;
@@ -254,12 +251,9 @@ module edge_setup
     s2_b          <= s1_b;
     s2_low_x      <= s1_low_x;
     s2_high_x     <= s1_high_x;
-    s2_low_wide_x  <= s1_low_wide_x;
-    s2_high_wide_x <= s1_high_wide_x;
     s2_low_y      <= s1_low_y;
     s2_high_y     <= s1_high_y;
-    s2_low_wide_y  <= s1_low_wide_y;
-    s2_high_wide_y <= s1_high_wide_y;
+    s2_wide_bins  <= s1_wide_bins;
     s2_first_x    <= s1_first_x;
     s2_last_x     <= s1_last_x;
     s2_first_y    <= s1_first_y;
@@ -289,16 +283,16 @@ module edge_setup
   logic [20:0]        s2_magnitude;
 
   // The minor axis of a line takes its 2w extent
-  assign s2_box_low_x  = s2_x_major ? s2_low_x : s2_low_wide_x;
-  assign s2_box_high_x = s2_x_major ? s2_high_x : s2_high_wide_x;
-  assign s2_box_low_y  = s2_x_major ? s2_low_wide_y : s2_low_y;
-  assign s2_box_high_y = s2_x_major ? s2_high_wide_y : s2_high_y;
+  assign s2_box_low_x  = s2_x_major ? 8'(s2_low_x >>> 14) : s2_wide_bins[0];
+  assign s2_box_high_x = s2_x_major ? 8'(s2_high_x >>> 14) : s2_wide_bins[1];
+  assign s2_box_low_y  = s2_x_major ? s2_wide_bins[2] : 8'(s2_low_y >>> 14);
+  assign s2_box_high_y = s2_x_major ? s2_wide_bins[3] : 8'(s2_high_y >>> 14);
 
   setup_box u_box (
-    .low_x   (s2_box_low_x),
-    .high_x  (s2_box_high_x),
-    .low_y   (s2_box_low_y),
-    .high_y  (s2_box_high_y),
+    .bin_low_x  (s2_box_low_x),
+    .bin_high_x (s2_box_high_x),
+    .bin_low_y  (s2_box_low_y),
+    .bin_high_y (s2_box_high_y),
     .scissor_low_x  (scissor[4:0]),
     .scissor_low_y  (scissor[12:8]),
     .scissor_high_x (scissor[20:16]),
@@ -448,7 +442,7 @@ module edge_setup
   logic signed [21:0] s4_edge_b [4];
   logic signed [43:0] s4_edge_c [4];
   logic signed [8:0]  s4_edge_dx [4];
-  logic signed [8:0]  s4_edge_dy [4];
+  logic [3:0]         s4_b_positive;
 
   setup_edges u_edges (
     .ptype         (s4_ptype),
@@ -465,12 +459,12 @@ module edge_setup
     .high_x        (s4_high_x),
     .low_y         (s4_low_y),
     .high_y        (s4_high_y),
-    .pattern       (s4_pattern),
+    .pattern_x     (s4_pattern[15:0]),
     .edge_a        (s4_edge_a),
     .edge_b        (s4_edge_b),
     .edge_c        (s4_edge_c),
     .edge_dx       (s4_edge_dx),
-    .edge_dy       (s4_edge_dy)
+    .b_positive    (s4_b_positive)
   );
 
   // Reserved types, size errors and empty boxes leave the pipeline here
@@ -481,27 +475,30 @@ module edge_setup
   logic signed [21:0] s5_a [4];
   logic signed [21:0] s5_b [4];
   logic signed [43:0] s5_c [4];
-  logic signed [8:0]  s5_dy [4];
+  logic [3:0]         s5_b_positive;
+  logic [15:0]        s5_y_range;      // pattern y_max, y_min
   logic [19:0]        s5_box;
   logic [1:0]         s5_ptype;
   logic [ID_W-1:0]    s5_id;
   logic               s5_flush;
 
   always_ff @(posedge stage_clk[5]) begin
-    s5_a     <= s4_edge_a;
-    s5_b     <= s4_edge_b;
-    s5_c     <= s4_edge_c;
-    s5_dy    <= s4_edge_dy;
-    s5_box   <= s4_box;
-    s5_ptype <= s4_ptype;
-    s5_id    <= s4_id;
-    s5_flush <= s4_flush;
+    s5_a          <= s4_edge_a;
+    s5_b          <= s4_edge_b;
+    s5_c          <= s4_edge_c;
+    s5_b_positive <= s4_b_positive;
+    s5_y_range    <= s4_pattern[31:16];
+    s5_box        <= s4_box;
+    s5_ptype      <= s4_ptype;
+    s5_id         <= s4_id;
+    s5_flush      <= s4_flush;
   end
 
   // PUSH-OUT AND CORNER PRODUCTS
   // Per edge one multiplier pair forms A*dx and A*kx0 while the primitive is
   // in stage 5, and B*dy and B*ky0 while it is in stage 6, from operand
-  // registers loaded on entry to each stage.
+  // registers loaded on entry to each stage. A*kx0 is added into C on entry
+  // to stage 6.
   logic signed [21:0] coef [4];
   logic signed [8:0]  sample [4];
   logic [3:0]         block;           // kx0, then ky0
@@ -519,8 +516,10 @@ module edge_setup
   always_ff @(posedge operand_clk) begin
     if (stage_valid[5]) begin
       coef   <= s5_b;
-      sample <= s5_dy;
       block  <= s5_box[14:11];
+      for (int e = 0; e < 4; e++) begin
+        sample[e] <= s5_b_positive[e] ? {1'b1, s5_y_range[15:8]} : {1'b0, s5_y_range[7:0]};
+      end
     end else begin
       coef   <= s4_edge_a;
       sample <= s4_edge_dx;
@@ -540,7 +539,6 @@ module edge_setup
   logic signed [21:0] s6_b [4];
   logic signed [43:0] s6_c [4];
   logic signed [30:0] s6_push [4];
-  logic signed [26:0] s6_corner [4];
   logic [19:0]        s6_box;
   logic [1:0]         s6_ptype;
   logic [ID_W-1:0]    s6_id;
@@ -549,9 +547,10 @@ module edge_setup
   always_ff @(posedge stage_clk[6]) begin
     s6_a      <= s5_a;
     s6_b      <= s5_b;
-    s6_c      <= s5_c;
+    for (int e = 0; e < 4; e++) begin
+      s6_c[e] <= s5_c[e] + (44'(corner_product[e]) <<< 15);
+    end
     s6_push   <= push_product;
-    s6_corner <= corner_product;
     s6_box    <= s5_box;
     s6_ptype  <= s5_ptype;
     s6_id     <= s5_id;
@@ -560,13 +559,6 @@ module edge_setup
 
   // STAGE 6 -> 7: PACKET
   packet_t            next_packet;
-  logic signed [27:0] s6_corner_sum [4];
-
-  always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      s6_corner_sum[e] = 28'(s6_corner[e]) + 28'(corner_product[e]);
-    end
-  end
 
   always_comb begin
     next_packet = '0;
@@ -583,7 +575,7 @@ module edge_setup
         next_packet.edges[e].a  = s6_a[e];
         next_packet.edges[e].b  = s6_b[e];
         next_packet.edges[e].p  = s6_push[e] + push_product[e];
-        next_packet.edges[e].e0 = s6_c[e] + (44'(s6_corner_sum[e]) <<< 15);
+        next_packet.edges[e].e0 = s6_c[e] + (44'(corner_product[e]) <<< 15);
       end
     end
   end

@@ -11,7 +11,7 @@ module list_buffer (
   input  logic [127:0] lw_entry,
   input  logic [3:0]   dq_valid,
   input  logic [19:0]  dq_block,
-  input  logic [11:0]  dq_count,
+  input  logic [3:0]   dq_flush,
   output logic [3:0]   da_valid,
   output logic [19:0]  da_block,
 
@@ -82,7 +82,7 @@ module list_buffer (
     .scan_en     (scan_en),
     .dq_valid    (dq_valid),
     .dq_block    (dq_block),
-    .dq_count    (dq_count),
+    .dq_flush    (dq_flush),
     .da_valid    (da_valid),
     .da_block    (da_block),
     .read_enable (read_enable),

@@ -1,9 +1,9 @@
 // Bounding box in bins, clipped to the scissor and the render target.
 module setup_box (
-  input  logic signed [21:0] low_x,
-  input  logic signed [21:0] high_x,
-  input  logic signed [21:0] low_y,
-  input  logic signed [21:0] high_y,
+  input  logic signed [7:0]  bin_low_x,       // extent >>> 14
+  input  logic signed [7:0]  bin_high_x,
+  input  logic signed [7:0]  bin_low_y,
+  input  logic signed [7:0]  bin_high_y,
   input  logic [4:0]         scissor_low_x,
   input  logic [4:0]         scissor_low_y,
   input  logic [4:0]         scissor_high_x,
@@ -15,10 +15,6 @@ module setup_box (
   output logic               empty
 );
 
-  logic signed [7:0] bin_low_x;
-  logic signed [7:0] bin_high_x;
-  logic signed [7:0] bin_low_y;
-  logic signed [7:0] bin_high_y;
   logic signed [7:0] limit_low_x;
   logic signed [7:0] limit_high_x;
   logic signed [7:0] limit_low_y;
@@ -27,12 +23,6 @@ module setup_box (
   logic signed [7:0] clip_high_x;
   logic signed [7:0] clip_low_y;
   logic signed [7:0] clip_high_y;
-
-  // BINS
-  assign bin_low_x  = 8'(low_x >>> 14);
-  assign bin_high_x = 8'(high_x >>> 14);
-  assign bin_low_y  = 8'(low_y >>> 14);
-  assign bin_high_y = 8'(high_y >>> 14);
 
   // SCISSOR
   // The scissor limits lie in 0..31, so they also clip to the render target.

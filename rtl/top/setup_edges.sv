@@ -16,12 +16,12 @@ module setup_edges
   input  logic signed [21:0] high_x,
   input  logic signed [21:0] low_y,
   input  logic signed [21:0] high_y,
-  input  logic [31:0]        pattern,
+  input  logic [15:0]        pattern_x,       // x_max, x_min
   output logic signed [21:0] edge_a [4],
   output logic signed [21:0] edge_b [4],
   output logic signed [43:0] edge_c [4],
   output logic signed [8:0]  edge_dx [4],
-  output logic signed [8:0]  edge_dy [4]
+  output logic [3:0]         b_positive
 );
 
   logic               as_line;
@@ -127,11 +127,12 @@ module setup_edges
   end
 
   // SAMPLE OFFSETS
-  // x_max - 256 is x_max with a set sign bit in 9 bits; likewise y_max.
+  // x_max - 256 is x_max with a set sign bit in 9 bits; likewise y_max, which
+  // is chosen by the sign of B a stage later.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      edge_dx[e] = (edge_a[e] > 22'sd0) ? {1'b1, pattern[15:8]} : {1'b0, pattern[7:0]};
-      edge_dy[e] = (edge_b[e] > 22'sd0) ? {1'b1, pattern[31:24]} : {1'b0, pattern[23:16]};
+      edge_dx[e]    = (edge_a[e] > 22'sd0) ? {1'b1, pattern_x[15:8]} : {1'b0, pattern_x[7:0]};
+      b_positive[e] = edge_b[e] > 22'sd0;
     end
   end
 
