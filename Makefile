@@ -10,7 +10,7 @@ TOP_RESULTS   := $(TOP_BUILD)/orfs/results/asap7/faaborg_bin/base
 
 STEP_LOOP_REGISTERS := u_walker.value_q*/CLK u_walker.row_value_q*/CLK
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice abstract-slice check-slice early-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice abstract-slice check-slice early-slice
 
 # SLICE SYNTHESIS
 synth-slice: $(SLICE_BUILD)/synth/bin_slice.v
@@ -65,6 +65,9 @@ grt-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 	  $(LAYOUT_SHELL) flow/common/report_placed.tcl
 	DB=$(SLICE_RESULTS)/5_1_grt.odb REPORTS=$(SLICE_BUILD)/reports/grt_fast MODE_SDC=constraints/bin_slice_func.sdc \
 	  AFTER_TREE=1 ROUTED_GLOBALLY=1 LIBERTY="$(FAST_CELL_LIBS)" $(LAYOUT_SHELL) flow/common/report_placed.tcl
+
+route-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
+	$(call layout,bin_slice,$(SLICE_RESULTS)/5_route.odb)
 
 # The top takes the slice's views from its placed database until the slice is routed.
 abstract-slice: $(SLICE_BUILD)/abstract/bin_slice.lef

@@ -54,3 +54,15 @@ Open
 
 - The chains held 613 flops, over the limit of 450 (``SLICE_SCAN_CHAINS`` is 10).
 - The IR figure uses the default activity, not the workload's.
+
+Detailed route (run 006)
+------------------------
+
+The same database was routed in detail to see whether the hand-drawn M6
+supply (single-track wires, paired VIA56 cuts) and the reserved tracks leave
+the router anything it cannot close. The router ended with no violation::
+
+  [INFO DRT-0199]   Number of violations = 0.
+
+Of the 2,083 signal segments on M6 in the routed DEF, none lies on a reserved
+track, and no M5 to M6 via stands on one. Timing after extraction was not run.
