@@ -3,8 +3,8 @@ design = "designs/bin_slice.json"
 
 [files]
 synth = "build/bin_slice/synth/bin_slice.v"
-def = "build/bin_slice/final.def"
-gds = "build/bin_slice/final.gds"
+def = "build/bin_slice/orfs/results/asap7/bin_slice/base/6_final.def"
+gds = "build/bin_slice/orfs/results/asap7/bin_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
