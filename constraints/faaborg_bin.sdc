@@ -35,7 +35,9 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
 
 # PORT ELECTRICAL
 set_load 2 [get_ports {prim_ready apb_prdata* apb_pready apb_pslverr}]
-set_load 4 [get_ports {axi_aw* axi_w* axi_bready}]
+set axi_outputs [get_ports {axi_awvalid axi_awaddr* axi_awid axi_awlen* axi_awsize* axi_awburst* \
+  axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}]
+set_load 4 $axi_outputs
 set_load 4 [get_ports scan_out*]
 
 # Timing views are written without the driver, because the abstract would count
@@ -56,7 +58,6 @@ set_output_delay {*}$core_ref -min 0 [get_ports prim_ready]
 
 # AXI4 WRITE MASTER
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid axi_bresp*}]
-set axi_outputs [get_ports {axi_aw* axi_w* axi_bready}]
 set_input_delay {*}$core_ref -max 400 $axi_inputs
 set_input_delay {*}$core_ref -min 0 $axi_inputs
 set_output_delay {*}$core_ref -max 445 $axi_outputs
@@ -76,10 +77,26 @@ if {$core_period > 5000} {
 } else {
   set scan_delay 450
 }
-set_input_delay {*}$core_ref -max $scan_delay [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_ref -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_ref -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$core_ref -min 0 [get_ports scan_out*]
+# The top's first chain holds the APB domain's flops, so its ports count
+# against apb_clk.
+set apb_scan_in [get_ports {scan_in[0]}]
+set apb_scan_out [get_ports {scan_out[0]}]
+set core_scan_in {scan_en}
+set core_scan_out {}
+for {set port 1} {$port < [llength [get_ports scan_in*]]} {incr port} {
+  lappend core_scan_in "scan_in\[$port\]"
+  lappend core_scan_out "scan_out\[$port\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core_ref -max $scan_delay $core_scan_in
+set_input_delay {*}$core_ref -min 0 $core_scan_in
+set_output_delay {*}$core_ref -max $scan_delay $core_scan_out
+set_output_delay {*}$core_ref -min 0 $core_scan_out
+set_input_delay {*}$apb_ref -max $scan_delay $apb_scan_in
+set_input_delay {*}$apb_ref -min 0 $apb_scan_in
+set_output_delay {*}$apb_ref -max $scan_delay $apb_scan_out
+set_output_delay {*}$apb_ref -min 0 $apb_scan_out
 
 # RESETS
 # The three reset pins are asynchronous. Each is caught by a two-flop
