@@ -1,37 +1,91 @@
 # TOP LEVEL: faaborg_bin with eight hardened slices and 35 SRAM macros
 
-TOP_FLOW := flow/faaborg_bin
-TOP_SCAN_RTL := $(SLICE_RTL) $(TOP_RTL)
+TOP_FLOW  := flow/faaborg_bin
+TOP_FILES := $(SLICE_RTL) $(filter-out $(SLICE_RTL),$(TOP_RTL))
 
-# SRAM VIEWS
-TOP_MACROS    := fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64
-TOP_MACRO_LEF := $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
-TOP_MACRO_LIB := $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+# SRAM AND SLICE VIEWS
+# The slice is timed by the views that the slice flow writes from its layout.
+# They are named by absolute path, so the top takes them as they stand and
+# never starts the slice flow.
+TOP_MACROS      := fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64
+TOP_MACRO_LIBS  := $(foreach macro,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+SLICE_VIEWS     ?= $(CURDIR)/$(SLICE_BUILD)/abstract
+SLICE_VIEW_LEF  := $(SLICE_VIEWS)/bin_slice.lef
+SLICE_VIEW_SLOW := $(SLICE_VIEWS)/bin_slice_slow.lib
+SLICE_VIEW_FAST := $(SLICE_VIEWS)/bin_slice_fast.lib
+TOP_LAYOUT_VARS := SLICE_VIEWS=$(SLICE_VIEWS)
 
-# SLICE VIEWS
-# The slice flow's abstract is used once it exists. Until then a stand-in is
-# made from the slice's placed database, under build/ only.
-SLICE_VIEWS ?= $(SLICE_BUILD)/abstract
-ifeq ($(wildcard $(SLICE_VIEWS)/bin_slice.lef),)
-SLICE_VIEWS := $(TOP_BUILD)/slice_placeholder
-endif
-export SLICE_LEF      := $(CURDIR)/$(SLICE_VIEWS)/bin_slice.lef
-export SLICE_LIB_SLOW := $(CURDIR)/$(SLICE_VIEWS)/bin_slice_slow.lib
-export SLICE_LIB_FAST := $(CURDIR)/$(SLICE_VIEWS)/bin_slice_fast.lib
-
-fast_libs = $(subst _SS_,_FF_,$(1))
-
-$(TOP_BUILD)/slice_placeholder/bin_slice.lef: $(SLICE_RESULTS)/3_place.odb
-	DB=$< OUT=$(dir $@) CORNER=slow MODE_SDC=constraints/bin_slice_func.sdc LIBERTY="$(SYNTH_CELL_LIBS)" \
-	  $(LAYOUT_SHELL) $(TOP_FLOW)/slice_placeholder.tcl > $(dir $@)slow.log 2>&1 || (mkdir -p $(dir $@); tail $(dir $@)slow.log; exit 1)
-	DB=$< OUT=$(dir $@) CORNER=fast MODE_SDC=constraints/bin_slice_func.sdc LIBERTY="$(call fast_libs,$(SYNTH_CELL_LIBS))" \
-	  $(LAYOUT_SHELL) $(TOP_FLOW)/slice_placeholder.tcl > $(dir $@)fast.log 2>&1
-
-slice-placeholder: $(TOP_BUILD)/slice_placeholder/bin_slice.lef
+.PHONY: synth-top floorplan-top place-top cts-top grt-top report-top picture-top early-top
 
 # TOP SYNTHESIS
-# The slice stays a black box, timed by its own view.
+# The slice stays a black box.
 synth-top: $(TOP_BUILD)/synth/faaborg_bin.v
 
-$(TOP_BUILD)/synth/faaborg_bin.v: $(TOP_SCAN_RTL) constraints/faaborg_bin.sdc tools/synth.tcl $(SLICE_LIB_SLOW)
-	$(call synthesize,faaborg_bin,$(TOP_SCAN_RTL),constraints/faaborg_bin.sdc,$@,bin_slice,$(TOP_MACRO_LIB) $(SLICE_LIB_SLOW))
+$(TOP_BUILD)/synth/faaborg_bin.v: $(TOP_FILES) constraints/faaborg_bin.sdc tools/synth.tcl $(SLICE_VIEW_SLOW)
+	$(call synthesize,faaborg_bin,$(TOP_FILES),constraints/faaborg_bin.sdc,$@,bin_slice,$(TOP_MACRO_LIBS) $(SLICE_VIEW_SLOW))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/faaborg_bin.v
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: constraints/faaborg_bin.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# TOP LAYOUT
+# Each stamp clears its stage's results and the later ones when the stage's
+# scripts, settings or the slice views change.
+$(TOP_BUILD)/stamps/floorplan: $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_floorplan.tcl $(TOP_FLOW)/macros.tcl \
+    $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_pdn.tcl flow/common/scan_swap.tcl \
+    flow/common/m6_reserve.tcl flow/common/pre_floorplan.tcl constraints/faaborg_bin.sdc \
+    $(SLICE_VIEW_LEF) $(SLICE_VIEW_SLOW) $(SLICE_VIEW_FAST)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
+	mkdir -p $(dir $@) && touch $@
+
+$(TOP_BUILD)/stamps/place: $(TOP_BUILD)/stamps/floorplan $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl \
+    flow/common/scan_stitch.tcl
+	rm -f $(TOP_RESULTS)/[3-6]_*
+	touch $@
+
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl
+	rm -f $(TOP_RESULTS)/[4-6]_*
+	touch $@
+
+TOP_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+
+floorplan-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/floorplan
+	$(call layout,faaborg_bin,$(TOP_RESULTS)/2_floorplan.odb) $(TOP_LAYOUT_VARS)
+
+place-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/place
+	$(call layout,faaborg_bin,$(TOP_RESULTS)/3_place.odb) $(TOP_LAYOUT_VARS)
+	DB=$(TOP_RESULTS)/3_place.odb DEF=$(TOP_BUILD)/placed.def $(LAYOUT_SHELL) flow/common/export_def.tcl
+
+cts-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/cts
+	$(call layout,faaborg_bin,$(TOP_RESULTS)/4_cts.odb) $(TOP_LAYOUT_VARS)
+
+grt-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/cts
+	$(call layout,faaborg_bin,$(TOP_RESULTS)/5_1_grt.odb) $(TOP_LAYOUT_VARS)
+
+# TOP REPORTS
+# The slices count by the cell area of the slice's own placed layout.
+SLICE_CELL_AREA = $(shell sed -n 's/^cell_area_um2 //p' $(SLICE_BUILD)/reports/placed/summary.txt)
+
+report-top:
+	DB=$(TOP_RESULTS)/3_place.odb REPORTS=$(TOP_BUILD)/reports/placed MODE_SDC=constraints/faaborg_bin_func.sdc \
+	  SLICE_CELL_AREA=$(SLICE_CELL_AREA) LIBERTY="$(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_VIEW_SLOW)" \
+	  $(LAYOUT_SHELL) $(TOP_FLOW)/report_top.tcl
+
+early-top:
+	signoff run signoff/faaborg_bin.toml --early $(TOP_BUILD)/placed.def
+
+# PICTURES
+TOP_PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(TOP_MACROS),$(ASAP7_LEF)/$(macro).lef) $(SLICE_VIEW_LEF)
+
+picture-top:
+	DB=$(TOP_RESULTS)/3_place.odb DEF=$(TOP_BUILD)/placed.def $(LAYOUT_SHELL) flow/common/export_def.tcl
+	LEFS="$(TOP_PICTURE_LEFS)" DEF=$(TOP_BUILD)/placed.def RESOLUTION=0.25 \
+	  LAYOUT_IMAGE=$(TOP_BUILD)/placed.png CONGESTION_IMAGE=$(TOP_BUILD)/congestion.png \
+	  CONGESTION_REPORT=$(TOP_BUILD)/reports/congestion.rpt QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(THREADS) $(TOP_FLOW)/picture.tcl

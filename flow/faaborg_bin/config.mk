@@ -1,0 +1,80 @@
+export DESIGN_NAME     = faaborg_bin
+export DESIGN_NICKNAME = faaborg_bin
+export PLATFORM        = asap7
+
+FLOW_LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT   := $(abspath $(FLOW_LEVEL_DIR)/../..)
+export COMMON_DIR := $(PROJECT_ROOT)/flow/common
+export TOP_DIR    := $(FLOW_LEVEL_DIR)
+
+# SOURCES
+export VERILOG_FILES       = $(PROJECT_ROOT)/rtl/top/faaborg_bin.sv
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/faaborg_bin/synth/faaborg_bin.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/faaborg_bin.sdc
+export FLOW_SDC            = $(SDC_FILE)
+
+# MACROS
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/bin_slice/abstract
+SRAMS        = fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64
+SRAM_LIBS    = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(SLICE_VIEWS)/bin_slice.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/bin_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/bin_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/bin_slice_fast.lib
+
+# FLOORPLAN
+# The die is derived from the slice outline and the bands around the row; the
+# specification's floorplan gives the sizes. macros.tcl places every macro.
+export DIE_AREA            = 0 0 457.92 233.28
+export CORE_AREA           = 1.08 1.08 456.84 232.2
+export SLICE_ORIGIN        = 47.952 17.28
+export SLICE_CHANNEL       = 3.024
+export LIST_PIN_CHANNEL    = 6.0
+export PRE_FLOORPLAN_TCL   = $(COMMON_DIR)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export TAPCELL_TCL         = $(TOP_DIR)/tapcell.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# M6 RESERVATION
+# Every third M6 track over the height of the slice row, across the die.
+export M6_RESERVE_AREA = 0 17.28 457.92 172.8
+
+# POWER GRID
+export PDN_TCL      = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
+
+# SCAN
+# Synchronizer stages stay off the chains.
+export SCAN_EXCLUDE       = *sync_stage*
+export TOP_SCAN_CHAINS   := $(shell sed -n 's/.*TOP_SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' $(PROJECT_ROOT)/rtl/common/faaborg_pkg.sv)
+export SLICE_SCAN_CHAINS := $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' $(PROJECT_ROOT)/rtl/common/faaborg_pkg.sv)
+export SCAN_MAX_LENGTH    = 450
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.70
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(TOP_DIR)/pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+
+# CLOCK TREE AND REPAIR
+export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+export TNS_END_PERCENT        = 100
+export SKIP_REPORT_METRICS    = 1

@@ -1,0 +1,49 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# M5 and M7 are both vertical, so M6 straps join them. M6 is reserved over the
+# height of the slice row, so its straps lie only in the broadcast band below
+# the row and in the list band above it. M5 straps run the full height of the
+# west and east columns and reach both bands.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $units}]
+set core_top [expr {double([$core yMax]) / $units}]
+lassign $::env(SLICE_ORIGIN) row_x row_y
+set row_top [expr {$row_y + [[[ord::get_db] findMaster bin_slice] getHeight] / double($units)}]
+set m6_pitch 5.4
+set m6_below [expr {int(($row_y - $core_bottom - 1.0) / $m6_pitch)}]
+set m6_above [expr {int(($core_top - $row_top - 1.0) / $m6_pitch)}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $m6_pitch \
+  -offset 0.5 -number_of_straps [expr {2 * $m6_below}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $m6_pitch \
+  -offset [expr {$row_top - $core_bottom + 0.5}] -number_of_straps [expr {2 * $m6_above}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMS
+# Their supply rails are on M4, under the top's M5 straps.
+define_pdn_grid -name srams -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# SLICES
+# The slice's supply pins are single-track M6 wires, reached by the M7 straps.
+define_pdn_grid -name slices -macro -cells {bin_slice} -voltage_domains CORE -grid_over_pg_pins
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

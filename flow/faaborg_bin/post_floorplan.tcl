@@ -1,0 +1,1 @@
+source [file join $::env(COMMON_DIR) scan_swap.tcl]

@@ -1,0 +1,1 @@
+source [file join $::env(COMMON_DIR) m6_reserve.tcl]
