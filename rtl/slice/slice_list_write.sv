@@ -520,7 +520,9 @@ module slice_list_write
 
   // CHECKS
   // The line states are read here from the bin arrays, not from the lookup
-  // flops that the logic uses, so a wrong lookup shows as a failure.
+  // flops that the logic uses, so a wrong lookup shows as a failure. An
+  // unknown reset counts as asserted, since the reset is X in simulation
+  // until the synchronizer has filled.
   logic [3:0] line_blocked;
   logic       lines_blocked;
 
@@ -531,30 +533,30 @@ module slice_list_write
     lines_blocked = |line_blocked;
   end
 
-  perf_issue_check : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  perf_issue_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     perf_issue == $past(active & ~stall_q));
 
-  perf_stall_check : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  perf_stall_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     perf_stall == $past(active & stall_q & lines_blocked));
 
-  perf_lost_check : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  perf_lost_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     perf_lost == $past(active & stall_q & ~lines_blocked));
 
-  perf_one_check : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  perf_one_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !$past(active) || ((2'(perf_issue) + 2'(perf_stall) + 2'(perf_lost)) == 2'd1));
 
-  perf_idle_check : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  perf_idle_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     $past(active) || !(perf_issue | perf_stall | perf_lost));
 
-  stall_check : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  stall_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !(active & stall_q) || lines_blocked);
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    lookup_check : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    lookup_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
       !(head_valid_q | flush_run_q) ||
         (head_busy_q[b] == busy_q[b][flush_run_q ? flush_block_q[b] : head_q.block]));
 
-    slot_check : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    slot_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
       !slot_valid_q[b] || (slot_busy_q[b] == busy_q[b][slot_block_q[b]]));
   end
 
