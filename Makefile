@@ -10,7 +10,7 @@ TOP_RESULTS   := $(TOP_BUILD)/orfs/results/asap7/faaborg_bin/base
 
 STEP_LOOP_REGISTERS := u_walker.value_q*/CLK u_walker.row_value_q*/CLK
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice abstract-slice check-slice early-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice finish-slice abstract-slice check-slice early-slice
 
 # SLICE SYNTHESIS
 synth-slice: $(SLICE_BUILD)/synth/bin_slice.v
@@ -68,6 +68,9 @@ grt-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 
 route-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 	$(call layout,bin_slice,$(SLICE_RESULTS)/5_route.odb)
+
+finish-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
+	$(call layout,bin_slice,$(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v)
 
 # The top takes the slice's views from its placed database until the slice is routed.
 abstract-slice: $(SLICE_BUILD)/abstract/bin_slice.lef

@@ -66,3 +66,19 @@ the router anything it cannot close. The router ended with no violation::
 
 Of the 2,083 signal segments on M6 in the routed DEF, none lies on a reserved
 track, and no M5 to M6 via stands on one. Timing after extraction was not run.
+
+Sign-off timing (run 007)
+-------------------------
+
+The routed slice was finished (fill, final report, GDS merge) and given to
+sign-off with ``--only slack,electrical,clocks``, which extracts afresh and
+times both modes at every corner::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        30 of 30 items passed
+  PASS  clocks       10 of 10 items passed
+  figures: period_ns=0.8889 setup_slack_ns=0.023657 hold_slack_ns=0.005083
+
+The 5 ps of hold is about what flat timing loses inside a block, so the top's
+flat run must be watched there. The chains of this layout are still over 450
+flops, which sign-off does not judge.

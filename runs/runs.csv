@@ -5,3 +5,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 004,bin_slice,place,8.6,0,15.9,,,3850.0,58.1,slice_id with a 10 ps token delay; early sign-off PARTIAL with every check passed
 005,bin_slice,global route,15.5,0,10.0,0,,4178.7,63.1,after the tree and repair; hold at FF; 4570 hold buffers; IR 0.79% at TT
 006,bin_slice,detailed route,,,,0,0,4178.7,63.1,router clean in 6 s; no signal wire or via on a reserved M6 track (2083 M6 segments)
+007,bin_slice,final (sign-off slack),23.7,0,5.1,0,0,4178.7,63.1,sign-off slack/electrical/clocks PASS in both modes and corners on extracted parasitics
