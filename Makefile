@@ -72,13 +72,16 @@ route-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 finish-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 	$(call layout,bin_slice,$(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v)
 
-# The top takes the slice's views from its placed database until the slice is routed.
+# The top takes the slice's views from its final layout once it exists, and
+# from the placed database before that.
+SLICE_ABSTRACT_STAGE := $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,3_place)
+
 abstract-slice: $(SLICE_BUILD)/abstract/bin_slice.lef
 
-$(SLICE_BUILD)/abstract/bin_slice.lef: $(SLICE_RESULTS)/3_place.odb constraints/bin_slice.sdc flow/common/abstract.tcl
-	DB=$(SLICE_RESULTS)/3_place.odb VIEWS=$(SLICE_BUILD)/abstract DESIGN=bin_slice CORNER=fast \
+$(SLICE_BUILD)/abstract/bin_slice.lef: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb constraints/bin_slice.sdc flow/common/abstract.tcl
+	DB=$< SPEF=$(SLICE_RESULTS)/6_final.spef VIEWS=$(SLICE_BUILD)/abstract DESIGN=bin_slice CORNER=fast \
 	  MODE_SDC=constraints/bin_slice_func.sdc LIBERTY="$(FAST_CELL_LIBS)" $(LAYOUT_SHELL) flow/common/abstract.tcl
-	DB=$(SLICE_RESULTS)/3_place.odb VIEWS=$(SLICE_BUILD)/abstract DESIGN=bin_slice CORNER=slow \
+	DB=$< SPEF=$(SLICE_RESULTS)/6_final.spef VIEWS=$(SLICE_BUILD)/abstract DESIGN=bin_slice CORNER=slow \
 	  MODE_SDC=constraints/bin_slice_func.sdc LIBERTY="$(SYNTH_CELL_LIBS)" $(LAYOUT_SHELL) flow/common/abstract.tcl
 
 check-slice:

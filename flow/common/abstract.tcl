@@ -7,9 +7,15 @@ foreach lib $::env(LIBERTY) {
 }
 read_db $::env(DB)
 set ::timing_view 1
+set routed [expr {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]}]
+set ::clock_tree_built $routed
 read_sdc $::env(MODE_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEWS)
