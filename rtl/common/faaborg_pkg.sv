@@ -5,8 +5,8 @@ package faaborg_pkg;
   localparam int BINS_PER_CYCLE    = 4;
   localparam int NUM_SLICES        = 8;
   localparam int PKT_DEPTH         = 4;   // covers the credit round trip at one packet per two cycles
-  localparam int SLICE_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS   = 24;
+  localparam int SLICE_SCAN_CHAINS = 16;  // 6,134 flops at first synthesis, at most 450 a chain
+  localparam int TOP_SCAN_CHAINS   = 40;  // about 16,000 flops in two clock domains
   localparam int SCAN_PORTS        = TOP_SCAN_CHAINS + NUM_SLICES * SLICE_SCAN_CHAINS;
 
   // FIELD WIDTHS
