@@ -31,7 +31,7 @@ west      M4     prim_valid, prim_data[159:0], prim_ready, toward the geometry
                  stage
 east      M4     axi_aw*, axi_w*, axi_b*, toward the fabric
 north     M5     apb_p*, core_clk, apb_clk, core_rst_n, apb_rst_n,
-                 fabric_rst_n, scan_en, scan_in[103:0], scan_out[103:0]
+                 fabric_rst_n, scan_en, scan_in[167:0], scan_out[167:0]
 top face  M9     VDD, VSS
 ========  =====  =============================================================
 

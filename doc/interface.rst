@@ -48,9 +48,9 @@ apb_prdata    out  32     apb_clk   read data
 apb_pready    out  1      apb_clk   access complete
 apb_pslverr   out  1      apb_clk   access failed, valid with apb_pready
 scan_en       in   1      (shift)   0 in func mode, 1 in shift
-scan_in       in   104    (shift)   chain inputs, 24 top chains then 10 per
+scan_in       in   168    (shift)   chain inputs, 40 top chains then 16 per
                                     slice
-scan_out      out  104    (shift)   chain outputs, in the same order
+scan_out      out  168    (shift)   chain outputs, in the same order
 ============  ===  =====  ========  ==========================================
 
 All AXI outputs and prim_ready come straight from flops.
@@ -391,8 +391,7 @@ lw_mask     out  8      half select of macro b at [2b+1:2b], bit 0 for bits
 lw_entry    out  128    entry for macro b at [32b+31:32b]
 dq_valid    out  4      pulse, a line of macro b is ready to drain
 dq_block    out  20     its local block lb at [5b+4:5b]
-dq_count    out  12     at [3b+2:3b]: 4 for a full line, 0 to 3 for a flush
-                        line with that many entries
+dq_flush    out  4      bit b: the requested line of macro b is a flush line
 da_valid    in   4      free notice, the line of macro b at da_block was read
                         (row 0)
 da_block    in   20     local block at [5b+4:5b]
@@ -402,16 +401,19 @@ perf_issue  out  1      pulse, a block was issued
 perf_stall  out  1      pulse, active and stalled
 perf_lost   out  1      pulse, active, neither issued nor stalled
 scan_en     in   1      shift enable
-scan_in     in   10     chain inputs
-scan_out    out  10     chain outputs
+scan_in     in   16     chain inputs
+scan_out    out  16     chain outputs
 ==========  ===  =====  =======================================================
 
-A bin never has more than one line in flight. While its line is busy, from
-dq_valid with count 4 until da_valid, no entry is written for it. After a
-flush marker and every earlier entry, the slice requests a line for each of
-its 128 bins as it becomes free, with the count of entries in it, resets the
-counts, and then pulses flush_done. The top's credit counter for each slice
-starts at PKT_DEPTH (2).
+A bin never has more than one line in flight. While its line is busy, from a
+full line's dq_valid until da_valid, no entry is written for it. After a
+flush marker and every earlier entry, the slice takes each of its 128 bins as
+its line becomes free, writes null entries into every position of the line
+that holds no entry (a whole row at once, with lw_mask 11, where both halves
+are empty), requests the line with dq_flush set, resets the count, and then
+pulses flush_done. Every requested line is therefore complete in the macro,
+and the drain never edits a line. The top's credit counter for each slice
+starts at PKT_DEPTH (4).
 
 Packet
 ------

@@ -204,10 +204,10 @@ A write of FLUSH ends a pass. The unit then
 2. sends a flush marker to the slices behind every accepted primitive, in the
    same packet stream, so it stays in order;
 3. in each slice, waits until every earlier entry is written and then, for
-   each of its 128 bins, waits until the bin's line is free and requests its
-   line with the count of entries in it (0 to 3);
-4. writes each of these 1,024 flush lines, padded with null entries, at the
-   bin's current offset, even when it holds no entry;
+   each of its 128 bins, waits until the bin's line is free, writes null
+   entries into the rest of the line and requests it as a flush line;
+4. writes each of these 1,024 flush lines at the bin's current offset, even
+   when it holds no entry;
 5. waits for the B response of every write;
 6. clears the offset table (256 cycles);
 7. sets DONE and opens the link again.
@@ -235,7 +235,7 @@ are those that the floorplan scripts find by query.
   reserved and oversized primitives.
 - ``u_bcast`` (``broadcast``) sends each 527-bit packet to all eight slices
   as two 264-bit beats on consecutive cycles. It holds a credit counter per
-  slice, starting at PKT_DEPTH (2), and sends only when every slice has a
+  slice, starting at PKT_DEPTH (4), and sends only when every slice has a
   credit.
 - ``u_slice_0`` to ``u_slice_7`` (``bin_slice``) hold the ownership filter,
   start values, walker, classifier, and the list writer with one pending slot
@@ -680,12 +680,12 @@ Scan
   flops each, under the 500 limit. No chain crosses a partition.
 - Chains are stitched by location after the first global placement and never
   end on a synchronizer's first stage.
-- The slice has SLICE_SCAN_CHAINS (10) chains, which allows up to 4,500
-  flops. The top has TOP_SCAN_CHAINS (24) of its own, one or more of them in
-  the apb_clk domain, which allows up to 10,800 flops. Both counts are set
-  again from the first synthesis.
+- The slice has SLICE_SCAN_CHAINS (16) chains for its 6,126 flops, about
+  383 a chain. The top has TOP_SCAN_CHAINS (40) of its own for about 13,100
+  flops, one or more of them in the apb_clk domain. Both counts were set from
+  the first synthesis, at which ten and 24 chains gave 614 flops a chain.
 - Scan ports are declared in the RTL at both levels. The top has SCAN_PORTS
-  (104) inputs and outputs, and each slice's chains are wired to their own
+  (168) inputs and outputs, and each slice's chains are wired to their own
   top ports.
 - A scan shift simulation runs through every chain at both levels.
 
