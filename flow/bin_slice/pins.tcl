@@ -32,12 +32,11 @@ set spans [list \
   [list 0.755 0.96]]
 for {set macro 0} {$macro < 4} {incr macro} {
   set bits {}
-  lappend bits "lw_en\[$macro\]" "dq_valid\[$macro\]" "da_valid\[$macro\]"
+  lappend bits "lw_en\[$macro\]" "dq_valid\[$macro\]" "dq_flush\[$macro\]" "da_valid\[$macro\]"
   for {set bit 0} {$bit < 6} {incr bit} { lappend bits "lw_row\[[expr {6 * $macro + $bit}]\]" }
   for {set bit 0} {$bit < 2} {incr bit} { lappend bits "lw_mask\[[expr {2 * $macro + $bit}]\]" }
   for {set bit 0} {$bit < 32} {incr bit} { lappend bits "lw_entry\[[expr {32 * $macro + $bit}]\]" }
   for {set bit 0} {$bit < 5} {incr bit} { lappend bits "dq_block\[[expr {5 * $macro + $bit}]\]" "da_block\[[expr {5 * $macro + $bit}]\]" }
-  for {set bit 0} {$bit < 3} {incr bit} { lappend bits "dq_count\[[expr {3 * $macro + $bit}]\]" }
   lassign [lindex $spans $macro] from to
   set_io_pin_constraint -pin_names $bits -region [edge_span top [expr {$from * $width}] [expr {$to * $width}]]
 }
