@@ -1,7 +1,7 @@
-# Each SRAM clock pin joins the net of the nearest ungated leaf buffer of the
+# Each SRAM clock pin joins the output net of the nearest ungated buffer of the
 # register tree. A list macro joins the net one level nearer the root, so it
-# is clocked about one buffer delay (near 50 ps) ahead of the slice flops that
-# write it and of the drain flops that read it, and its hold is met by skew.
+# is clocked ahead of the slice flops that write it and of the drain flops
+# that read it, and its hold is met by skew.
 
 set block [ord::get_db_block]
 
@@ -30,27 +30,22 @@ proc nets_to_root {buffer} {
   return {}
 }
 
-# LEAF BUFFERS OF THE CORE TREE
-set leaves {}
+# UNGATED TREE BUFFERS
+# Nearly every register sits behind a clock gate, so the SRAMs hang on the
+# ungated part of the tree that feeds the gates. A pin there arrives earlier
+# than the gated registers by about the gate and its subtree.
+set taps {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getSourceType] ne "TIMING"} continue
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
   set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || ![[$output getNet] getSigType] eq "CLOCK"} continue
-  set clocks_registers 0
-  foreach term [[$output getNet] getITerms] {
-    if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "CLK" && [string match *DF* [[[$term getInst] getMaster] getName]]} {
-      set clocks_registers 1
-      break
-    }
-  }
-  if {!$clocks_registers} continue
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   set path [nets_to_root $inst]
   if {![llength $path] || [[lindex [[lindex $path end] getBTerms] 0] getName] ne "core_clk"} continue
   lassign [$inst getLocation] x y
-  lappend leaves [list $inst $x $y [$output getNet] $path]
+  lappend taps [list $inst $x $y [$output getNet] $path]
 }
-if {![llength $leaves]} {
-  utl::error FLW 941 "clock: no ungated leaf buffer of core_clk found"
+if {![llength $taps]} {
+  utl::error FLW 941 "clock: no ungated buffer of core_clk found"
 }
 
 # SRAM CLOCK PINS
@@ -62,7 +57,7 @@ foreach entry $::sram_clock_pins {
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  foreach leaf $leaves {
+  foreach leaf $taps {
     lassign $leaf buffer x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < [lindex $best 0]} {

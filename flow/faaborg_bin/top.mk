@@ -15,7 +15,7 @@ SLICE_VIEW_SLOW := $(SLICE_VIEWS)/bin_slice_slow.lib
 SLICE_VIEW_FAST := $(SLICE_VIEWS)/bin_slice_fast.lib
 TOP_LAYOUT_VARS := SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top report-top picture-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top report-top congestion-top hold-top picture-top early-top
 
 # TOP SYNTHESIS
 # The slice stays a black box.
@@ -78,6 +78,17 @@ report-top:
 early-top:
 	signoff run signoff/faaborg_bin.toml --early $(TOP_BUILD)/placed.def
 
+# CONGESTION AND SRAM HOLD
+congestion-top:
+	mkdir -p $(TOP_BUILD)/reports/grt
+	DB=$(TOP_RESULTS)/3_place.odb CONGESTION_REPORT=$(TOP_BUILD)/reports/grt/congestion.rpt \
+	  $(LAYOUT_SHELL) $(TOP_FLOW)/congestion.tcl
+
+hold-top:
+	DB=$(TOP_RESULTS)/3_place.odb MODE_SDC=constraints/faaborg_bin_func.sdc LIST_CLOCK_EARLY=50 HOLD_BUFFER_DELAY=10 \
+	  LIBERTY="$(call fast_libs,$(SYNTH_CELL_LIBS)) $(TOP_MACRO_LIBS) $(SLICE_VIEW_FAST)" \
+	  $(LAYOUT_SHELL) $(TOP_FLOW)/hold_estimate.tcl
+
 # PICTURES
 TOP_PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -85,7 +96,5 @@ TOP_PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 
 picture-top:
 	DB=$(TOP_RESULTS)/3_place.odb DEF=$(TOP_BUILD)/placed.def $(LAYOUT_SHELL) flow/common/export_def.tcl
-	LEFS="$(TOP_PICTURE_LEFS)" DEF=$(TOP_BUILD)/placed.def RESOLUTION=0.25 \
-	  LAYOUT_IMAGE=$(TOP_BUILD)/placed.png CONGESTION_IMAGE=$(TOP_BUILD)/congestion.png \
-	  CONGESTION_REPORT=$(TOP_BUILD)/reports/congestion.rpt QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -threads $(THREADS) $(TOP_FLOW)/picture.tcl
+	LEFS="$(TOP_PICTURE_LEFS)" DEF=$(TOP_BUILD)/placed.def RESOLUTION=0.25 LAYOUT_IMAGE=$(TOP_BUILD)/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(TOP_FLOW)/picture.tcl
