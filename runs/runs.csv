@@ -6,3 +6,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 005,bin_slice,global route,15.5,0,10.0,0,,4178.7,63.1,after the tree and repair; hold at FF; 4570 hold buffers; IR 0.79% at TT
 006,bin_slice,detailed route,,,,0,0,4178.7,63.1,router clean in 6 s; no signal wire or via on a reserved M6 track (2083 M6 segments)
 007,bin_slice,final (sign-off slack),23.7,0,5.1,0,0,4178.7,63.1,sign-off slack/electrical/clocks PASS in both modes and corners on extracted parasitics
+008,faaborg_bin,place,-1400.8,-666113.5,19.7,,,14565.8,55.5,first top placement; drains and setup spread into both columns; 10325 repair buffers
+009,faaborg_bin,place,-626.9,-276205.2,16.2,22489,,13828.7,51.8,list band 28 um and macro halo 1.08 um; overflow from a global route of the placed design
+010,faaborg_bin,place,,,,,,,,stopped at pin placement: scan ports changed in the package during the run
