@@ -2,14 +2,13 @@
 faaborg-bin design review
 =========================
 
-The plan was reviewed twice before design work, by reviewers who had no part
-in it and were given only the requirements and the plan. Both reviews were
-done by reading: the reviewers worked concrete cases through the plan and
-recomputed its budgets, and no flow or simulation was run. The first review
-found R1 to R9, the second cases 1 to 5. Every fix below is now part of the
-specification and the interface document. The tests are runs of the top-level
-testbench (``+test=NAME``) and the layout runs are recorded with the other
-runs of the project.
+The plan was reviewed twice before design work. Each review was given only
+the requirements and the plan, and was done by reading: concrete cases were
+worked through the plan and its budgets recomputed, and no flow or simulation
+was run. The first review found R1 to R9, the second cases 1 to 5. Every fix
+below is now part of the specification and the interface document. The tests
+are runs of the top-level testbench (``+test=NAME``), and the layout runs are
+recorded with the other runs of the project.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +131,36 @@ runs of the project.
      - bin_tests_per_cycle divides issued bin tests by the elapsed cycles of
        a measured window in which every slice always has a primitive waiting.
      - +test=workload
+
+
+Later findings
+==============
+
+These were found after the reviews, by the model's self-test and by the first
+synthesis. Each changed the design and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A line from (100,100) to (300,200) px with w = 100 px covers bin
+       (6,5), but a box of w on both axes stops at bin row 4, because the
+       end edges lie w past the endpoints where the centre line has moved by
+       up to w on the minor axis.
+     - serious
+     - The box takes 2w on the line's minor axis.
+     - model self-test, +test=backpressure (mixed case)
+   * - L2
+     - The first synthesis of the top gave about 62,000 cells of its own,
+       over the 54,000 that the size limit allows, and 3,000 of them held a
+       copy of each line's entry count only to null the rest of a flush line.
+     - moderate
+     - The slice writes the null entries itself and flags the request as a
+       flush line, so the drain keeps one bit a line.
+     - every bench run with a flush, top synthesis cell count
