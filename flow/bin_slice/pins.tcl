@@ -27,8 +27,8 @@ proc edge_span {edge from to} {
 set quarter [expr {$width / 4}]
 set spans [list \
   [list 0.04 0.245] \
-  [list 0.255 0.46] \
-  [list 0.54 0.745] \
+  [list 0.255 0.455] \
+  [list 0.545 0.745] \
   [list 0.755 0.96]]
 for {set macro 0} {$macro < 4} {incr macro} {
   set bits {}
@@ -42,8 +42,9 @@ for {set macro 0} {$macro < 4} {incr macro} {
 }
 
 # CLOCK, RESET AND SCAN
+# Sixteen scan chains bring 35 pins here, which need 3.4 um at every second M5 track.
 set_io_pin_constraint -pin_names [port_bits $block {core_clk core_rst_n scan_*}] \
-  -region [edge_span top [expr {0.465 * $width}] [expr {0.535 * $width}]]
+  -region [edge_span top [expr {0.46 * $width}] [expr {0.54 * $width}]]
 
 # BROADCAST, CREDITS AND COUNTERS
 set_io_pin_constraint -pin_names [port_bits $block {pkt_* slice_id* flush_done perf_*}] \
