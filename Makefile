@@ -10,7 +10,7 @@ TOP_RESULTS   := $(TOP_BUILD)/orfs/results/asap7/faaborg_bin/base
 
 STEP_LOOP_REGISTERS := u_walker.value_q*/CLK u_walker.row_value_q*/CLK
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice finish-slice abstract-slice check-slice early-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice finish-slice abstract-slice check-slice early-slice picture-slice
 
 # SLICE SYNTHESIS
 synth-slice: $(SLICE_BUILD)/synth/bin_slice.v
@@ -91,4 +91,11 @@ check-slice:
 early-slice:
 	signoff run signoff/bin_slice.toml --early $(SLICE_BUILD)/placed.def
 
+picture-slice:
+	mkdir -p doc/images
+	LEFS="$(SYNTH_LEFS)" DEF=$(SLICE_RESULTS)/6_final.def RESOLUTION=0.3 IMAGE=doc/images/bin_slice.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl
+
 include flow/faaborg_bin/top.mk
+
+include tools/own.mk
