@@ -4,6 +4,12 @@ set partitions $::env(PARTITIONS)
 set unscanned_allowed $::env(UNSCANNED)
 file mkdir $out_dir
 
+foreach path [concat $::env(LEFS) $::env(NETLISTS)] {
+  if {![file exists $path]} {
+    puts "SCAN CHAINS FAIL: missing input $path"
+    exit 1
+  }
+}
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach netlist $::env(NETLISTS) { read_verilog $netlist }
 link_design $::env(TOP)
