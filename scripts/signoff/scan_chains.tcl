@@ -87,6 +87,7 @@ proc follow {start} {
 # REGISTERS
 set scan_flops [dict create]
 set unscanned {}
+set exempt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_register $master]} continue
@@ -97,7 +98,7 @@ foreach inst [$block getInsts] {
     foreach pattern $unscanned_allowed {
       if {[string match $pattern [$inst getName]]} { set allowed 1 }
     }
-    if {!$allowed} { lappend unscanned [$inst getName] }
+    if {$allowed} { incr exempt } else { lappend unscanned [$inst getName] }
   }
 }
 
@@ -179,7 +180,7 @@ verdict [expr {![llength $crossing]}] chain_domains \
 verdict [expr {![llength $off]}] chain_cover \
   "[dict size $scan_flops] scan flops, [llength $off] on no chain [lrange $off 0 4]"
 verdict [expr {![llength $unscanned]}] scan_flops \
-  "[llength $unscanned] registers without scan outside the exempt ones [lrange $unscanned 0 4]"
+  "$exempt exempt registers without scan ($unscanned_allowed), [llength $unscanned] others [lrange $unscanned 0 4]"
 
 # TESTBENCH FILES
 set file [open $out_dir/chains.txt w]
