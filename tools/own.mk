@@ -33,8 +33,8 @@ own-signoff:
 	echo "OWN SIGN-OFF PASS"
 
 # SCAN SHIFT
-# Cell models come from the Liberty files; the clock gates are modelled in the
-# scan testbench's folder, because Liberty gives them no function.
+# Cell models are read from the Liberty files. The clock gates have no function
+# there, so the scan testbench's folder models them.
 $(OWN_BUILD)/cells/cells.v: $(SYNTH_CELL_LIBS)
 	mkdir -p $(dir $@)
 	@TMPDIR=/tmp yosys -q -l $(basename $@).log \
@@ -74,6 +74,9 @@ define flat_timing
 	status=$$?; grep -E '^(PASS|FAIL|FLAT|clock |core_clk|apb_clk)' $(2)/$(3).log || tail -5 $(2)/$(3).log; exit $$status
 endef
 
+# The copy with the reserved M6 tracks filled is timed with its couplings to the
+# fill doubled at the slow corner and dropped at the fast one, for buses that
+# switch against and with the victim.
 # $(call m6_fill,DEF,LEFS,AREA,OUT)
 define m6_fill
 	mkdir -p $(dir $(4))
