@@ -98,6 +98,18 @@ set_input_delay {*}$apb_ref -min 0 $apb_scan_in
 set_output_delay {*}$apb_ref -max $scan_delay $apb_scan_out
 set_output_delay {*}$apb_ref -min 0 $apb_scan_out
 
+# Both modes hold scan_en constant, so its paths exist only in the layout flow,
+# which reads this file with scan_en free. It switches in shift mode alone,
+# whose 10 ns period leaves 7 ns after its input delay. Eight core periods less
+# the 450 ps input delay give 6.7 ns, so the flow never times these paths looser
+# than shift mode would, and hold stays on the launch edge. The flow has no
+# clock groups, so the paths into the asynchronous apb_clk are left out.
+if {![info exists scan_shift]} {
+  set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks core_clk]
+  set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks core_clk]
+  set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
+}
+
 # RESETS
 # The three reset pins are asynchronous. Each is caught by a two-flop
 # synchronizer, so only the wire to the first stage is bounded, to one core
@@ -111,6 +123,7 @@ set reset_stages [get_cells {
   u_reset.u_apb_sync.sync_stage1_reg*
   u_reset.u_apb_to_core.sync_stage1_reg*
 }]
+# Pin to first stage: one core period, no hold check
 set_max_delay $core_period -ignore_clock_latency \
   -from [get_ports {core_rst_n fabric_rst_n apb_rst_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n apb_rst_n}] -to $reset_stages
@@ -139,5 +152,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to 
 set_false_path -hold -from [get_clocks apb_clk] -to $command_registers
 
 set response_registers [get_cells {u_bridge.cmd_rdata* u_bridge.cmd_error*}]
+# Response held from the acknowledge: one core period, no hold check
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $response_registers
 set_false_path -hold -from [get_clocks core_clk] -to $response_registers
