@@ -65,8 +65,12 @@ export SCAN_MAX_LENGTH    = 450
 export PLACE_DENSITY                 = 0.70
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_DIR)/pre_place.tcl
+export BROADCAST_REGISTERS           = u_bcast.pkt_* u_bcast.second_beat*
+export BROADCAST_REGISTER_AREA       = 24.0 1.08 46.5 16.2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(TOP_DIR)/post_place.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 

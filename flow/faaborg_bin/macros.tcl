@@ -2,8 +2,7 @@
 # pins and reserved M6 tracks line up. Above each slice its four list macros
 # form two facing pairs: the first macro of a pair is mirrored, so the pins of
 # both face the pin channel that lies over the slice's list pins. The FIFO
-# macros stand at the north-west with their pins toward setup, and the offset
-# table at the north-east with its pins toward the AXI writer.
+# macros stand at the north-west with their pins toward setup.
 
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -11,6 +10,7 @@ set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $units}]
 set core_right [expr {double([$core xMax]) / $units}]
 set core_top [expr {double([$core yMax]) / $units}]
+set core_bottom [expr {double([$core yMin]) / $units}]
 
 proc size_of {inst units} {
   set master [$inst getMaster]
@@ -90,9 +90,12 @@ set tag_y [on_grid [expr {$data_y - 2.16 - $tag_height}] 2.16]
 put $tag $core_left $tag_y MY
 
 # OFFSET TABLE
+# The eight beat buses arrive at the writer in the north-east corner, so the
+# table stands in the south-east corner, its pins facing west up the column.
 set offset_table [dict get $srams fakeram_256x64]
 lassign [size_of $offset_table $units] offset_width offset_height
-put $offset_table [expr {$core_right - $offset_width}] $list_y R0
+set offset_y [on_grid [expr {$core_bottom + 1.08}] 2.16]
+put $offset_table [expr {$core_right - $offset_width}] $offset_y R0
 
 utl::info FLW 931 [format "slice row at %.3f %.3f, pitch %.3f, channel %.3f; list macros at y %.3f, pin channel %.3f, gaps %.3f" \
   $row_x $row_y $pitch $channel $list_y $pin_channel $gap]

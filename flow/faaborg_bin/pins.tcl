@@ -1,5 +1,5 @@
 # The primitive link enters on the west edge below the FIFO macros, AXI leaves
-# on the east edge below the offset table, and APB, clocks, resets and scan
+# on the east edge above the offset table, and APB, clocks, resets and scan
 # come from the north. Each slice's scan ports stand above that slice.
 
 set block [ord::get_db_block]
@@ -40,9 +40,11 @@ set_io_pin_constraint -pin_names [port_bits $block {prim_*}] \
   -region [format "left:%.3f-%.3f" 4.0 [expr {$fifo_bottom - 4.0}]]
 
 # EAST: AXI4
-set offset_bottom [expr {double([lowest_macro_edge $block fakeram_256x64]) / $units}]
+# Above the offset table, beside the writer.
+set offset_top [expr {double([[[ord::get_db] findMaster fakeram_256x64] getHeight] + [lowest_macro_edge $block fakeram_256x64]) / $units}]
+set height [expr {double([$die dy]) / $units}]
 set_io_pin_constraint -pin_names [port_bits $block {axi_*}] \
-  -region [format "right:%.3f-%.3f" 4.0 [expr {$offset_bottom - 4.0}]]
+  -region [format "right:%.3f-%.3f" [expr {$offset_top + 4.0}] [expr {$height - 4.0}]]
 
 # NORTH: APB, CLOCKS AND RESETS
 set_io_pin_constraint -pin_names [port_bits $block {apb_p* apb_clk apb_rst_n}] \

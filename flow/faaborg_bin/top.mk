@@ -43,7 +43,7 @@ $(TOP_BUILD)/stamps/floorplan: $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_floorplan.
 	mkdir -p $(dir $@) && touch $@
 
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/stamps/floorplan $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl \
-    flow/common/scan_stitch.tcl
+    $(TOP_FLOW)/pre_place.tcl $(TOP_FLOW)/post_place.tcl flow/common/scan_stitch.tcl
 	rm -f $(TOP_RESULTS)/[3-6]_*
 	touch $@
 
