@@ -9,3 +9,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 008,faaborg_bin,place,-1400.8,-666113.5,19.7,,,14565.8,55.5,first top placement; drains and setup spread into both columns; 10325 repair buffers
 009,faaborg_bin,place,-626.9,-276205.2,16.2,22489,,13828.7,51.8,list band 28 um and macro halo 1.08 um; overflow from a global route of the placed design
 010,faaborg_bin,place,,,,,,,,stopped at pin placement: scan ports changed in the package during the run
+011,faaborg_bin,place,-1621.2,-990010.2,25.0,,,11824.2,49.8,broadcast registers fixed in the south-west corner and the band blocked; repair_design only
+012,faaborg_bin,place,-324.1,-40638.8,,,,,,setup repair after detailed placement; scan_en still timed at the core period
+013,faaborg_bin,place,-135.4,-24723.3,,9647,,,,scan_en at shift-mode timing in the flow; overflow in the north-east corner
+014,faaborg_bin,place,-53.2,-3529.5,24.1,245,,10686.0,48.7,offset table in the south-east corner and AXI pins above it
