@@ -1,0 +1,756 @@
+// Test sequences of faaborg_bin_tb, one task per run.
+
+  // HELPERS
+  function automatic logic [159:0] point_at(input longint x, input longint y, input longint half,
+                                            input logic [3:0] pattern_select, input int id);
+    return link_word(pattern_select, PTYPE_POINT, 28'(id), x, y, half, 0, 0, 0);
+  endfunction
+
+  // a small point in the middle of bin (bx, by)
+  function automatic logic [159:0] point_in_bin(input int bx, input int by, input int id);
+    return point_at(longint'(bx) * BIN + BIN / 2, longint'(by) * BIN + BIN / 2, PIXEL, 4'd0, id);
+  endfunction
+
+  function automatic logic [159:0] full_screen(input int id);
+    return link_word(4'd0, PTYPE_TRIANGLE, 28'(id), 0, 0, 4095 * PIXEL, 0, 0, 4095 * PIXEL);
+  endfunction
+
+  task automatic send_random(input int count, input int size_px, inout int id);
+
+    repeat (count) begin
+      send(random_primitive(size_px, id));
+      id++;
+    end
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output logic [31:0] value);
+
+    reg_read(address, value);
+  endtask
+
+  // WORKLOAD
+  // The measured window uses triangles that lie beyond the target's lower right corner, so every
+  // bin of their box is none and no line fills, and no edge with A <= 0 ends a row. A window
+  // triangle has a box of 4x4 blocks, two blocks for each slice. Large ones ahead of it keep the
+  // walkers busy until the FIFO is full. From then on each word that the link takes replaces one
+  // that setup took, so the link's handshakes time the walkers exactly.
+  function automatic logic [159:0] beyond_corner(input longint near_px, input int id);
+    return link_word(4'd0, PTYPE_TRIANGLE, 28'(id), 4095 * PIXEL, near_px * PIXEL, near_px * PIXEL, 4095 * PIXEL,
+                     4095 * PIXEL, 4095 * PIXEL);
+  endfunction
+
+  task automatic test_workload();
+    int id;
+    int first, last, window_blocks;
+    longint first_cycle, end_cycle;
+    logic [31:0] issued, stalled, lost, beats;
+    real measured;
+    prim_setup setup;
+
+    id = 1;
+    $display("FIGURE workload_start_ns %0d", $time);
+
+    // sustained workload, AXI always ready
+    start_case("workload");
+    while (u_link.accepted.size() == pass_start)
+      @(negedge core_clk);
+    first_cycle = cycle;
+    finish_case();
+    end_cycle = u_axi.last_w_cycle;
+    read_counter(REG_ISSUE_COUNT, issued);
+    read_counter(REG_STALL_COUNT, stalled);
+    read_counter(REG_LOST_COUNT, lost);
+    read_counter(REG_BEAT_COUNT, beats);
+    $display("FIGURE walker_lost_cycles %0d", lost);
+    $display("FIGURE walker_stall_cycles %0d", stalled);
+    $display("FIGURE bin_tests_per_active_cycle %.2f",
+             issued + lost == 0 ? 0.0 : 32.0 * real'(issued) / real'(issued + lost));
+    $display("FIGURE axi_beats_per_cycle %.3f", real'(beats) / real'(end_cycle - first_cycle + 1));
+    if (lost != 0)
+      fail($sformatf("walker_lost_cycles %0d in the sustained workload, must be 0", lost));
+
+    // measured window
+    setup = new();
+    setup.build(beyond_corner(1540, 0), PATTERN_RESET, SCISSOR_RESET);
+    window_blocks = 0;
+    for (int s = 0; s < 8; s++)
+      window_blocks += setup.walk(s);
+    configure(SCISSOR_RESET, 10, 40'h00_4000_0000);
+    set_patterns(model.pattern);
+    clear_counters();
+    start_pass();
+    for (int i = 0; i < 30; i++)
+      send(beyond_corner(5, id++));
+    for (int i = 0; i < 500; i++)
+      send(beyond_corner(1540, id++));
+    wait_link_idle();
+    last  = u_link.accepted.size() - 1;
+    first = last;
+    while (first > pass_start + 30 && u_link.accepted_cycle[first] - u_link.accepted_cycle[first - 1] <= 4)
+      first--;
+    first += 8;
+    if (last - first < 100) begin
+      fail($sformatf("measured window: only %0d handshakes with the FIFO full", last - first));
+    end else begin
+      measured = 4.0 * real'(window_blocks) * real'(last - first) /
+                 real'(u_link.accepted_cycle[last] - u_link.accepted_cycle[first]);
+      $display("measured window: %0d primitives of %0d blocks in %0d cycles", last - first, window_blocks,
+               u_link.accepted_cycle[last] - u_link.accepted_cycle[first]);
+      $display("FIGURE bin_tests_per_cycle %.2f", measured);
+      $display("FIGURE bin_tests_per_cycle_measured %.2f", measured);
+      if (measured < 32.0)
+        fail($sformatf("measured window: %.2f bin tests per cycle, required 32", measured));
+    end
+    finish_pass("measured window");
+    read_counter(REG_LOST_COUNT, lost);
+    if (lost != 0)
+      fail($sformatf("measured window: %0d lost cycles", lost));
+    $display("FIGURE workload_end_ns %0d", $time);
+  endtask
+
+  // RANDOM BACK-PRESSURE
+  task automatic test_backpressure();
+    int id;
+    logic [31:0] values [16];
+    id = 1;
+    u_link.gap_percent     = seed % 2 ? 30 : 10;
+    u_axi.aw_ready_percent = seed % 2 ? 60 : 35;
+    u_axi.w_ready_percent  = seed % 2 ? 45 : 85;
+    u_axi.b_delay_min      = 0;
+    u_axi.b_delay_max      = seed % 2 ? 40 : 120;
+    run_case("mixed");
+
+    // own traffic, with one more word offered as FLUSH is written
+    random_patterns(values);
+    set_patterns(values);
+    configure({8'd30, 8'd31, 8'd1, 8'd0}, 7 + int'(seed % 3), {8'hF0, 32'h0000_0100});
+    clear_counters();
+    clear_status();
+    start_pass();
+    send_random(220, 150, id);
+    wait_link_idle();
+    send(random_primitive(80, id));
+    id++;
+    finish_pass("backpressure own pass", 1, 0);
+  endtask
+
+  // POWER-UP AND REGISTERS
+  task automatic test_power_up();
+    logic [31:0] data;
+    logic [31:0] values [16];
+    bit slverr;
+    bit done;
+    int id;
+    logic [31:0] bad_strides [4];
+    logic [11:0] bad_addresses [9];
+    bad_strides   = '{32'd0, 32'd4, 32'd21, 32'd31};
+    bad_addresses = '{12'h018, 12'h01C, 12'h03C, 12'h080, 12'h400, 12'hFFC, 12'h009, 12'h00A, 12'h043};
+
+    // no write may appear until traffic
+    wait_core(600);
+
+    // reset values
+    reg_expect(REG_CTRL, 32'h0, "CTRL reset");
+    reg_expect(REG_STATUS, 32'h0, "STATUS reset");
+    reg_expect(REG_SCISSOR, SCISSOR_RESET, "SCISSOR reset");
+    reg_expect(REG_STRIDE_LOG2, 32'd10, "STRIDE_LOG2 reset");
+    reg_expect(REG_LIST_BASE_LO, 32'h0, "LIST_BASE_LO reset");
+    reg_expect(REG_LIST_BASE_HI, 32'h0, "LIST_BASE_HI reset");
+    for (int address = REG_PRIM_COUNT; address <= REG_STALE_B_COUNT; address += 4)
+      reg_expect(12'(address), 32'h0, "counter reset");
+    for (int i = 0; i < 16; i++)
+      reg_expect(REG_PATTERN + 12'(4 * i), PATTERN_RESET, "PATTERN reset");
+
+    // read and write, unlisted bits read 0
+    reg_write(REG_SCISSOR, 32'hFFFF_FFFF);
+    reg_expect(REG_SCISSOR, 32'h1F1F_1F1F, "SCISSOR all ones");
+    reg_write(REG_SCISSOR, 32'h0A0B_0C0D);
+    reg_expect(REG_SCISSOR, 32'h0A0B_0C0D, "SCISSOR");
+    reg_write(REG_LIST_BASE_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_LIST_BASE_LO, 32'hFFFF_FFF0, "LIST_BASE_LO all ones");
+    reg_write(REG_LIST_BASE_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_LIST_BASE_HI, 32'h0000_00FF, "LIST_BASE_HI all ones");
+    reg_write(REG_STRIDE_LOG2, 32'd5);
+    reg_expect(REG_STRIDE_LOG2, 32'd5, "STRIDE_LOG2 5");
+    reg_write(REG_STRIDE_LOG2, 32'd20);
+    reg_expect(REG_STRIDE_LOG2, 32'd20, "STRIDE_LOG2 20");
+    foreach (values[i])
+      values[i] = 32'h0101_0101 * (i + 1) ^ 32'h5A00_00A5;
+    set_patterns(values);
+    for (int i = 0; i < 16; i++)
+      reg_expect(REG_PATTERN + 12'(4 * i), values[i], "PATTERN");
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, "CTRL reads 0");
+
+    // refused strides change nothing
+    foreach (bad_strides[i]) begin
+      reg_write(REG_STRIDE_LOG2, bad_strides[i], 1);
+      reg_expect(REG_STRIDE_LOG2, 32'd20, "STRIDE_LOG2 after a refused write");
+    end
+
+    // unmapped and unaligned addresses
+    foreach (bad_addresses[i]) begin
+      reg_write(bad_addresses[i], 32'hFFFF_FFFF, 1);
+      reg_read(bad_addresses[i], data, 1);
+      if (data != 0)
+        fail($sformatf("read of unmapped 0x%03h returned 0x%08h, expected 0", bad_addresses[i], data));
+    end
+    reg_expect(REG_SCISSOR, 32'h0A0B_0C0D, "SCISSOR after unmapped writes");
+    reg_expect(REG_PATTERN, values[0], "PATTERN 0 after unmapped writes");
+    reg_expect(REG_PATTERN + 12'h004, values[1], "PATTERN 1 after an unaligned write");
+
+    // read-only registers ignore writes without an error
+    for (int address = REG_PRIM_COUNT; address <= REG_STALE_B_COUNT; address += 4) begin
+      reg_write(12'(address), 32'hFFFF_FFFF, 0);
+      reg_expect(12'(address), 32'h0, "read-only counter after a write");
+    end
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after writing ones");
+
+    // restore and run an empty flush: every bin writes one null line
+    model.reset_registers();
+    configure(SCISSOR_RESET, 10, 40'h00_0010_0000);
+    set_patterns(model.pattern);
+    clear_counters();
+    start_pass();
+    writes_allowed = 1;
+    reg_write(REG_CTRL, 32'h1);
+    pass_end = u_link.accepted.size();
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_BUSY] || data[STATUS_DONE])
+      fail($sformatf("STATUS 0x%08h during a flush, expected BUSY and not DONE", data));
+    // a second FLUSH while BUSY is ignored
+    reg_write(REG_CTRL, 32'h1, 0);
+    flush_wait(done);
+    model.flush();
+    expected_image = model.image;
+    compare_image("empty flush");
+    reg_expect(REG_BEAT_COUNT, 32'd1024, "BEAT_COUNT of an empty flush");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the empty flush");
+    start_pass();
+    pass_start = pass_end;
+
+    // DONE: W1C, and a new FLUSH clears it too
+    reg_write(REG_STATUS, 32'h1);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after DONE W1C");
+
+    // a small pass, then CLEAR_COUNTERS
+    id = 1;
+    for (int i = 0; i < 12; i++) begin
+      send(point_in_bin(i, 31 - i, id));
+      id++;
+    end
+    send(full_screen(id));
+    id++;
+    send(link_word(4'd3, PTYPE_TRIANGLE, 28'(id), 100 * PIXEL, 100 * PIXEL, 300 * PIXEL, 900 * PIXEL, 700 * PIXEL, 150 * PIXEL));
+    id++;
+    finish_pass("power_up small pass");
+    reg_expect(REG_STALE_B_COUNT, 32'h0, "STALE_B_COUNT");
+    clear_counters();
+
+    // power-up again in the middle of idle time: quiet until traffic, AWID 0 after
+    pulse_resets(1, 1, 1, minimum_reset_ns());
+    writes_allowed = 0;
+    model.reset_registers();
+    model.reset_state();
+    model.clear_counters();
+    beats_at_clear = u_axi.w_count;
+    start_pass();
+    pass_start = u_link.accepted.size();
+    wait_init_done();
+    wait_core(400);
+    expect_awid = 0;
+    check_awid = 1;
+    send(point_in_bin(3, 3, 77));
+    finish_pass("pass after a second power-up");
+    check_awid = 0;
+  endtask
+
+  // Waits for DONE of a flush that was already started.
+  task automatic flush_wait(output bit done);
+    logic [31:0] status;
+    bit slverr;
+    done = 0;
+    for (int tries = 0; tries < 400; tries++) begin
+      apb_transfer(0, REG_STATUS, '0, status, slverr);
+      if (!slverr && status[STATUS_DONE]) begin
+        done = 1;
+        return;
+      end
+    end
+    fail($sformatf("no DONE after FLUSH (STATUS 0x%08h)", status));
+  endtask
+
+  // AWID after a full reset
+  bit   check_awid;
+  logic expect_awid;
+
+  always @(posedge core_clk)
+    if (check_awid && axi_awvalid && axi_awready && axi_awid !== expect_awid)
+      fail($sformatf("AWID %0d at 0x%010h, expected %0d", axi_awid, axi_awaddr, expect_awid));
+
+  // DEGENERATE AND CLIPPED PRIMITIVES
+  task automatic test_degenerate();
+    int id;
+    logic [31:0] values [16];
+    run_case("degenerate");
+
+    // own directed list on every pattern
+    random_patterns(values);
+    values[0] = 32'hFF00_FF00;
+    values[1] = 32'h0000_0000;
+    values[2] = 32'hFFFF_FFFF;
+    set_patterns(values);
+    configure(SCISSOR_RESET, 10, 40'h00_0800_0000);
+    clear_counters();
+    clear_status();
+    start_pass();
+    id = 1;
+    for (int p = 0; p < 16; p++) begin
+      logic [3:0] select;
+      longint x, y;
+      select = 4'(p);
+      x = longint'(p % 4) * 512 * PIXEL + 37;
+      y = longint'(p / 4) * 512 * PIXEL + 11;
+      // zero-area triangles: horizontal, vertical, diagonal, coincident, ties on the major axis
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), x, y, x + 300 * PIXEL, y, x + 100 * PIXEL, y));
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), x, y, x, y + 200 * PIXEL, x, y + 90 * PIXEL));
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), x, y, x + 2 * BIN, y + 2 * BIN, x + BIN, y + BIN));
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), x + BIN, y, x + BIN, y, x + BIN, y));
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), x, y + BIN, x + 3 * BIN, y, x, y + BIN));
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), x + 2 * BIN, y, x, y + 2 * BIN, x + 2 * BIN, y));
+      // both windings of one triangle, and one with edges on bin boundaries
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), x, y, x + 200 * PIXEL, y + 30 * PIXEL, x + 50 * PIXEL, y + 220 * PIXEL));
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), x, y, x + 50 * PIXEL, y + 220 * PIXEL, x + 200 * PIXEL, y + 30 * PIXEL));
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), 2 * BIN, 2 * BIN, 6 * BIN, 2 * BIN, 2 * BIN, 6 * BIN));
+      // lines: x-major, y-major, equal extents, zero length, limits of the half-width
+      send(link_word(select, PTYPE_LINE, 28'(id++), x, y, x + 400 * PIXEL, y + 90 * PIXEL, 3 * PIXEL, 0));
+      send(link_word(select, PTYPE_LINE, 28'(id++), x, y, x - 70 * PIXEL, y + 333 * PIXEL, 17 * PIXEL, 0));
+      send(link_word(select, PTYPE_LINE, 28'(id++), x, y, x + 150 * PIXEL, y + 150 * PIXEL, 0, 0));
+      send(link_word(select, PTYPE_LINE, 28'(id++), x + 5, y + 5, x + 5, y + 5, 40 * PIXEL, 0));
+      send(link_word(select, PTYPE_LINE, 28'(id++), x, y, x + 500 * PIXEL, y, 65535, 0));
+      send(link_word(select, PTYPE_LINE, 28'(id++), x, y, x, y + 500 * PIXEL, 65536, 0));
+      send(link_word(select, PTYPE_LINE, 28'(id++), x, y, x + 9 * PIXEL, y, -1, 0));
+      // points: size 0 and the largest, on a bin corner, sizes out of range
+      send(point_at(x, y, 0, select, id++));
+      send(point_at(x + 40 * PIXEL, y + 40 * PIXEL, 65535, select, id++));
+      send(point_at(4 * BIN, 4 * BIN, 7 * PIXEL, select, id++));
+      send(point_at(x, y, 65536, select, id++));
+      send(point_at(x, y, -300, select, id++));
+      // reserved type, boxes off the target on every side
+      send(link_word(select, 2'd3, 28'(id++), x, y, x + BIN, y, x, y + BIN));
+      send(point_at(-3 * BIN, y, 10 * PIXEL, select, id++));
+      send(point_at(x, 40 * BIN, 10 * PIXEL, select, id++));
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), 2100 * PIXEL, 0, 2400 * PIXEL, 100 * PIXEL, 2200 * PIXEL, 300 * PIXEL));
+      send(link_word(select, PTYPE_TRIANGLE, 28'(id++), -20 * PIXEL, -20 * PIXEL, -1, -300 * PIXEL, -200 * PIXEL, -1));
+    end
+    // coordinates at both ends of their range
+    send(link_word(4'd5, PTYPE_TRIANGLE, 28'(id++), -(1 << 20), -(1 << 20), (1 << 20) - 1, -(1 << 20), -(1 << 20), (1 << 20) - 1));
+    send(link_word(4'd6, PTYPE_TRIANGLE, 28'(id++), (1 << 20) - 1, (1 << 20) - 1, -(1 << 20), (1 << 20) - 1, (1 << 20) - 1, -(1 << 20)));
+    send(link_word(4'd7, PTYPE_LINE, 28'(id++), -(1 << 20), 300 * PIXEL, (1 << 20) - 1, 1700 * PIXEL, 65535, 0));
+    send(full_screen(id++));
+    finish_pass("degenerate own list");
+  endtask
+
+  // OVERFLOW AND REGION LIMITS
+  task automatic test_overflow();
+    int id;
+    run_case("exact_full");
+    run_case("overflow_small");
+
+    // refused strides change nothing
+    reg_write(REG_STRIDE_LOG2, 32'd21, 1);
+    reg_write(REG_STRIDE_LOG2, 32'd4, 1);
+    reg_expect(REG_STRIDE_LOG2, 32'(model.stride), "STRIDE_LOG2 after refused writes");
+
+    // stride 5: bin b gets b mod 11 entries, so a region of two beats overflows from 8 entries on
+    clear_status();
+    clear_counters();
+    configure(SCISSOR_RESET, 5, 40'h00_0000_0000);
+    start_pass();
+    id = 1;
+    for (int round = 0; round < 10; round++)
+      for (int bin = 0; bin < 48; bin++)
+        if (bin % 11 > round)
+          send(point_in_bin(bin % 32, bin / 32 + 7, id++));
+    finish_pass("stride 5 overflow");
+    clear_status();
+
+    // stride 20 with a base near the top of the address space
+    configure(SCISSOR_RESET, 20, 40'hFF_C000_0000);
+    clear_counters();
+    start_pass();
+    for (int i = 0; i < 40; i++)
+      send(random_primitive(90, id++));
+    finish_pass("stride 20");
+  endtask
+
+  // SCISSOR ON BIN BOUNDARIES
+  task automatic test_scissor();
+    int id;
+    run_case("scissor_odd");
+
+    // the triangle covers bins (0,0) and (1,0) of block (0,0), the scissor keeps only (1,0)
+    configure({8'd31, 8'd31, 8'd0, 8'd1}, 10, 40'h00_0100_0000);
+    set_patterns(model.pattern);
+    clear_counters();
+    clear_status();
+    start_pass();
+    id = 1;
+    send(link_word(4'd0, PTYPE_TRIANGLE, 28'(id++), 8 * PIXEL, 8 * PIXEL, 120 * PIXEL, 8 * PIXEL, 8 * PIXEL, 40 * PIXEL));
+    finish_pass("scissor x_min 1");
+
+    // odd minima and even maxima, random traffic
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [4:0] x_min, x_max, y_min, y_max;
+      x_min = 5'(2 * random.range(0, 7) + 1);
+      y_min = 5'(2 * random.range(0, 7) + 1);
+      x_max = 5'(2 * random.range(8, 15));
+      y_max = 5'(2 * random.range(8, 15));
+      configure({3'b0, y_max, 3'b0, x_max, 3'b0, y_min, 3'b0, x_min}, 10, 40'h00_0100_0000);
+      clear_counters();
+      start_pass();
+      for (int i = 0; i < 120; i++)
+        send(random_primitive(200, id++));
+      finish_pass($sformatf("scissor %0d..%0d x %0d..%0d", x_min, x_max, y_min, y_max));
+    end
+  endtask
+
+  // R1: A FULL LINE AHEAD OF A LARGE PRIMITIVE
+  task automatic test_r1();
+    logic [31:0] lost;
+    // the drain stays blocked for a while, so the line of bin (0,0) is busy when the large triangle arrives
+    for (int hold = 0; hold < 3; hold++) begin
+      u_axi.hold_aw = 1;
+      u_axi.hold_w  = 1;
+      fork
+        run_case("r1_hol");
+        begin
+          wait_core(hold == 0 ? 0 : 300 * hold);
+          u_axi.hold_aw = 0;
+          u_axi.hold_w  = 0;
+        end
+      join
+      read_counter(REG_LOST_COUNT, lost);
+      if (lost != 0)
+        fail($sformatf("r1_hol with the drain held %0d cycles: LOST_COUNT %0d, must be 0", 300 * hold, lost));
+    end
+  endtask
+
+  // R8: SETTINGS WRITTEN IN TRAFFIC
+  task automatic test_r8();
+    run_case("r8_switch");
+    u_link.gap_percent = 20;
+    run_case("r8_switch");
+  endtask
+
+  // RESET HELPERS
+  int stale_expected;     // responses owed to writes from before the last core reset
+
+  // Core reset alone, at any time. Responses are held around the reset so that every write from
+  // before it is answered afterwards, and counts as stale.
+  task automatic core_reset(input real ns);
+    bit was_holding;
+    was_holding = u_axi.hold_b;
+    u_axi.hold_b = 1;
+    wait_core(3);
+    core_rst_n = 0;
+    fork
+      begin
+        wait_core(6);
+        writes_allowed = 0;
+      end
+      #(ns);
+    join
+    core_rst_n = 1;
+    after_core_reset();
+    wait_core(6);
+    u_axi.hold_b = was_holding;
+  endtask
+
+  // The bench's side of a core reset that has just ended.
+  function automatic void after_core_reset();
+    int old_pairs;
+    old_pairs = u_axi.aw_queue.size() + (held_aw ? 1 : 0);
+    stale_expected = u_axi.outstanding(0) + u_axi.outstanding(1) + (held_aw ? 1 : 0);
+    model.reset_registers();
+    model.reset_state();
+    model.clear_counters();
+    model.overflow   = 0;
+    model.prim_error = 0;
+    axi_error_seen   = 0;
+    u_axi.b_error_count = 0;
+    beats_at_clear = u_axi.w_count + (axi_wvalid ? 1 : 0);
+    u_axi.start_pass();
+    u_axi.skip_pairs = old_pairs;
+    pass_start = u_link.accepted.size();
+    model.start_pass();
+  endfunction
+
+  task automatic wait_accepted(input int count);
+
+    while (u_link.accepted.size() < pass_start + count)
+      @(negedge core_clk);
+  endtask
+
+  // AXI ERRORS AND CORE RESET WITH WRITES IN FLIGHT
+  task automatic test_axi_errors_and_core_reset();
+    int id;
+    logic [31:0] value;
+    id = 1;
+
+    // error responses: sticky AXI_ERROR, every beat still written once
+    u_axi.slverr_percent = 25;
+    u_axi.b_delay_max    = 12;
+    run_case("mixed");
+    u_axi.slverr_percent = 0;
+    clear_status();
+
+    // core reset with an AW accepted and its W held back
+    configure(SCISSOR_RESET, 10, 40'h00_0200_0000);
+    clear_counters();
+    start_pass();
+    u_axi.hold_w = 1;
+    for (int i = 0; i < 160; i++)
+      send(point_in_bin(i % 24, 5, id++));
+    // an AW taken, its W waiting
+    for (int waited = 0; !(u_axi.aw_queue.size() != 0 && axi_wvalid); waited++) begin
+      if (waited == 20000) begin
+        fail("no AW was accepted with its W held back");
+        break;
+      end
+      @(negedge core_clk);
+    end
+    wait_core(5);
+    u_axi.hold_b = 1;
+    core_reset(minimum_reset_ns());
+    u_axi.hold_b = 1;
+    wait_core(20);
+    u_axi.hold_w = 0;
+    wait_core(10);
+    u_axi.hold_b = 0;
+    u_link.queue.delete();
+    wait_init_done();
+    if (stale_expected == 0)
+      fail("no write was outstanding at the core reset, so the case was not reached");
+    for (int i = 0; i < 120; i++)
+      send(random_primitive(150, id++));
+    finish_pass("after a core reset with W pending");
+    reg_expect(REG_STALE_B_COUNT, 32'(stale_expected), "STALE_B_COUNT after a held pair");
+
+    // core reset with many responses outstanding, then a second one before they return
+    u_axi.b_delay_min = 300;
+    u_axi.b_delay_max = 700;
+    configure(SCISSOR_RESET, 10, 40'h00_0200_0000);
+    clear_counters();
+    start_pass();
+    // 40 bins with five entries each, so that 40 lines leave
+    for (int i = 0; i < 200; i++)
+      send(point_in_bin(i % 20, 9 + (i / 20) % 2, id++));
+    for (int waited = 0; u_axi.outstanding(0) + u_axi.outstanding(1) < 12; waited++) begin
+      if (waited == 20000) begin
+        fail("fewer than 12 writes outstanding before the core reset");
+        break;
+      end
+      @(negedge core_clk);
+    end
+    core_reset(minimum_reset_ns());
+    u_link.queue.delete();
+    begin
+      int first_stale;
+      first_stale = stale_expected;
+      wait_core(300);
+      core_reset(minimum_reset_ns());
+      stale_expected = stale_expected;
+      if (first_stale == 0)
+        fail("no response was outstanding at the first core reset");
+    end
+    wait_init_done();
+    u_axi.b_delay_min = 0;
+    u_axi.b_delay_max = 30;
+    for (int i = 0; i < 160; i++)
+      send(point_in_bin(i % 40, 9 + (i % 3), id++));
+    for (int i = 0; i < 60; i++)
+      send(random_primitive(150, id++));
+    finish_pass("after two core resets with responses outstanding");
+    reg_expect(REG_STALE_B_COUNT, 32'(stale_expected), "STALE_B_COUNT after two resets");
+  endtask
+
+  // RESETS
+  // An APB write while a reset is applied at a given apb_clk cycle of it; the register must
+  // afterwards hold its old value, its new one, or its reset value as the case allows.
+  task automatic bridge_reset(input bit core, input int at_cycle, input logic [31:0] value);
+    logic [31:0] previous, after_value, scratch;
+    bit slverr;
+    previous = model.scissor;
+    fork
+      apb_transfer(1, REG_SCISSOR, value, scratch, slverr);
+      begin
+        repeat (at_cycle + 1) @(negedge apb_clk);
+        if (core) begin
+          core_rst_n = 0;
+          #(minimum_reset_ns());
+          core_rst_n = 1;
+          after_core_reset();
+        end else begin
+          apb_rst_n = 0;
+          #(minimum_reset_ns());
+          apb_rst_n = 1;
+        end
+      end
+    join
+    if (core)
+      wait_init_done();
+    reg_read(REG_SCISSOR, after_value);
+    if (core) begin
+      if (after_value !== SCISSOR_RESET)
+        fail($sformatf("core reset at cycle %0d of a write: SCISSOR 0x%08h, expected the reset value", at_cycle, after_value));
+    end else if (after_value !== (previous & 32'h1F1F_1F1F) && after_value !== (value & 32'h1F1F_1F1F)) begin
+      fail($sformatf("APB reset at cycle %0d of a write: SCISSOR 0x%08h, neither old 0x%08h nor new 0x%08h",
+                     at_cycle, after_value, previous, value));
+    end
+    model.scissor = after_value;
+
+    // the bridge works again
+    reg_write(REG_SCISSOR, value ^ 32'h0101_0101);
+    reg_expect(REG_SCISSOR, (value ^ 32'h0101_0101) & 32'h1F1F_1F1F, "SCISSOR after a reset in a transfer");
+  endtask
+
+  task automatic test_resets();
+
+    int id;
+    logic [31:0] data;
+    bit slverr;
+    id = 1;
+
+    // core reset alone in traffic, an APB write and a link word in the first cycle after it
+    configure(SCISSOR_RESET, 9, 40'h00_0300_0000);
+    start_pass();
+    for (int i = 0; i < 200; i++)
+      send(random_primitive(120, id++));
+    wait_accepted(60);
+    u_axi.hold_b = 1;
+    wait_core(3);
+    core_rst_n = 0;
+    u_link.queue.delete();
+    send(point_in_bin(17, 17, id++));
+    fork
+      begin
+        wait_core(6);
+        writes_allowed = 0;
+      end
+      #(minimum_reset_ns());
+    join
+    core_rst_n = 1;
+    after_core_reset();
+    fork
+      begin
+        apb_transfer(1, REG_SCISSOR, 32'h0102_1E1D, data, slverr);
+        if (!slverr)
+          fail("APB write in the first cycle after core_rst_n rose completed without PSLVERR");
+      end
+      begin
+        wait_core(6);
+        u_axi.hold_b = 0;
+      end
+    join
+    wait_init_done();
+    reg_expect(REG_SCISSOR, SCISSOR_RESET, "SCISSOR after a write refused at the core reset's end");
+    // a write 40 ns after the reset is served normally; this one stores the reset value
+    reg_write(REG_SCISSOR, SCISSOR_RESET);
+    for (int i = 0; i < 80; i++)
+      send(random_primitive(120, id++));
+    finish_pass("after core reset in traffic");
+    reg_expect(REG_STALE_B_COUNT, 32'(stale_expected), "STALE_B_COUNT after the core reset");
+
+    // APB reset alone in traffic: the pass is untouched, and an access in its first cycle is served
+    configure(SCISSOR_RESET, 9, 40'h00_0300_0000);
+    clear_counters();
+    start_pass();
+    for (int i = 0; i < 200; i++)
+      send(random_primitive(120, id++));
+    wait_accepted(40);
+    apb_rst_n = 0;
+    #(minimum_reset_ns());
+    apb_rst_n = 1;
+    reg_read(REG_SCISSOR, data, 0);
+    if (data !== model.scissor)
+      fail($sformatf("SCISSOR 0x%08h after an APB reset, expected 0x%08h kept", data, model.scissor));
+    finish_pass("across an APB reset");
+
+    // APB access during a long core reset
+    core_rst_n = 0;
+    #(100.0);
+    apb_transfer(0, REG_SCISSOR, '0, data, slverr);
+    if (!slverr || data != 0)
+      fail($sformatf("read during a core reset: PSLVERR %0d data 0x%08h, expected 1 and 0", slverr, data));
+    apb_transfer(1, REG_PATTERN, 32'h1234_5678, data, slverr);
+    if (!slverr)
+      fail("write during a core reset completed without PSLVERR");
+    core_rst_n = 1;
+    after_core_reset();
+    wait_init_done();
+    reg_expect(REG_PATTERN, PATTERN_RESET, "PATTERN 0 after a write during a core reset");
+
+    // core and APB resets together, at minimum length, in traffic
+    start_pass();
+    for (int i = 0; i < 200; i++)
+      send(random_primitive(120, id++));
+    wait_accepted(50);
+    u_axi.hold_b = 1;
+    wait_core(3);
+    core_rst_n = 0;
+    apb_rst_n  = 0;
+    u_link.queue.delete();
+    fork
+      begin
+        wait_core(6);
+        writes_allowed = 0;
+      end
+      #(minimum_reset_ns());
+    join
+    core_rst_n = 1;
+    apb_rst_n  = 1;
+    after_core_reset();
+    apb_transfer(1, REG_SCISSOR, 32'h0102_1E1D, data, slverr);
+    if (!slverr)
+      fail("APB write at the end of core and APB resets completed without PSLVERR");
+    u_axi.hold_b = 0;
+    wait_init_done();
+    for (int i = 0; i < 80; i++)
+      send(random_primitive(120, id++));
+    finish_pass("after core and APB resets together");
+
+    // all three together, in traffic: quiet until traffic, AWID 0
+    start_pass();
+    for (int i = 0; i < 200; i++)
+      send(random_primitive(120, id++));
+    wait_accepted(50);
+    core_rst_n   = 0;
+    apb_rst_n    = 0;
+    fabric_rst_n = 0;
+    u_link.queue.delete();
+    writes_allowed = 0;
+    #(minimum_reset_ns());
+    core_rst_n   = 1;
+    apb_rst_n    = 1;
+    fabric_rst_n = 1;
+    after_core_reset();
+    beats_at_clear = u_axi.w_count;
+    u_axi.skip_pairs = 0;
+    apb_transfer(0, REG_SCISSOR, '0, data, slverr);
+    if (!slverr || data != 0)
+      fail($sformatf("read at the end of all three resets: PSLVERR %0d data 0x%08h, expected 1 and 0", slverr, data));
+    wait_init_done();
+    wait_core(200);
+    expect_awid = 0;
+    check_awid  = 1;
+    run_case("mixed");
+    check_awid  = 0;
+
+    // a reset in each apb_clk cycle of a bridge transfer
+    for (int at = 0; at < 10; at++)
+      bridge_reset(0, at, 32'h0A0B_0C00 + 32'(at));
+    for (int at = 0; at < 10; at++)
+      bridge_reset(1, at, 32'h0A0B_0C00 + 32'(at));
+  endtask
