@@ -20,16 +20,15 @@ module fakeregfile_64x64 (
   end
 
   // READ PORT
+  // The macro gives no defined result for a read and a write of one row in one
+  // cycle, so the model returns unknown data there and the bench's image check
+  // shows any use of it. Stopping the run instead would also stop runs from a
+  // random start state, where the ports hold random values before reset.
   always_ff @(posedge rclk) begin
-    if (ren_in)
-      rdata_out <= mem[raddr_in];
-  end
-
-  // The macro gives no defined result for a read and a write of one row in
-  // one cycle, so the model stops the run there. It assumes both ports share a clock.
-  always @(posedge rclk) begin
     if (ren_in && wen_in && raddr_in == waddr_in)
-      $error("fakeregfile_64x64: read and write of row %0d in one cycle", raddr_in);
+      rdata_out <= 'x;
+    else if (ren_in)
+      rdata_out <= mem[raddr_in];
   end
 
 endmodule
