@@ -35,7 +35,8 @@ $(SLICE_BUILD)/stamps/floorplan: flow/bin_slice/config.mk flow/bin_slice/pdn.tcl
 	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-6]_*
 	mkdir -p $(dir $@) && touch $@
 
-$(SLICE_BUILD)/stamps/place: $(SLICE_BUILD)/stamps/floorplan flow/bin_slice/pins.tcl flow/common/scan_stitch.tcl
+$(SLICE_BUILD)/stamps/place: $(SLICE_BUILD)/stamps/floorplan flow/bin_slice/pins.tcl flow/common/scan_stitch.tcl \
+    flow/common/port_buffers.tcl
 	rm -f $(SLICE_RESULTS)/[3-6]_*
 	touch $@
 

@@ -41,6 +41,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                  := $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' $(PROJECT_ROOT)/rtl/common/faaborg_pkg.sv)
 export SCAN_MAX_LENGTH               = 450
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_LEVEL_DIR)/pins.tcl
+export DONT_BUFFER_PORTS             = 1
+export PRE_GLOBAL_PLACE_TCL          = $(COMMON_DIR)/port_buffers.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 
