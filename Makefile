@@ -100,3 +100,5 @@ picture-slice:
 include flow/faaborg_bin/top.mk
 
 include tools/own.mk
+
+include scripts/ci.mk

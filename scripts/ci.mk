@@ -1,0 +1,62 @@
+include tools/check.mk
+
+# CONTINUOUS INTEGRATION
+# Each step runs as make ci-STEP under a time limit, and a step after the colon
+# must have passed first.
+CI_BUILD   := build/ci
+CI_LIMIT_S ?= 2400
+CI_STEPS   := model cases bench \
+  place-slice eqcheck-slice:place-slice check-slice:place-slice early-slice:place-slice \
+  place-top:place-slice check-top:place-top early-top:place-top \
+  xcheck
+
+.PHONY: ci ci-model ci-cases ci-bench ci-place-slice ci-eqcheck-slice ci-check-slice ci-early-slice \
+  ci-place-top ci-check-top ci-early-top ci-xcheck
+
+ci:
+	MAKE="$(MAKE)" sh scripts/run_steps.sh $(CI_BUILD)/logs $(CI_LIMIT_S) $(CI_STEPS)
+
+# MODEL AND TEST CASES
+ci-model:
+	python3 model/test_model.py
+
+ci-cases:
+	rm -rf $(CI_BUILD)/cases
+	python3 tests/cases/gen_cases.py --out $(CI_BUILD)/cases
+	diff -r -x README.rst -x gen_cases.py -x __pycache__ tests/cases $(CI_BUILD)/cases
+
+# TESTBENCH
+ci-bench:
+	signoff run signoff/faaborg_bin.toml --only lock,design,bench -j $(THREADS) --out $(CI_BUILD)/signoff/bench
+
+# SLICE THROUGH PLACEMENT
+ci-place-slice:
+	$(MAKE) place-slice
+
+ci-eqcheck-slice:
+	$(MAKE) eqcheck-slice
+
+ci-check-slice:
+	$(MAKE) check-slice
+
+ci-early-slice:
+	signoff run signoff/bin_slice.toml --early $(SLICE_BUILD)/placed.def -j $(THREADS) \
+	  --out $(CI_BUILD)/signoff/bin_slice.early
+
+# TOP THROUGH PLACEMENT
+# The top is placed on the views of the slice's placed layout.
+ci-place-top:
+	$(MAKE) abstract-slice
+	$(MAKE) place-top
+
+ci-check-top:
+	LEVEL=faaborg_bin DB=$(TOP_RESULTS)/3_place.odb CONFIG=$(TOP_FLOW)/config.mk \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+
+ci-early-top:
+	signoff run signoff/faaborg_bin.toml --early $(TOP_BUILD)/placed.def -j $(THREADS) \
+	  --out $(CI_BUILD)/signoff/faaborg_bin.early
+
+# RESET CHECK
+ci-xcheck:
+	$(MAKE) xcheck
