@@ -37,6 +37,9 @@ module perf_counters
   logic [SUM_W-1:0]      issue_sum;
   logic [SUM_W-1:0]      stall_sum;
   logic [SUM_W-1:0]      lost_sum;
+  logic [SUM_W-1:0]      issue_sum_q;
+  logic [SUM_W-1:0]      stall_sum_q;
+  logic [SUM_W-1:0]      lost_sum_q;
 
   // EVENT REGISTERS
   // The sources sit across the whole unit, so every event is registered here
@@ -62,6 +65,8 @@ module perf_counters
   end
 
   // SLICE SUMS
+  // The event registers are pulled towards the slices, so the sums get a
+  // register stage of their own ahead of the 32-bit adders.
   always_comb begin
     issue_sum = '0;
     stall_sum = '0;
@@ -70,6 +75,18 @@ module perf_counters
       issue_sum = issue_sum + SUM_W'(perf_issue_q[s]);
       stall_sum = stall_sum + SUM_W'(perf_stall_q[s]);
       lost_sum  = lost_sum + SUM_W'(perf_lost_q[s]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      issue_sum_q <= '0;
+      stall_sum_q <= '0;
+      lost_sum_q  <= '0;
+    end else begin
+      issue_sum_q <= issue_sum;
+      stall_sum_q <= stall_sum;
+      lost_sum_q  <= lost_sum;
     end
   end
 
@@ -86,9 +103,9 @@ module perf_counters
     end else begin
       prim_count    <= prim_count + 32'(prim_accepted_q);
       drop_count    <= drop_count + 32'(prim_dropped_q);
-      issue_count   <= issue_count + 32'(issue_sum);
-      stall_count   <= stall_count + 32'(stall_sum);
-      lost_count    <= lost_count + 32'(lost_sum);
+      issue_count   <= issue_count + 32'(issue_sum_q);
+      stall_count   <= stall_count + 32'(stall_sum_q);
+      lost_count    <= lost_count + 32'(lost_sum_q);
       beat_count    <= beat_count + 32'(beat_done_q);
       stale_b_count <= stale_b_count + 32'(stale_b_q);
     end
