@@ -47,8 +47,9 @@ module axi_writer (
   input  logic [1:0]     axi_bresp
 );
 
-  localparam int SLICES    = 8;
-  localparam int JOB_DEPTH = 3;
+  localparam int SLICES     = 8;
+  localparam int JOB_DEPTH  = 3;
+  localparam int BEAT_DEPTH = 3;
 
   // CONFIGURATION REGISTERS
   logic [39:4]  base_q;
@@ -121,15 +122,25 @@ module axi_writer (
   logic [15:0]       head_offset;
   logic [25:0]       beat_low;
   logic [39:4]       beat_address;
-  logic [127:0]      beat_word;
+  logic              beat_room;
   logic              take;
 
-  // AXI PAIR AND SKID
-  logic              skid_valid_q;
-  logic [39:4]       skid_address_q;
-  logic [127:0]      skid_data_q;
-  logic              skid_load;
-  logic              skid_clk;
+  // BEAT FETCH
+  logic [SLICES-1:0] pop_q;              // to the drain engines
+  logic [SLICES-1:0] select_q;           // beat multiplexer, kept apart from pop_q
+  logic              fetch_write_q;
+  logic [39:4]       fetch_address_q;
+  logic [127:0]      fetch_word;
+
+  // BEAT QUEUE
+  logic [39:4]       queue_address [BEAT_DEPTH];
+  logic [127:0]      queue_data    [BEAT_DEPTH];
+  logic [BEAT_DEPTH-1:0] queue_clk;
+  logic [1:0]        queue_write_q;
+  logic [1:0]        queue_read_q;
+  logic [1:0]        queue_count_q;
+
+  // AXI PAIR
   logic              pair_free;
   logic              pair_allowed;
   logic              pair_load;
@@ -149,6 +160,11 @@ module axi_writer (
   logic              b_fire;
   logic              b_stale;
   logic              w_fire;
+
+  // DRAIN STATUS
+  logic [SLICES-1:0] drain_empty_q;
+  logic              writer_idle;
+  logic              drain_idle_q;
 
   // PULSES
   logic              overflow_q;
@@ -356,11 +372,13 @@ module axi_writer (
     end
   end
 
+  // A beat is taken only when the queue has room for it and for the beat
+  // still in flight, so READY never reaches the drains or the job queue.
+  assign beat_room  = (3'(queue_count_q) + 3'(fetch_write_q)) < 3'(BEAT_DEPTH);
   assign head_bit   = head_remaining & ~(head_remaining - 4'd1);
   assign head_write = |(head_bit & head_send);
-  assign take       = core_rst_n && job_count_q != 2'd0 && !(head_write && skid_valid_q);
+  assign take       = core_rst_n && job_count_q != 2'd0 && (beat_room || !head_write);
   assign job_pop    = take && head_remaining == head_bit;
-  assign beat_pop   = head_slice & {SLICES{take}};
 
   always_comb begin
     head_offset = '0;
@@ -384,14 +402,6 @@ module axi_writer (
 
   assign beat_address = base_q + 36'(beat_low);
 
-  always_comb begin
-    beat_word = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (head_slice[s])
-        beat_word = beat_word | beat_data[128*s +: 128];
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       slice_busy_q <= '0;
@@ -399,36 +409,76 @@ module axi_writer (
       slice_busy_q <= (slice_busy_q & ~(head_slice & {SLICES{job_pop}})) | (slice_pick & {SLICES{grant_fire}});
   end
 
-  // AXI PAIR
-  // AW and W are loaded together and each VALID stays high until its own
-  // handshake, through a core reset too. The skid register lets a beat be
-  // taken from the drain on registered state alone, so READY reaches only
-  // the pair's load.
-  assign pair_free    = !(awvalid_q && !axi_awready) && !(wvalid_q && !axi_wready);
-  assign pair_allowed = core_rst_n && !drain_old_q && outstanding_q != 8'hff;
-  assign pair_load    = pair_free && pair_allowed && (skid_valid_q || (take && head_write));
-  assign skid_load    = take && head_write && !pair_load;
+  // BEAT FETCH
+  // The pop and the multiplexer select leave from registers. A drain sees
+  // the pop a cycle after the take, and its head beat, which its own
+  // registers select, lands in the queue at the end of that cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pop_q         <= '0;
+      select_q      <= '0;
+      fetch_write_q <= 1'b0;
+    end else begin
+      pop_q         <= head_slice & {SLICES{take}};
+      select_q      <= head_slice & {SLICES{take && head_write}};
+      fetch_write_q <= take && head_write;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      skid_valid_q <= 1'b0;
-    else if (pair_load)
-      skid_valid_q <= 1'b0;
-    else if (skid_load)
-      skid_valid_q <= 1'b1;
+    if (take && head_write)
+      fetch_address_q <= beat_address;
   end
 
-  clock_gate u_skid_gate (
-    .clk_in      (core_clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .clk_out     (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_address_q <= beat_address;
-    skid_data_q    <= beat_word;
+  always_comb begin
+    fetch_word = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (select_q[s])
+        fetch_word = fetch_word | beat_data[128*s +: 128];
+    end
   end
+
+  // BEAT QUEUE
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      queue_write_q <= '0;
+      queue_read_q  <= '0;
+      queue_count_q <= '0;
+    end else begin
+      if (fetch_write_q)
+        queue_write_q <= (queue_write_q == 2'(BEAT_DEPTH - 1)) ? 2'd0 : queue_write_q + 2'd1;
+      if (pair_load)
+        queue_read_q <= (queue_read_q == 2'(BEAT_DEPTH - 1)) ? 2'd0 : queue_read_q + 2'd1;
+      queue_count_q <= queue_count_q + 2'(fetch_write_q) - 2'(pair_load);
+    end
+  end
+
+  for (genvar q = 0; q < BEAT_DEPTH; q++) begin : g_queue
+    clock_gate u_queue_gate (
+      .clk_in      (core_clk),
+      .enable      (fetch_write_q && queue_write_q == 2'(q)),
+      .test_enable (scan_en),
+      .clk_out     (queue_clk[q])
+    );
+
+    logic [39:4]  address_q;
+    logic [127:0] data_q;
+
+    always_ff @(posedge queue_clk[q]) begin
+      address_q <= fetch_address_q;
+      data_q    <= fetch_word;
+    end
+
+    assign queue_address[q] = address_q;
+    assign queue_data[q]    = data_q;
+  end
+
+  // AXI PAIR
+  // AW and W are loaded together from the beat queue and each VALID stays
+  // high until its own handshake, through a core reset too.
+  assign pair_free    = !(awvalid_q && !axi_awready) && !(wvalid_q && !axi_wready);
+  assign pair_allowed = core_rst_n && !drain_old_q && outstanding_q != 8'hff;
+  assign pair_load    = pair_free && pair_allowed && queue_count_q != 2'd0;
 
   clock_gate u_pair_gate (
     .clk_in      (core_clk),
@@ -438,12 +488,13 @@ module axi_writer (
   );
 
   always_ff @(posedge pair_clk) begin
-    if (skid_valid_q) begin
-      awaddr_q <= skid_address_q;
-      wdata_q  <= skid_data_q;
-    end else begin
-      awaddr_q <= beat_address;
-      wdata_q  <= beat_word;
+    awaddr_q <= queue_address[0];
+    wdata_q  <= queue_data[0];
+    for (int q = 1; q < BEAT_DEPTH; q++) begin
+      if (queue_read_q == 2'(q)) begin
+        awaddr_q <= queue_address[q];
+        wdata_q  <= queue_data[q];
+      end
     end
   end
 
@@ -500,6 +551,25 @@ module axi_writer (
     end
   end
 
+  // DRAIN IDLE
+  // The drains' empty flags are registered at each drain and again here, and
+  // the result once more, so drain_idle lags the drains by three cycles. A
+  // drain stays not empty until the pop of its last beat has reached it, and
+  // the writer's own terms cover that beat from its take on.
+  assign writer_idle = !read_valid_q && !update_valid_q && job_count_q == 2'd0 &&
+                       !fetch_write_q && queue_count_q == 2'd0 &&
+                       (drain_old_q || outstanding_q == '0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      drain_empty_q <= '0;
+      drain_idle_q  <= 1'b0;
+    end else begin
+      drain_empty_q <= drain_empty;
+      drain_idle_q  <= (&drain_empty_q) && writer_idle;
+    end
+  end
+
   // OUTPUTS
   assign group_grant = grant_q;
   assign overflow    = overflow_q;
@@ -507,9 +577,8 @@ module axi_writer (
   assign stale_b     = stale_b_q;
   assign beat_done   = beat_done_q;
   assign clear_busy  = clear_busy_q;
-  assign drain_idle  = (&drain_empty) && !read_valid_q && !update_valid_q &&
-                       job_count_q == 2'd0 && !skid_valid_q &&
-                       (drain_old_q || outstanding_q == '0);
+  assign beat_pop    = pop_q;
+  assign drain_idle  = drain_idle_q;
 
   assign axi_awvalid = awvalid_q;
   assign axi_awaddr  = {awaddr_q, 4'h0};

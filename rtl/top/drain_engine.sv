@@ -74,6 +74,7 @@ module drain_engine (
   logic [MACROS-1:0] head;
   logic              last_beat;
   logic              any_pending;
+  logic              drain_empty_q;
 
   // BLOCK CHOICE
   // One block is chosen per cycle over every macro whose slot is free, so the
@@ -294,7 +295,15 @@ module drain_engine (
       any_pending = any_pending | (|pending_q[b]);
   end
 
-  assign drain_empty = !any_pending && !(|slot_taken_q) && !(|dq_valid);
+  // The writer sits across the list band, so the flag leaves from a register
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      drain_empty_q <= 1'b0;
+    else
+      drain_empty_q <= !any_pending && !(|slot_taken_q) && !(|dq_valid);
+  end
+
+  assign drain_empty = drain_empty_q;
 
   assign group_valid = group_valid_q;
   assign group_block = group_block_q;

@@ -27,8 +27,10 @@ module flush_ctrl
 );
 
   // Cycles from the last flush_done until drain_idle is trusted, so that the
-  // last drain requests of the slices have reached the drain engines.
-  localparam int SETTLE_CYCLES = 8;
+  // last drain requests of the slices have reached the drain engines. The
+  // last three are for the registers that drain_idle passes on its way from
+  // the drains through the writer.
+  localparam int SETTLE_CYCLES = 11;
   localparam int SETTLE_W      = $clog2(SETTLE_CYCLES);
 
   typedef enum logic [3:0] {
@@ -48,6 +50,7 @@ module flush_ctrl
   state_t                state;
   state_t                state_next;
   logic                  flush_pending;
+  logic [NUM_SLICES-1:0] flush_done_q;         // slice pulses, registered on arrival
   logic [NUM_SLICES-1:0] slices_done;
   logic [NUM_SLICES-1:0] slices_done_next;
   logic [SETTLE_W-1:0]   settle_count;
@@ -56,7 +59,15 @@ module flush_ctrl
   // A FLUSH written while a flush runs is ignored. One written during the
   // clear after reset is held and starts when the clear ends.
   assign flush_accept     = flush_write && !status_busy;
-  assign slices_done_next = slices_done | slice_flush_done;
+  assign slices_done_next = slices_done | flush_done_q;
+
+  // The slices lie up to 400 um away, so their pulses are registered first
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n)
+      flush_done_q <= '0;
+    else
+      flush_done_q <= slice_flush_done;
+  end
 
   // NEXT STATE
   always_comb begin
