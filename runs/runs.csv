@@ -13,3 +13,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 012,faaborg_bin,place,-324.1,-40638.8,,,,,,setup repair after detailed placement; scan_en still timed at the core period
 013,faaborg_bin,place,-135.4,-24723.3,,9647,,,,scan_en at shift-mode timing in the flow; overflow in the north-east corner
 014,faaborg_bin,place,-53.2,-3529.5,24.1,245,,10686.0,48.7,offset table in the south-east corner and AXI pins above it
+015,bin_slice,final (sign-off),29.4,0,5.9,0,0,4276.8,64.6,16 chains of 383; sign-off FAIL: electrical (slice_id ports lost their buffers in placement repair); gatesim; mutants
+016,bin_slice,final (sign-off),39.8,0,5.5,0,0,4245.0,64.1,port nets kept untouched after buffering; sign-off FAIL on gatesim and mutants only; LVS and IR (0.32%) pass
