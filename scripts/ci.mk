@@ -27,7 +27,7 @@ ci-cases:
 
 # TESTBENCH
 ci-bench:
-	signoff run signoff/faaborg_bin.toml --only lock,design,bench -j $(THREADS) --out $(CI_BUILD)/signoff/bench
+	signoff run signoff/faaborg_bin.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_BUILD)/signoff/bench
 
 # SLICE THROUGH PLACEMENT
 ci-place-slice:
@@ -50,7 +50,7 @@ ci-place-top:
 	$(MAKE) place-top
 
 ci-check-top:
-	LEVEL=faaborg_bin DB=$(TOP_RESULTS)/3_place.odb CONFIG=$(TOP_FLOW)/config.mk \
+	LEVEL=faaborg_bin DB=$(TOP_RESULTS)/3_place.odb CONFIG=$(TOP_FLOW)/config.mk SLICE_CELL_AREA=$(SLICE_CELL_AREA) \
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl
 
 ci-early-top:
