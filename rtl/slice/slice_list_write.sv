@@ -518,11 +518,26 @@ module slice_list_write
   assign perf_stall = perf_stall_q;
   assign perf_lost  = perf_lost_q;
 
+`ifndef SYNTHESIS
   // CHECKS
   // The line states are read here from the bin arrays, not from the lookup
-  // flops that the logic uses, so a wrong lookup shows as a failure. An
-  // unknown reset counts as asserted, since the reset is X in simulation
-  // until the synchronizer has filled.
+  // flops that the logic uses, so a wrong lookup shows as a failure. The
+  // checks wait for the first reset, because from a random start state the
+  // reset copy can read high before the synchronizer has filled.
+  // Four reset cycles in a row arm them: from a random start the reset copy
+  // can show up to three stray low cycles before the real reset arrives.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n === 1'b1)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      checks_armed <= 1'b1;
+  end
+
   logic [3:0] line_blocked;
   logic       lines_blocked;
 
@@ -533,31 +548,32 @@ module slice_list_write
     lines_blocked = |line_blocked;
   end
 
-  perf_issue_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  perf_issue_check : assert property (@(posedge core_clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
     perf_issue == $past(active & ~stall_q));
 
-  perf_stall_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  perf_stall_check : assert property (@(posedge core_clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
     perf_stall == $past(active & stall_q & lines_blocked));
 
-  perf_lost_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  perf_lost_check : assert property (@(posedge core_clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
     perf_lost == $past(active & stall_q & ~lines_blocked));
 
-  perf_one_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  perf_one_check : assert property (@(posedge core_clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
     !$past(active) || ((2'(perf_issue) + 2'(perf_stall) + 2'(perf_lost)) == 2'd1));
 
-  perf_idle_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  perf_idle_check : assert property (@(posedge core_clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
     $past(active) || !(perf_issue | perf_stall | perf_lost));
 
-  stall_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  stall_check : assert property (@(posedge core_clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
     !(active & stall_q) || lines_blocked);
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    lookup_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    lookup_check : assert property (@(posedge core_clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
       !(head_valid_q | flush_run_q) ||
         (head_busy_q[b] == busy_q[b][flush_run_q ? flush_block_q[b] : head_q.block]));
 
-    slot_check : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    slot_check : assert property (@(posedge core_clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
       !slot_valid_q[b] || (slot_busy_q[b] == busy_q[b][slot_block_q[b]]));
   end
+`endif
 
 endmodule

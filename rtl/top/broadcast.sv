@@ -75,9 +75,24 @@ module broadcast
   end
 
 `ifndef SYNTHESIS
-  // A slice never returns more credits than it was given
+  // A slice never returns more credits than it was given. The check waits for
+  // the first reset, since a random start state is not yet cleared.
+  // Four reset cycles in a row arm them: from a random start the reset copy
+  // can show up to three stray low cycles before the real reset arrives.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         assert (!(pkt_credit[s] && !start && (credit[s] == CREDIT_W'(PKT_DEPTH))))
           else $error("broadcast: credit overflow on slice %0d", s);

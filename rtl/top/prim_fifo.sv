@@ -84,9 +84,24 @@ module prim_fifo
   );
 
 `ifndef SYNTHESIS
-  // Writes arrive only in write slots, and never into a full FIFO
+  // Writes arrive only in write slots, and never into a full FIFO. The checks
+  // wait for the first reset, since a random start state is not yet cleared.
+  // Four reset cycles in a row arm them: from a random start the reset copy
+  // can show up to three stray low cycles before the real reset arrives.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && write_valid) begin
+    if (rst_n === 1'b1)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && write_valid) begin
       assert (!read_phase) else $error("prim_fifo: write in a read slot");
       assert (!count[8]) else $error("prim_fifo: write while full");
     end
