@@ -80,6 +80,10 @@ the tree closes.
 The layout picture of the routed slice, ``doc/images/bin_slice.png``, was
 drawn from run 016 by ``make picture-slice``.
 
+With these two items in the pending list, the same layout gives::
+
+  SIGNOFF OPEN bin_slice (not signed off): 24 passed; open: mutants, gatesim
+
 Open
 ----
 
