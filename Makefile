@@ -102,3 +102,17 @@ include flow/faaborg_bin/top.mk
 include tools/own.mk
 
 include scripts/ci.mk
+
+# SIGN-OFF
+# Both levels from their sources to GDS, then the sign-off command on each
+# level, slice first, and the own checks. Every part runs, and the target fails
+# if any part failed. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-slice abstract-slice
+	$(MAKE) finish-top
+	status=0; \
+	signoff run signoff/bin_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/faaborg_bin.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-signoff || status=1; \
+	exit $$status
