@@ -22,7 +22,7 @@ sdc = ["constraints/faaborg_bin_shift.sdc"]
 [[macro]]
 name = "bin_slice"
 lef = "$slice_views/bin_slice.lef"
-gds = "build/bin_slice/final.gds"
+gds = "build/bin_slice/orfs/results/asap7/bin_slice/base/6_final.gds"
 lib = { slow = "$slice_views/bin_slice_slow.lib", typical = "$slice_views/bin_slice_typical.lib", fast = "$slice_views/bin_slice_fast.lib" }
 
 # SRAMS

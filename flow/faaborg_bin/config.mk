@@ -19,6 +19,8 @@ SRAMS        = fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64
 SRAM_LIBS    = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(SLICE_VIEWS)/bin_slice.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/bin_slice_slow.lib
+SLICE_GDS ?= $(PROJECT_ROOT)/build/bin_slice/orfs/results/asap7/bin_slice/base/6_final.gds
+export ADDITIONAL_GDS  = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # LIBRARIES
@@ -31,8 +33,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/bin_sli
 # FLOORPLAN
 # The die is derived from the slice outline and the bands around the row; the
 # specification's floorplan gives the sizes. macros.tcl places every macro.
-export DIE_AREA            = 0 0 457.92 233.28
-export CORE_AREA           = 1.08 1.08 456.84 232.2
+export DIE_AREA            = 0 0 457.92 237.6
+export CORE_AREA           = 1.08 1.08 456.84 236.52
 export SLICE_ORIGIN        = 47.952 17.28
 export SLICE_CHANNEL       = 3.024
 export LIST_PIN_CHANNEL    = 6.0
@@ -70,7 +72,11 @@ export BROADCAST_REGISTERS           = u_bcast.pkt_* u_bcast.second_beat*
 export BROADCAST_REGISTER_AREA       = 24.0 1.08 46.5 16.2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(TOP_DIR)/port_registers.tcl
+export PORT_REGISTER_PORTS           = axi_* prim_ready
+export PORT_REGISTER_REACH           = 8.0
 export POST_DETAIL_PLACE_TCL         = $(TOP_DIR)/post_place.tcl
+export AXI_PIN_SPAN                  = 100.0
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 
@@ -82,3 +88,7 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
+
+# GLOBAL ROUTE
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/post_grt.tcl

@@ -2,4 +2,8 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution $::env(RESOLUTION) $::env(LAYOUT_IMAGE)
+
+# The supply straps cover the whole die, so they are left out.
+save_image -resolution $::env(RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(LAYOUT_IMAGE)

@@ -40,11 +40,13 @@ set_io_pin_constraint -pin_names [port_bits $block {prim_*}] \
   -region [format "left:%.3f-%.3f" 4.0 [expr {$fifo_bottom - 4.0}]]
 
 # EAST: AXI4
-# Above the offset table, beside the writer.
+# In the north-east corner, beside the writer's beat queue and its port
+# registers, and above the offset table.
 set offset_top [expr {double([[[ord::get_db] findMaster fakeram_256x64] getHeight] + [lowest_macro_edge $block fakeram_256x64]) / $units}]
 set height [expr {double([$die dy]) / $units}]
+set axi_bottom [expr {max($offset_top + 4.0, $height - 4.0 - $::env(AXI_PIN_SPAN))}]
 set_io_pin_constraint -pin_names [port_bits $block {axi_*}] \
-  -region [format "right:%.3f-%.3f" [expr {$offset_top + 4.0}] [expr {$height - 4.0}]]
+  -region [format "right:%.3f-%.3f" $axi_bottom [expr {$height - 4.0}]]
 
 # NORTH: APB, CLOCKS AND RESETS
 set_io_pin_constraint -pin_names [port_bits $block {apb_p* apb_clk apb_rst_n}] \

@@ -15,11 +15,14 @@ SLICE_VIEW_SLOW := $(SLICE_VIEWS)/bin_slice_slow.lib
 SLICE_VIEW_FAST := $(SLICE_VIEWS)/bin_slice_fast.lib
 TOP_LAYOUT_VARS := SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top report-top congestion-top hold-top picture-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top congestion-top hold-top picture-top early-top
 
 # TOP SYNTHESIS
-# The slice stays a black box.
+# The slice stays a black box. Setup's stages miss the clock by a few percent
+# at the default effort.
 synth-top: $(TOP_BUILD)/synth/faaborg_bin.v
+
+$(TOP_BUILD)/synth/faaborg_bin.v: SYNTH_EFFORT = high
 
 $(TOP_BUILD)/synth/faaborg_bin.v: $(TOP_FILES) constraints/faaborg_bin.sdc tools/synth.tcl $(SLICE_VIEW_SLOW)
 	$(call synthesize,faaborg_bin,$(TOP_FILES),constraints/faaborg_bin.sdc,$@,bin_slice,$(TOP_MACRO_LIBS) $(SLICE_VIEW_SLOW))
@@ -43,11 +46,11 @@ $(TOP_BUILD)/stamps/floorplan: $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_floorplan.
 	mkdir -p $(dir $@) && touch $@
 
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/stamps/floorplan $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl \
-    $(TOP_FLOW)/pre_place.tcl $(TOP_FLOW)/post_place.tcl flow/common/scan_stitch.tcl
+    $(TOP_FLOW)/pre_place.tcl $(TOP_FLOW)/port_registers.tcl $(TOP_FLOW)/post_place.tcl flow/common/scan_stitch.tcl
 	rm -f $(TOP_RESULTS)/[3-6]_*
 	touch $@
 
-$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/post_grt.tcl
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	touch $@
 
@@ -65,6 +68,15 @@ cts-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/cts
 
 grt-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/cts
 	$(call layout,faaborg_bin,$(TOP_RESULTS)/5_1_grt.odb) $(TOP_LAYOUT_VARS)
+
+route-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/cts
+	$(call layout,faaborg_bin,$(TOP_RESULTS)/5_route.odb) $(TOP_LAYOUT_VARS)
+
+# The sign-off configuration reads the final layout under the top's build folder.
+finish-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/cts
+	$(call layout,faaborg_bin,$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v) $(TOP_LAYOUT_VARS)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
 # TOP REPORTS
 # The slices count by the cell area of the slice's own placed layout.
