@@ -72,29 +72,33 @@ setup paths at SS are the packet buffer's writes (``in_data_q`` into
 ``g_entry``, +39.8 ps) and its read path from ``read_ptr_q`` into the walker
 (+40.0 ps). The worst hold is at FF from ``pkt_data`` into ``in_data_q``
 (+5.5 ps), because the ports' minimum delay of 0 counts from the mean clock
-arrival, and hold repair placed 4,096 buffers. Clock latency is 247 ps at SS, with 22.6 ps of skew and 31.6 ps of
-clock slew. The placed design (ideal clocks) misses by 13.2 ps on the classify
+arrival, and hold repair placed 4,096 buffers. Clock latency is 247 ps at SS,
+with 22.6 ps of skew and 31.6 ps of clock slew. The placed design (ideal clocks) misses by 13.2 ps on the classify
 path from ``u_classify.value_q`` to ``out_cover_q``, which the repair after
 the tree closes.
 
 The layout picture of the routed slice, ``doc/images/bin_slice.png``, was
 drawn from run 016 by ``make picture-slice``.
 
-With these two items in the pending list, the same layout gives::
+With gatesim and mutants in the pending list, the same layout gave::
 
   SIGNOFF OPEN bin_slice (not signed off): 24 passed; open: mutants, gatesim
+
+gatesim had failed on both netlists from every start, because the top's
+assertions (``rtl/top/prim_fifo.sv`` line 90, ``rtl/top/broadcast.sv`` line 83)
+fired at 0 and 1 ns, before the core reset's synchronizer had acted. Once those
+checks were armed only after the reset, gatesim passed on the same layout. The
+slice's netlist from the new RTL (a change to checks alone) is the same file
+as the layout's input, so the layout was not rebuilt.
 
 Open
 ----
 
-- gatesim fails on both netlists from every start. The top's assertions at
-  ``rtl/top/prim_fifo.sv`` line 90 and ``rtl/top/broadcast.sv`` line 83 fire at
-  0 and 1 ns, before the core reset's synchronizer has acted, so no run
-  reaches traffic. The bench passes on RTL.
-- mutants: 19 of 30 caught (bar 85%) and 12 of 20 in control logic (bar 70%).
-  Every survivor lies in the slice RTL (list write's busy and flush-pad terms,
-  packet input, walker, prefix adders), so the top's bench needs sharper
-  checks there. Run 015 caught 23 of 30 with the top's RTL of that hour.
+- mutants: 20 of 30 caught over all modules (bar 85%), while control logic now
+  passes. Every survivor lies in the slice RTL (list write's busy, flush-pad
+  and head-done terms, packet input, classify's full test, the prefix adders),
+  so the top's bench needs sharper checks there. The figure moved between 19
+  and 23 of 30 as the top's RTL changed during these runs.
 - Hold at FF has 5.5 ps, about what flat timing loses inside a block, so the
   top's flat run must be watched there.
 - Synthesis warns that ``queue_q`` in ``rtl/slice/slice_list_write.sv``
