@@ -92,3 +92,6 @@ export SKIP_REPORT_METRICS    = 1
 # GLOBAL ROUTE
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/post_grt.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL    = $(TOP_DIR)/pre_final_report.tcl

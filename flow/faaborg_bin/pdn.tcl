@@ -16,18 +16,21 @@ set core_bottom [expr {double([$core yMin]) / $units}]
 set core_top [expr {double([$core yMax]) / $units}]
 lassign $::env(SLICE_ORIGIN) row_x row_y
 set row_top [expr {$row_y + [[[ord::get_db] findMaster bin_slice] getHeight] / double($units)}]
+# Pairs of M6 straps that fit in each band, so that none reaches the reserved
+# tracks over the slice row.
 set m6_pitch 5.4
-set m6_below [expr {int(($row_y - $core_bottom - 1.0) / $m6_pitch)}]
-set m6_above [expr {int(($core_top - $row_top - 1.0) / $m6_pitch)}]
+set m6_pair 0.864
+set m6_below [expr {int(($row_y - $core_bottom - 1.0 - $m6_pair) / $m6_pitch) + 1}]
+set m6_above [expr {int(($core_top - $row_top - 1.0 - $m6_pair) / $m6_pitch) + 1}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $m6_pitch \
-  -offset 0.5 -number_of_straps [expr {2 * $m6_below}]
+  -offset 0.5 -number_of_straps $m6_below
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $m6_pitch \
-  -offset [expr {$row_top - $core_bottom + 0.5}] -number_of_straps [expr {2 * $m6_above}]
+  -offset [expr {$row_top - $core_bottom + 0.5}] -number_of_straps $m6_above
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
