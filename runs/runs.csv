@@ -15,3 +15,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 014,faaborg_bin,place,-53.2,-3529.5,24.1,245,,10686.0,48.7,offset table in the south-east corner and AXI pins above it
 015,bin_slice,final (sign-off),29.4,0,5.9,0,0,4276.8,64.6,16 chains of 383; sign-off FAIL: electrical (slice_id ports lost their buffers in placement repair); gatesim; mutants
 016,bin_slice,final (sign-off),39.8,0,5.5,0,0,4245.0,64.1,port nets kept untouched after buffering; sign-off FAIL on gatesim and mutants only; LVS and IR (0.32%) pass
+015,faaborg_bin,global route,-267.2,,1.4,577,,,,run 014 with the SRAM clock pins left on the tree as sinks; 4567 hold buffers; 53 at SRAM pins
+016,faaborg_bin,global route,-115.3,-14392.9,4.2,4229,,10950.6,49.0,registered writer and drain_idle RTL; AXI port registers fixed at the pins; placed WNS -176.6
+017,faaborg_bin,global route,-15.6,,10.0,4238,,10938.7,48.1,die 4.32 um taller; AXI pins in the north-east; placed WNS +29.0; 9262 hold buffers; 78 at SRAM pins
+018,faaborg_bin,detailed route,-52.0,-3675.7,1.6,2254,0,12144.1,49.2,M6 straps clear of the reserved tracks; placed WNS +5.4; slack on the flow's SPEF; 8560 hold buffers; 70 at SRAM pins; GDS written

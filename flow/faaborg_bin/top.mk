@@ -15,7 +15,7 @@ SLICE_VIEW_SLOW := $(SLICE_VIEWS)/bin_slice_slow.lib
 SLICE_VIEW_FAST := $(SLICE_VIEWS)/bin_slice_fast.lib
 TOP_LAYOUT_VARS := SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top congestion-top hold-top picture-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top congestion-top hold-top picture-top picture-final-top early-top
 
 # TOP SYNTHESIS
 # The slice stays a black box. Setup's stages miss the clock by a few percent
@@ -105,6 +105,13 @@ hold-top:
 TOP_PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(TOP_MACROS),$(ASAP7_LEF)/$(macro).lef) $(SLICE_VIEW_LEF)
+
+# The README's picture is drawn from the final layout at 0.7 um a pixel, which
+# keeps the file under 200 kB.
+picture-final-top:
+	mkdir -p doc/images
+	LEFS="$(TOP_PICTURE_LEFS)" DEF=$(TOP_BUILD)/final.def RESOLUTION=0.7 LAYOUT_IMAGE=doc/images/faaborg_bin.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(TOP_FLOW)/picture.tcl
 
 picture-top:
 	DB=$(TOP_RESULTS)/3_place.odb DEF=$(TOP_BUILD)/placed.def $(LAYOUT_SHELL) flow/common/export_def.tcl
