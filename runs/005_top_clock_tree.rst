@@ -22,17 +22,19 @@ read data. Hold repair stopped at its buffer limit::
 With the pins left on the clock net, the tree builder takes them as sinks of
 the register tree (they share its trunk down to their own leaf buffers) and
 clocks the list macros ahead of the registers by itself. On run 015, before
-any repair:
+any repair.
 
-==========================  ===========  ===========
-Sink                        Latency (ps, SS, estimated)
---------------------------  ------------------------
+Latencies at SS, estimated from placement, in ps:
+
+==========================  ==========================================
+Sink                        Latency
+==========================  ==========================================
 Top registers               379 to 420
-Slice clock pins            120 to 137, plus 256 to 270 inside the slice
+Slice clock pins            120 to 137, plus 256 to 270 inside a slice
 Clock gates                 88 to 323
 FIFO and offset macros      342 to 391
 List macros                 253 to 269
-==========================  ===========  ===========
+==========================  ==========================================
 
 The slices' registers thus land at 376 to 407 ps, balanced with the top's,
 and the list macros are about 125 ps early at SS and 100 ps at FF. At FF every
