@@ -89,7 +89,12 @@ assertions (``rtl/top/prim_fifo.sv`` line 90, ``rtl/top/broadcast.sv`` line 83)
 fired at 0 and 1 ns, before the core reset's synchronizer had acted. Once those
 checks were armed only after the reset, gatesim passed on the same layout. The
 slice's netlist from the new RTL (a change to checks alone) is the same file
-as the layout's input, so the layout was not rebuilt.
+as the layout's input, so the layout was not rebuilt. With only the mutants
+over all modules pending, the last run gave::
+
+  PASS  gatesim      2 of 2 items passed
+  OPEN  mutants      1 of 2 items passed
+  SIGNOFF OPEN bin_slice (not signed off): 25 passed; open: mutants
 
 Open
 ----
