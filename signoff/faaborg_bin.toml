@@ -51,6 +51,29 @@ from = ["core_rst_n", "apb_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each caught by a two-flop synchronizer in every domain that reads it"
 
+# APB BRIDGE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.ack"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cmd_write", "u_apb.cmd_addr", "u_apb.cmd_wdata"]
+to = ["u_bridge.reg_write", "u_bridge.reg_addr", "u_bridge.reg_wdata"]
+reason = "the command is held from the request until the acknowledge returns, and is loaded in the core domain after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.resp_rdata", "u_bridge.resp_error"]
+to = ["u_bridge.cmd_rdata", "u_bridge.cmd_error"]
+reason = "the response is held from the acknowledge until the request drops, and is loaded in the APB domain after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_reset_n"]
+reason = "the core reset is seen in the APB domain through its own two-flop synchronizer"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -105,3 +128,14 @@ load_ff = 2.0
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
+
+# FIXED PORT VALUES
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_wlast"]
+reason = "every write is one aligned 16-byte beat: AWLEN 0, AWSIZE 4, AWBURST INCR, WSTRB all ones, WLAST 1 and address bits 3:0 zero, as the interface document gives them"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts a transfer on PSEL alone and raises PREADY no earlier than the access phase, so PENABLE carries nothing that it needs"
