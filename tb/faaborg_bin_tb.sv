@@ -409,11 +409,25 @@ module faaborg_bin_tb;
   // the pass; prim_ready is low from then until DONE.
   int pass_end;
 
+  // apb_clk is 11.25 core_clk cycles, so launches eight apb_clk cycles apart meet core_clk at one
+  // phase and one FIFO slot
+  bit     flush_phase_aligned;
+  longint apb_cycle;
+
+  always @(negedge apb_clk)
+    apb_cycle <= apb_cycle + 1;
+
   task automatic flush(output bit done, input int limit = 400);
 
     logic [31:0] status;
     bit slverr;
     writes_allowed = 1;
+    if (flush_phase_aligned) begin
+      wait (!u_apb.request);
+      @(negedge apb_clk);
+      while (apb_cycle % 8 != 7)
+        @(negedge apb_clk);
+    end
     reg_write(REG_CTRL, 32'h1);
     pass_end = u_link.accepted.size();
     done = 0;
@@ -813,6 +827,8 @@ module faaborg_bin_tb;
     core_was_low   = 1;
     case_pass      = 0;
     case_switch    = 0;
+    flush_phase_aligned = 0;
+    apb_cycle      = 0;
     pass_start     = 0;
     core_rst_n     = 0;
     apb_rst_n      = 0;

@@ -132,6 +132,61 @@
     send(random_primitive(80, id));
     id++;
     finish_pass("backpressure own pass", 1, 0);
+
+    // A lone word taken in the last cycle in which the link is ready before FLUSH belongs to the
+    // pass. Every try launches FLUSH at the same phase of the two clocks and notes that cycle,
+    // and the next try offers its word there, in a bin that already holds an entry.
+    u_link.gap_percent     = 0;
+    u_axi.aw_ready_percent = 100;
+    u_axi.w_ready_percent  = 100;
+    u_axi.b_delay_max      = 4;
+    last_word_reached      = 0;
+    ready_after            = 0;
+    for (int attempt = 0; attempt < 4 && !last_word_reached; attempt++) begin
+      for (int i = 0; i < 12; i++)
+        send(point_in_bin(i, 20 + attempt, id++));
+      wait_link_idle();
+      flush_phase_aligned = 1;
+      fork
+        finish_pass($sformatf("last word before FLUSH, try %0d", attempt), 0, 0);
+        offer_last_word(point_in_bin(5, 20 + attempt, id++));
+      join
+      flush_phase_aligned = 0;
+    end
+    if (!last_word_reached)
+      fail("no try placed a word in the last ready cycle before FLUSH");
+  endtask
+
+  // LAST WORD BEFORE FLUSH
+  bit     last_word_reached;
+  longint ready_after;        // core cycles from the setup phase of FLUSH to the last ready cycle
+
+  // Waits for the setup phase of the FLUSH write, offers the word for the cycle that the last try
+  // measured, and measures again.
+  task automatic offer_last_word(input logic [159:0] word);
+    longint launch, last_ready;
+    int taken;
+    @(posedge apb_psel);
+    launch = u_link.cycle;
+    taken  = u_link.accepted.size();
+    last_ready = 0;
+    fork
+      if (ready_after != 0) begin
+        while (u_link.cycle < launch + ready_after - 1) begin
+          @(posedge core_clk);
+          #(0.05);
+        end
+        send(word);
+      end
+      for (int waited = 0; waited < 400; waited++) begin
+        @(negedge core_clk);
+        if (prim_ready)
+          last_ready = u_link.cycle + 1;
+      end
+    join
+    if (u_link.accepted.size() == taken + 1 && u_link.accepted_cycle[taken] == last_ready)
+      last_word_reached = 1;
+    ready_after = last_ready - launch;
   endtask
 
   // POWER-UP AND REGISTERS
@@ -264,6 +319,25 @@
     send(point_in_bin(3, 3, 77));
     finish_pass("pass after a second power-up");
     check_awid = 0;
+
+    // FLUSH during the offset-table clear after a core reset: BUSY at once, then an empty flush
+    core_reset(minimum_reset_ns());
+    #(40.0);
+    writes_allowed = 1;
+    reg_write(REG_CTRL, 32'h1);
+    pass_end = u_link.accepted.size();
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_INIT])
+      fail($sformatf("STATUS 0x%08h after FLUSH: the clear had ended, so FLUSH during INIT was not reached", data));
+    if (!data[STATUS_BUSY] || data[STATUS_DONE])
+      fail($sformatf("STATUS 0x%08h after FLUSH during INIT, expected BUSY and not DONE", data));
+    flush_wait(done);
+    model.flush();
+    expected_image = model.image;
+    compare_image("flush written during INIT");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a flush written during INIT");
+    start_pass();
+    pass_start = pass_end;
   endtask
 
   // Waits for DONE of a flush that was already started.
@@ -290,6 +364,20 @@
       fail($sformatf("AWID %0d at 0x%010h, expected %0d", axi_awid, axi_awaddr, expect_awid));
 
   // DEGENERATE AND CLIPPED PRIMITIVES
+  rng sliver_random;
+
+  // a thin triangle between two random points, its third vertex near the middle
+  function automatic logic [159:0] sliver(input logic [3:0] pattern_select, input int id);
+    longint x0, y0, x1, y1, xm, ym;
+    x0 = sliver_random.range(-100 * PIXEL, 2148 * PIXEL);
+    y0 = sliver_random.range(-100 * PIXEL, 2148 * PIXEL);
+    x1 = sliver_random.range(-100 * PIXEL, 2148 * PIXEL);
+    y1 = sliver_random.range(-100 * PIXEL, 2148 * PIXEL);
+    xm = ((x0 + x1) >>> 1) + sliver_random.range(-32 * PIXEL, 32 * PIXEL);
+    ym = ((y0 + y1) >>> 1) + sliver_random.range(-32 * PIXEL, 32 * PIXEL);
+    return link_word(pattern_select, PTYPE_TRIANGLE, 28'(id), x0, y0, x1, y1, xm, ym);
+  endfunction
+
   task automatic test_degenerate();
     int id;
     logic [31:0] values [16];
@@ -300,6 +388,7 @@
     values[0] = 32'hFF00_FF00;
     values[1] = 32'h0000_0000;
     values[2] = 32'hFFFF_FFFF;
+    values[3] = 32'hEC14_EC14;
     set_patterns(values);
     configure(SCISSOR_RESET, 10, 40'h00_0800_0000);
     clear_counters();
@@ -344,6 +433,45 @@
       send(link_word(select, PTYPE_TRIANGLE, 28'(id++), 2100 * PIXEL, 0, 2400 * PIXEL, 100 * PIXEL, 2200 * PIXEL, 300 * PIXEL));
       send(link_word(select, PTYPE_TRIANGLE, 28'(id++), -20 * PIXEL, -20 * PIXEL, -1, -300 * PIXEL, -200 * PIXEL, -1));
     end
+
+    // Zero-area triangles whose two outer vertices lie 30 units apart on the major axis, in
+    // every vertex order. Pattern 3 samples between them, so a wrong S or T shows in the lists.
+    for (int order = 0; order < 6; order++) begin
+      int slot [3];
+      longint along [3];
+      slot[0] = order / 2;
+      slot[1] = (slot[0] + 1 + order % 2) % 3;
+      slot[2] = 3 - slot[0] - slot[1];
+      for (int axis = 0; axis < 2; axis++) begin
+        for (int high = 0; high < 2; high++) begin
+          longint across, edge_at;
+          longint vx [3];
+          longint vy [3];
+          edge_at = longint'(8 + 12 * high) * BIN;
+          across  = longint'(5 + 4 * axis + 2 * order) * BIN + BIN / 3;
+          if (high) begin
+            along[slot[0]] = edge_at - 3 * BIN;
+            along[slot[1]] = edge_at + 10;
+            along[slot[2]] = edge_at + 40;
+          end else begin
+            along[slot[0]] = edge_at + 4 * BIN;
+            along[slot[1]] = edge_at - 10;
+            along[slot[2]] = edge_at - 40;
+          end
+          for (int v = 0; v < 3; v++) begin
+            vx[v] = axis == 0 ? along[v] : across;
+            vy[v] = axis == 0 ? across : along[v];
+          end
+          send(link_word(4'd3, PTYPE_TRIANGLE, 28'(id++), vx[0], vy[0], vx[1], vy[1], vx[2], vy[2]));
+        end
+      end
+    end
+
+    // long slivers across the target, whose edges pass close to the block corners of many rows
+    sliver_random = new(29);
+    for (int i = 0; i < 24; i++)
+      send(sliver(4'(i % 3), id++));
+
     // coordinates at both ends of their range
     send(link_word(4'd5, PTYPE_TRIANGLE, 28'(id++), -(1 << 20), -(1 << 20), (1 << 20) - 1, -(1 << 20), -(1 << 20), (1 << 20) - 1));
     send(link_word(4'd6, PTYPE_TRIANGLE, 28'(id++), (1 << 20) - 1, (1 << 20) - 1, -(1 << 20), (1 << 20) - 1, (1 << 20) - 1, -(1 << 20)));
@@ -419,6 +547,8 @@
   // R1: A FULL LINE AHEAD OF A LARGE PRIMITIVE
   task automatic test_r1();
     logic [31:0] lost;
+    int id;
+    int blocks [4];
     // the drain stays blocked for a while, so the line of bin (0,0) is busy when the large triangle arrives
     for (int hold = 0; hold < 3; hold++) begin
       u_axi.hold_aw = 1;
@@ -435,6 +565,33 @@
       if (lost != 0)
         fail($sformatf("r1_hol with the drain held %0d cycles: LOST_COUNT %0d, must be 0", 300 * hold, lost));
     end
+
+    // With the drain held, every slice fills the lines of two blocks (local indices 4 and 5) that
+    // take its drain slots, then those of blocks 1 and 2, which stay busy. A fifth entry for
+    // each bin of blocks 1 and 2 must wait for its own line.
+    configure(SCISSOR_RESET, 10, 40'h00_0900_0000);
+    clear_counters();
+    clear_status();
+    start_pass();
+    u_axi.hold_aw = 1;
+    u_axi.hold_w  = 1;
+    id = 1;
+    blocks = '{4, 5, 1, 2};
+    for (int k = 0; k < 4; k++)
+      for (int round = 0; round < 4; round++)
+        for (int s = 0; s < 8; s++)
+          for (int b = 0; b < 4; b++)
+            send(point_in_bin(2 * (4 * (blocks[k] % 4) + s % 4) + b % 2, 2 * (2 * (blocks[k] / 4) + s / 4) + b / 2,
+                              id++));
+    for (int k = 2; k < 4; k++)
+      for (int s = 0; s < 8; s++)
+        for (int b = 0; b < 4; b++)
+          send(point_in_bin(2 * (4 * (blocks[k] % 4) + s % 4) + b % 2, 2 * (2 * (blocks[k] / 4) + s / 4) + b / 2,
+                            id++));
+    wait_core(1400);
+    u_axi.hold_aw = 0;
+    u_axi.hold_w  = 0;
+    finish_pass("fifth entries behind held lines");
   endtask
 
   // R8: SETTINGS WRITTEN IN TRAFFIC
