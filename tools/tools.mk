@@ -14,6 +14,7 @@ vt_libs = $(foreach group,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_2201
 SYNTH_CELL_LIBS := $(call vt_libs,LVT) $(call vt_libs,RVT) $(call vt_libs,SLVT)
 fast_libs = $(subst _SS_,_FF_,$(1))
 FAST_CELL_LIBS  := $(call fast_libs,$(SYNTH_CELL_LIBS))
+TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(SYNTH_CELL_LIBS))
 SYNTH_LEFS      := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SYNTH_EFFORT    ?= medium
