@@ -84,6 +84,8 @@ $(SLICE_BUILD)/abstract/bin_slice.lef: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).
 	  MODE_SDC=constraints/bin_slice_func.sdc LIBERTY="$(FAST_CELL_LIBS)" $(LAYOUT_SHELL) flow/common/abstract.tcl
 	DB=$< SPEF=$(SLICE_RESULTS)/6_final.spef VIEWS=$(SLICE_BUILD)/abstract DESIGN=bin_slice CORNER=slow \
 	  MODE_SDC=constraints/bin_slice_func.sdc LIBERTY="$(SYNTH_CELL_LIBS)" $(LAYOUT_SHELL) flow/common/abstract.tcl
+	DB=$< SPEF=$(SLICE_RESULTS)/6_final.spef VIEWS=$(SLICE_BUILD)/abstract DESIGN=bin_slice CORNER=typical \
+	  MODE_SDC=constraints/bin_slice_func.sdc LIBERTY="$(TYPICAL_CELL_LIBS)" $(LAYOUT_SHELL) flow/common/abstract.tcl
 
 check-slice:
 	LEVEL=bin_slice DB=$(SLICE_RESULTS)/3_place.odb CONFIG=flow/bin_slice/config.mk \
