@@ -19,3 +19,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 016,faaborg_bin,global route,-115.3,-14392.9,4.2,4229,,10950.6,49.0,registered writer and drain_idle RTL; AXI port registers fixed at the pins; placed WNS -176.6
 017,faaborg_bin,global route,-15.6,,10.0,4238,,10938.7,48.1,die 4.32 um taller; AXI pins in the north-east; placed WNS +29.0; 9262 hold buffers; 78 at SRAM pins
 018,faaborg_bin,detailed route,-52.0,-3675.7,1.6,2254,0,12144.1,49.2,M6 straps clear of the reserved tracks; placed WNS +5.4; slack on the flow's SPEF; 8560 hold buffers; 70 at SRAM pins; GDS written
+019,faaborg_bin,place,,,,,,,,run 018 netlist with single-track M6 supply wires over the row in both columns (536 wires); static drop estimate 5.4% VDD and 4.6% VSS against 103.7% and 103.6% on run 018

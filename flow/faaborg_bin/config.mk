@@ -56,6 +56,10 @@ export M6_RESERVE_AREA = 0 17.28 457.92 172.8
 export PDN_TCL      = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
 
+# One VDD and VSS pair of single-track M6 wires every six groups of three
+# tracks in the west and east columns, over the slice row.
+export M6_COLUMN_GROUPS = 6
+
 # SCAN
 # Synchronizer stages stay off the chains.
 export SCAN_EXCLUDE       = *sync_stage*

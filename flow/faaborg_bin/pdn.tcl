@@ -9,7 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 and M7 are both vertical, so M6 straps join them. M6 is reserved over the
 # height of the slice row, so its straps lie only in the broadcast band below
 # the row and in the list band above it. M5 straps run the full height of the
-# west and east columns and reach both bands.
+# west and east columns and reach both bands. Over the row, the columns' M5
+# straps reach M7 through single-track M6 wires drawn after the grid
+# (m6_columns.tcl).
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [[ord::get_db_block] getCoreArea]
 set core_bottom [expr {double([$core yMin]) / $units}]

@@ -15,7 +15,7 @@ SLICE_VIEW_SLOW := $(SLICE_VIEWS)/bin_slice_slow.lib
 SLICE_VIEW_FAST := $(SLICE_VIEWS)/bin_slice_fast.lib
 TOP_LAYOUT_VARS := SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top congestion-top hold-top picture-top picture-final-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top congestion-top hold-top ir-top picture-top picture-final-top early-top
 
 # TOP SYNTHESIS
 # The slice stays a black box. Setup's stages miss the clock by a few percent
@@ -39,7 +39,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: constraints/faaborg_bin.sdc
 # Each stamp clears its stage's results and the later ones when the stage's
 # scripts, settings or the slice views change.
 $(TOP_BUILD)/stamps/floorplan: $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_floorplan.tcl $(TOP_FLOW)/macros.tcl \
-    $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_pdn.tcl flow/common/scan_swap.tcl \
+    $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/m6_columns.tcl flow/common/scan_swap.tcl \
     flow/common/m6_reserve.tcl flow/common/pre_floorplan.tcl constraints/faaborg_bin.sdc \
     $(SLICE_VIEW_LEF) $(SLICE_VIEW_SLOW) $(SLICE_VIEW_FAST)
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
@@ -100,6 +100,17 @@ hold-top:
 	DB=$(TOP_RESULTS)/3_place.odb MODE_SDC=constraints/faaborg_bin_func.sdc LIST_CLOCK_EARLY=50 HOLD_BUFFER_DELAY=10 \
 	  LIBERTY="$(call fast_libs,$(SYNTH_CELL_LIBS)) $(TOP_MACRO_LIBS) $(SLICE_VIEW_FAST)" \
 	  $(LAYOUT_SHELL) $(TOP_FLOW)/hold_estimate.tcl
+
+# STATIC DROP
+# A quick measure of the grid on the placed layout, at the typical corner with
+# the sign-off configuration's macro powers.
+IR_DB      ?= $(TOP_RESULTS)/3_place.odb
+IR_REPORTS ?= $(TOP_BUILD)/reports/ir
+
+ir-top:
+	DB=$(IR_DB) REPORTS=$(IR_REPORTS) MODE_SDC=constraints/faaborg_bin_func.sdc SRAM_MW=4.0 SLICE_MW=2.421 \
+	  PLATFORM_DIR=$(ASAP7_DIR) LIBERTY="$(TYPICAL_CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/bin_slice_typical.lib" \
+	  $(LAYOUT_SHELL) $(TOP_FLOW)/ir_estimate.tcl
 
 # PICTURES
 TOP_PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
