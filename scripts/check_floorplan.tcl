@@ -8,11 +8,29 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
 set failures 0
+set listed 0
+
+# PENDING ROWS
+# A miss listed in signoff/pending under floorplan_LEVEL_ITEM is printed as open
+# and does not fail the check, as the sign-off command treats its own rows.
+set pending {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(floorplan_\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $channel
+}
 
 proc verdict {ok item detail} {
-  upvar failures failures
+  upvar failures failures listed listed pending pending level level
   if {$ok} {
     puts [format "PASS  %-22s %s" $item $detail]
+  } elseif {"floorplan_${level}_$item" in $pending} {
+    puts [format "OPEN  %-22s %s (listed in signoff/pending)" $item $detail]
+    incr listed
   } else {
     puts [format "FAIL  %-22s %s" $item $detail]
     incr failures
@@ -268,5 +286,11 @@ verdict [expr {[llength $lengths] && $longest <= $chain_limit}] chain_length \
 verdict [expr {!$unchained && ![llength $broken]}] chain_links \
   "$unchained scan flops off every chain, [llength $broken] chains not ending on their scan_out"
 
-puts [expr {$failures ? "CHECK FAIL $level: $failures failed" : "CHECK PASS $level"}]
+if {$failures} {
+  puts "CHECK FAIL $level: $failures failed"
+} elseif {$listed} {
+  puts "CHECK OPEN $level: $listed listed as pending"
+} else {
+  puts "CHECK PASS $level"
+}
 exit [expr {$failures ? 1 : 0}]
