@@ -105,7 +105,104 @@
     read_counter(REG_LOST_COUNT, lost);
     if (lost != 0)
       fail($sformatf("measured window: %0d lost cycles", lost));
+
+    workload_corners(id);
+    workload_held_lines(id);
     $display("FIGURE workload_end_ns %0d", $time);
+  endtask
+
+  // BIN CORNERS
+  // Points and triangles whose edges lie on, or a few units off, the bin corners decide full against
+  // partial at E = 0 and take the step adders' carries through their high bits. Each shape is sent
+  // in runs of four or eight, so that it lands in every packet buffer entry of a slice. The words
+  // are built first and sent from one place, which keeps the simulator from unrolling the sends.
+  task automatic workload_corners(inout int id);
+    logic [159:0] words [$];
+    configure(SCISSOR_RESET, 10, 40'h00_2000_0000);
+    clear_counters();
+    clear_status();
+    start_pass();
+    words.push_back(full_screen(id++));
+
+    // squares with every edge on or near the bin corners
+    for (int offset = -3; offset <= 3; offset++)
+      for (int k = 0; k < 8; k++)
+        words.push_back(point_at(longint'(2 + 3 * k) * BIN, longint'(3 + 2 * k + (offset + 3) % 2) * BIN,
+                                 longint'(1 + k % 3) * BIN + offset, 4'd0, id++));
+
+    // large triangles with vertices a few units off the bin corners
+    for (int offset = -3; offset <= 3; offset++)
+      for (int k = 0; k < 8; k++)
+        words.push_back(link_word(4'(k), PTYPE_TRIANGLE, 28'(id++), -62 * BIN + offset, longint'(k) * BIN + offset,
+                                  62 * BIN, longint'(8 + k) * BIN, longint'(5 + k) * BIN, 62 * BIN - offset));
+    for (int offset = -3; offset <= 3; offset++)
+      for (int k = 0; k < 8; k++)
+        words.push_back(link_word(4'd0, PTYPE_TRIANGLE, 28'(id++), longint'(-40 - k) * BIN, -20 * BIN + offset,
+                                  longint'(40 + 3 * k) * BIN + offset, longint'(-20 - k) * BIN,
+                                  longint'(-40 - k) * BIN, longint'(60 + 2 * k) * BIN - offset));
+
+    // squares whose left edge lies on a column of slice 0's bins, with the other edges half a bin clear
+    for (int offset = -2; offset <= 2; offset++)
+      for (int column = 0; column < 4; column++)
+        for (int copy = 0; copy < 4; copy++)
+          words.push_back(point_at(longint'(8 * column + 2) * BIN, longint'(4 * column + 5) * BIN + BIN / 2,
+                                   2 * BIN + offset, 4'd0, id++));
+
+    // near-vertical left edges that cross the right corner of slice 0's first block between two rows
+    for (int shift = -3; shift <= 3; shift++)
+      for (int column = 0; column < 6; column++)
+        if (shift != 0)
+          words.push_back(link_word(4'd0, PTYPE_TRIANGLE, 28'(id++),
+                                    longint'(4 * column + 1) * BLOCK + 128 * shift, -20 * BIN,
+                                    longint'(4 * column + 1) * BLOCK + 12 * BIN, 20 * BIN,
+                                    longint'(4 * column + 1) * BLOCK - 128 * shift, 60 * BIN));
+
+    // long diagonals through the bin corners with the third vertex far out
+    for (int step = -2; step <= 2; step++) begin
+      words.push_back(link_word(4'd0, PTYPE_TRIANGLE, 28'(id++), -60 * BIN, longint'(-60 + step) * BIN,
+                                60 * BIN, longint'(60 + step) * BIN, -60 * BIN, 62 * BIN));
+      words.push_back(link_word(4'd0, PTYPE_TRIANGLE, 28'(id++), 60 * BIN, longint'(60 + step) * BIN,
+                                -60 * BIN, longint'(-60 + step) * BIN, 62 * BIN, -60 * BIN));
+      words.push_back(link_word(4'd0, PTYPE_TRIANGLE, 28'(id++), longint'(-40 + step) * BIN, 62 * BIN,
+                                longint'(20 + step) * BIN, -58 * BIN, 62 * BIN, 62 * BIN));
+    end
+
+    foreach (words[i])
+      send(words[i]);
+    finish_pass("bin corners");
+  endtask
+
+  // HELD LINES
+  // With the drain held, every slice fills the lines of local blocks 4 and 5, which take its drain
+  // slots, then those of blocks 0, 1 and 2, which stay busy. Fifth and sixth entries for their bins
+  // must wait for their own lines, so one entry for a busy bin parks and the next one blocks.
+  task automatic workload_held_lines(inout int id);
+    int blocks [5];
+    int order [$];
+    logic [159:0] words [$];
+    configure(SCISSOR_RESET, 10, 40'h00_0900_0000);
+    clear_counters();
+    clear_status();
+    start_pass();
+    u_axi.hold_aw = 1;
+    u_axi.hold_w  = 1;
+    blocks = '{4, 5, 0, 1, 2};
+    for (int k = 0; k < 5; k++)
+      for (int round = 0; round < 4; round++)
+        order.push_back(k);
+    for (int round = 0; round < 2; round++)
+      for (int k = 2; k < 5; k++)
+        order.push_back(k);
+    foreach (order[i])
+      for (int n = 0; n < 32; n++)
+        words.push_back(point_in_bin(2 * (4 * (blocks[order[i]] % 4) + n / 4 % 4) + n % 2,
+                                     2 * (2 * (blocks[order[i]] / 4) + n / 16) + n % 4 / 2, id++));
+    foreach (words[i])
+      send(words[i]);
+    wait_core(1400);
+    u_axi.hold_aw = 0;
+    u_axi.hold_w  = 0;
+    finish_pass("held lines");
   endtask
 
   // RANDOM BACK-PRESSURE
