@@ -17,9 +17,10 @@ macros at the west and the offset table at the south-east.
 **The design is not signed off.** The slice's last whole sign-off run gave
 SIGNOFF OPEN on its mutant score alone, which a later mutants-only run now
 passes (28 of 30); a whole run has not been repeated since. The top is routed
-with GDS and has listed misses in timing and IR drop. The figures below come from commit the runs named in each column: the slice's run 016 (its sign-off recorded in
-runs/signoff.csv) and the top's run 018, built from the files of commit
-3ad682d; the flat and own checks were run on those layouts at commit 4600d4e.
+with GDS and has listed misses in timing and IR drop. The figures below come from the slice's run 016 (its sign-off
+recorded in runs/signoff.csv) and the top's run 018, built from the files of
+commit 3ad682d; the flat and own checks were run on those layouts at commit
+4600d4e.
 
 ## Targets and results
 
