@@ -234,10 +234,24 @@ module slice_list_write
   assign head_valid_next = head_load ? (from_queue | from_input) : 1'b1;
   assign head_done_next  = head_load ? 4'b0000 : (head_done_q | write_head | park);
 
+  // The read pointer wraps at QUEUE_DEPTH, so its last code is never reached;
+  // the selection still names an entry for it, so that no code reads outside
+  // the queue.
+  block_t            queue_head;
+
+  always_comb begin
+    queue_head = queue_q[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_read_q == QPTR_W'(i)) begin
+        queue_head = queue_q[i];
+      end
+    end
+  end
+
   always_comb begin
     head_next = head_q;
     if (from_queue) begin
-      head_next = queue_q[queue_read_q];
+      head_next = queue_head;
     end else if (from_input) begin
       head_next = in_record;
     end

@@ -376,9 +376,12 @@ module edge_setup
   end
 
   // STAGE 3 -> 4: C, TWICE THE AREA, LINE OFFSET
+  // The line offset M*w is formed as two partial products, by the low and the
+  // high byte of w, which stage 4 holds apart; the edges add them into C.
   logic signed [42:0] s3_c [3];
   logic signed [44:0] s3_area;
-  logic [36:0]        s3_line_offset;
+  logic [28:0]        s3_offset_low;
+  logic [28:0]        s3_offset_high;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -389,14 +392,16 @@ module edge_setup
   assign s3_area = 45'(s3_forward[0]) + 45'(s3_forward[1]) + 45'(s3_forward[2])
                  - 45'(s3_backward[0]) - 45'(s3_backward[1]) - 45'(s3_backward[2]);
 
-  assign s3_line_offset = s3_magnitude * s3_width;
+  assign s3_offset_low  = s3_magnitude * s3_width[7:0];
+  assign s3_offset_high = s3_magnitude * s3_width[15:8];
 
   // STAGE 4
   // The pattern is sampled on entry, once per primitive.
   logic signed [42:0] s4_c [3];
   logic               s4_area_negative;
   logic               s4_area_zero;
-  logic [36:0]        s4_line_offset;
+  logic [28:0]        s4_offset_low;
+  logic [28:0]        s4_offset_high;
   logic signed [21:0] s4_a [3];
   logic signed [21:0] s4_b [3];
   logic signed [21:0] s4_low_x;
@@ -418,7 +423,8 @@ module edge_setup
     s4_c             <= s3_c;
     s4_area_negative <= s3_area[44];
     s4_area_zero     <= (s3_area == 45'sd0);
-    s4_line_offset   <= s3_line_offset;
+    s4_offset_low    <= s3_offset_low;
+    s4_offset_high   <= s3_offset_high;
     s4_a             <= s3_a;
     s4_b             <= s3_b;
     s4_low_x         <= s3_low_x;
@@ -454,7 +460,8 @@ module edge_setup
     .tri_a         (s4_a),
     .tri_b         (s4_b),
     .tri_c         (s4_c),
-    .line_offset   (s4_line_offset),
+    .offset_low    (s4_offset_low),
+    .offset_high   (s4_offset_high),
     .low_x         (s4_low_x),
     .high_x        (s4_high_x),
     .low_y         (s4_low_y),

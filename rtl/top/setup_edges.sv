@@ -11,7 +11,8 @@ module setup_edges
   input  logic signed [21:0] tri_a [3],
   input  logic signed [21:0] tri_b [3],
   input  logic signed [42:0] tri_c [3],
-  input  logic [36:0]        line_offset,     // M * w
+  input  logic [28:0]        offset_low,      // M * w[7:0]
+  input  logic [28:0]        offset_high,     // M * w[15:8]
   input  logic signed [21:0] low_x,
   input  logic signed [21:0] high_x,
   input  logic signed [21:0] low_y,
@@ -28,7 +29,9 @@ module setup_edges
   logic               is_point;
   logic [1:0]         base_edge;
   logic               base_negate;
-  logic signed [43:0] offset;
+  logic [28:0]        offset_low_line;
+  logic [28:0]        offset_high_line;
+  logic signed [43:0] signed_c [3];
   logic               negate [3];
   logic signed [21:0] source_a [3];
   logic signed [21:0] source_b [3];
@@ -47,7 +50,9 @@ module setup_edges
   assign is_point    = (ptype == PTYPE_POINT);
   assign base_edge   = (ptype == PTYPE_LINE) ? 2'd2 : line_edge;
   assign base_negate = (ptype == PTYPE_LINE) ? 1'b0 : line_negate;
-  assign offset      = as_line ? 44'(line_offset) : 44'sd0;
+  // The partial products are gated first, so that they and C form one sum.
+  assign offset_low_line  = as_line ? offset_low : 29'd0;
+  assign offset_high_line = as_line ? offset_high : 29'd0;
 
   // GENERAL EDGES
   always_comb begin
@@ -72,7 +77,8 @@ module setup_edges
       negate[e]    = as_line ? (base_negate ^ (e == 1)) : area_negative;
       general_a[e] = negate[e] ? -source_a[e] : source_a[e];
       general_b[e] = negate[e] ? -source_b[e] : source_b[e];
-      general_c[e] = negate[e] ? (offset - 44'(source_c[e])) : (offset + 44'(source_c[e]));
+      signed_c[e]  = negate[e] ? -44'(source_c[e]) : 44'(source_c[e]);
+      general_c[e] = (44'(offset_high_line) <<< 8) + 44'(offset_low_line) + signed_c[e];
     end
   end
 
