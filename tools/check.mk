@@ -8,10 +8,7 @@ POPPY   ?= poppy
 # and scan_out leaves both sides. The checker refuses inputs reached through a
 # link or lying in its own folder, so it runs in the real path of the build
 # folder with every input one level below.
-#
-# The list writer reads its three-entry queue through a two-bit pointer, and the
-# reference gives x at the fourth index, which no state after reset reaches.
-# golden_x is dont_care so that the netlist may hold any value there.
+
 SLICE_EQ_DIR     := $(SLICE_BUILD)/eqcheck
 SLICE_EQ_NETLIST ?= $(SLICE_BUILD)/placed_no_scan.v
 SLICE_EQ_WALL_S  ?= 600
@@ -43,7 +40,6 @@ eqcheck-slice: $(SLICE_EQ_NETLIST) $(SLICE_BUILD)/synth/bin_slice.v
 	  "mode: replace" \
 	  "reset: {core_rst_n: 0}" \
 	  "reset_cycles: 4" \
-	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: ['core_clk']" \
 	  "constants: {scan_en: 0}" \
