@@ -333,6 +333,7 @@ module edge_setup
   // STAGE 3
   logic signed [41:0] s3_forward [3];
   logic signed [41:0] s3_backward [3];
+  logic signed [43:0] s3_forward_sum;
   logic signed [21:0] s3_a [3];
   logic signed [21:0] s3_b [3];
   logic signed [21:0] s3_low_x;
@@ -354,6 +355,7 @@ module edge_setup
 
   always_ff @(posedge stage_clk[3]) begin
     s3_forward     <= s2_forward;
+    s3_forward_sum <= 44'(s2_forward[0]) + 44'(s2_forward[1]) + 44'(s2_forward[2]);
     s3_backward    <= cross_product;
     s3_a           <= s2_a;
     s3_b           <= s2_b;
@@ -389,8 +391,9 @@ module edge_setup
     end
   end
 
-  assign s3_area = 45'(s3_forward[0]) + 45'(s3_forward[1]) + 45'(s3_forward[2])
-                 - 45'(s3_backward[0]) - 45'(s3_backward[1]) - 45'(s3_backward[2]);
+  // The forward products are summed on entry to stage 3, so twice the area
+  // here is a sum of four terms.
+  assign s3_area = 45'(s3_forward_sum) - 45'(s3_backward[0]) - 45'(s3_backward[1]) - 45'(s3_backward[2]);
 
   assign s3_offset_low  = s3_magnitude * s3_width[7:0];
   assign s3_offset_high = s3_magnitude * s3_width[15:8];
