@@ -3,20 +3,20 @@ bin_slice,bench_axi_beats_per_cycle,0.66
 bin_slice,bench_bin_tests_per_active_cycle,32
 bin_slice,bench_bin_tests_per_cycle,32
 bin_slice,bench_bin_tests_per_cycle_measured,32
-bin_slice,bench_cycles,12943
+bin_slice,bench_cycles,49400
 bin_slice,bench_walker_lost_cycles,0
 bin_slice,bench_walker_stall_cycles,2
-bin_slice,bench_workload_end_ns,11489
+bin_slice,bench_workload_end_ns,43899
 bin_slice,bench_workload_start_ns,459
-bin_slice,cell_area_um2,4244.97
+bin_slice,cell_area_um2,4267.81
 bin_slice,core_area_um2,6625.15
 bin_slice,die_area_um2,7054.39
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,2
-bin_slice,hold_slack_ns,0.005462
+bin_slice,hold_slack_ns,0.004356
 bin_slice,period_ns,0.8889
-bin_slice,power_mw,2.42056
-bin_slice,setup_slack_ns,0.039796
-bin_slice,synth_cells,20432
+bin_slice,power_mw,1.85412
+bin_slice,setup_slack_ns,0.035665
+bin_slice,synth_cells,20434
 bin_slice,timed_endpoints,24986
-bin_slice,wire_length_um,125526
+bin_slice,wire_length_um,133085
