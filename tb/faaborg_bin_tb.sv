@@ -16,6 +16,7 @@ module faaborg_bin_tb;
   logic                  core_rst_n;
   logic                  apb_rst_n;
   logic                  fabric_rst_n;
+  logic                  design_fabric_rst_n;
   logic                  prim_valid;
   logic [159:0]          prim_data;
   logic                  prim_ready;
@@ -50,12 +51,17 @@ module faaborg_bin_tb;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
+  // The design's fabric reset follows the fabric model's, except when a run asserts it alone
+  bit fabric_alone;
+
+  assign design_fabric_rst_n = fabric_rst_n && !fabric_alone;
+
   faaborg_bin dut (
     .core_clk     (core_clk),
     .apb_clk      (apb_clk),
     .core_rst_n   (core_rst_n),
     .apb_rst_n    (apb_rst_n),
-    .fabric_rst_n (fabric_rst_n),
+    .fabric_rst_n (design_fabric_rst_n),
     .prim_valid   (prim_valid),
     .prim_data    (prim_data),
     .prim_ready   (prim_ready),
@@ -121,7 +127,7 @@ module faaborg_bin_tb;
   );
 
   axi_checker u_axi_check (
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .fabric_rst_n (fabric_rst_n),
+    .core_clk (core_clk), .core_rst_n (core_rst_n), .fabric_rst_n (design_fabric_rst_n),
     .axi_awvalid (axi_awvalid), .axi_awready (axi_awready), .axi_awaddr (axi_awaddr), .axi_awid (axi_awid),
     .axi_awlen (axi_awlen), .axi_awsize (axi_awsize), .axi_awburst (axi_awburst),
     .axi_wvalid (axi_wvalid), .axi_wready (axi_wready), .axi_wdata (axi_wdata), .axi_wstrb (axi_wstrb),
@@ -131,6 +137,7 @@ module faaborg_bin_tb;
 
   // SHARED STATE
   string       test_name;
+  string       failed_cases;     // cases of a combined run with errors
   int unsigned seed;
   bin_model    model;
   rng          random;
@@ -165,13 +172,22 @@ module faaborg_bin_tb;
       $display("ERROR @%0t %s: %s", $time, test_name, text);
   endtask
 
+  function automatic int unsigned error_total();
+    return errors + u_link_check.errors + u_apb_check.errors + u_axi_check.errors + u_apb.timeouts +
+           fakeregfile_64x64_events::same_row;
+  endfunction
+
   // WATCHDOG
+  // A run of several cases moves the deadline on at the start of each one.
   longint watchdog_ns;
+  longint watchdog_case_ns;
 
   initial begin
-    watchdog_ns = 120_000;
-    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
-    #(watchdog_ns * 1.0);
+    watchdog_case_ns = 120_000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_case_ns));
+    watchdog_ns = watchdog_case_ns;
+    while ($time < watchdog_ns)
+      #(watchdog_ns - $time);
     $display("ERROR watchdog: %s still running after %0d ns", test_name, watchdog_ns);
     $display("BENCH FAIL watchdog");
     $finish;
@@ -187,7 +203,7 @@ module faaborg_bin_tb;
   bit   core_was_low;
 
   always @(posedge core_clk) begin
-    if (!fabric_rst_n) begin
+    if (!design_fabric_rst_n) begin
       epoch       = 0;
       held_aw     = 0;
       waiting_old = 0;
@@ -355,6 +371,17 @@ module faaborg_bin_tb;
   // Compares the pass's beats with expected_image, address by address.
   logic [127:0] expected_image [logic [39:0]];
 
+  // slice of the bin that an address of the open pass lies in
+  function automatic int slice_of(input logic [39:0] address);
+    int bin;
+    bin = int'(((address - model.base) >> model.stride) & 40'h3FF);
+    return (bin % 32 / 2) % 4 + 4 * (bin / 64 % 2);
+  endfunction
+
+  int slice_expected [8];   // per slice, of the last image compared
+  int slice_matched [8];
+  int slice_extra [8];
+
   task automatic compare_image(input string what);
 
     logic [127:0] expected [logic [39:0]];
@@ -367,7 +394,16 @@ module faaborg_bin_tb;
     repeated = 0;
     reordered = 0;
     expected = expected_image;
+    for (int s = 0; s < 8; s++) begin
+      slice_expected[s] = 0;
+      slice_matched[s]  = 0;
+      slice_extra[s]    = 0;
+    end
     foreach (expected[address]) begin
+      slice_expected[slice_of(address)]++;
+      if (u_axi.pass_count.exists(address) && u_axi.pass_count[address] == 1 &&
+          u_axi.pass_data[address] === expected[address] && u_axi.memory[address] === expected[address])
+        slice_matched[slice_of(address)]++;
       if (!u_axi.pass_count.exists(address)) begin
         missing++;
         if (shown++ < 8)
@@ -394,6 +430,7 @@ module faaborg_bin_tb;
     foreach (u_axi.pass_count[address]) begin
       if (!expected.exists(address)) begin
         extra++;
+        slice_extra[slice_of(address)]++;
         if (shown++ < 8)
           fail($sformatf("%s: unexpected beat at 0x%010h = %032h", what, address, u_axi.pass_data[address]));
       end
@@ -417,6 +454,9 @@ module faaborg_bin_tb;
   always @(negedge apb_clk)
     apb_cycle <= apb_cycle + 1;
 
+  longint done_cycle;           // cycle at which a STATUS read returned DONE
+  int     unanswered_at_done;   // writes at the fabric then
+
   task automatic flush(output bit done, input int limit = 400);
 
     logic [31:0] status;
@@ -435,6 +475,8 @@ module faaborg_bin_tb;
       apb_transfer(0, REG_STATUS, '0, status, slverr);
       if (!slverr && status[STATUS_DONE]) begin
         done = 1;
+        done_cycle = cycle;
+        unanswered_at_done = u_axi.outstanding(0) + u_axi.outstanding(1);
         if (status[STATUS_BUSY] || status[STATUS_INIT])
           fail($sformatf("STATUS 0x%08h: DONE with BUSY or INIT still set", status));
         return;
@@ -538,9 +580,11 @@ module faaborg_bin_tb;
     fabric_rst_n = 0;
     checks_on    = 0;
     writes_allowed = 0;
+    fakeregfile_64x64_events::armed = 0;
     #(2.0 * minimum_reset_ns());
     @(negedge core_clk);
     checks_on = 1;
+    fakeregfile_64x64_events::armed = 1;
     core_rst_n   = 1;
     apb_rst_n    = 1;
     fabric_rst_n = 1;
@@ -824,6 +868,7 @@ module faaborg_bin_tb;
     axi_error_seen = 0;
     held_aw        = 0;
     check_awid     = 0;
+    fabric_alone   = 0;
     core_was_low   = 1;
     case_pass      = 0;
     case_switch    = 0;
@@ -849,17 +894,19 @@ module faaborg_bin_tb;
       "resets":                    test_resets();
       "r8":                        test_r8();
       "power_up":                  test_power_up();
+      "reset_and_flush_cases":     test_reset_and_flush_cases();
       default:                     fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_core(20);
-    errors += u_link_check.errors + u_apb_check.errors + u_axi_check.errors + u_apb.timeouts;
+    errors = error_total();
     $display("FIGURE cycles %0d", cycle);
-    if (errors == 0) begin
+    if (errors == 0)
       $display("BENCH PASS");
-    end else begin
+    else if (failed_cases != "")
+      $display("BENCH FAIL %s: %0d error(s), failed cases %s", test_name, errors, failed_cases);
+    else
       $display("BENCH FAIL %s: %0d error(s)", test_name, errors);
-    end
     $finish;
   end
 

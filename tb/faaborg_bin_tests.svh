@@ -1008,3 +1008,389 @@
     for (int at = 0; at < 10; at++)
       bridge_reset(1, at, 32'h0A0B_0C00 + 32'(at));
   endtask
+
+
+  // RESET AND FLUSH CASES
+  // Every case starts from its own power-up. fabric_reset_alone goes last because it can leave
+  // the writer hung, and fabric_reset_valid ahead of it for the same reason.
+  task automatic test_reset_and_flush_cases();
+    string names [5];
+    names = '{"flush_end", "flush_padding", "flush_slices", "fabric_reset_valid", "fabric_reset_alone"};
+    foreach (names[n]) begin
+      int unsigned errors_before;
+      int unsigned found;
+      if (n > 0) begin
+        axi_defaults();
+        power_up();
+      end
+      watchdog_ns = longint'($time) + watchdog_case_ns;
+      errors_before = error_total();
+      $display("case %s: start at %0d ns", names[n], $time);
+      case (names[n])
+        "flush_end":          case_flush_end();
+        "flush_padding":      case_flush_padding();
+        "flush_slices":       case_flush_slices();
+        "fabric_reset_valid": case_fabric_reset_valid();
+        "fabric_reset_alone": case_fabric_reset_alone();
+      endcase
+      found = error_total() - errors_before;
+      $display("case %s: %s, %0d error(s), end at %0d ns", names[n], found == 0 ? "pass" : "FAIL", found, $time);
+      if (found != 0)
+        failed_cases = {failed_cases, failed_cases == "" ? "" : ", ", names[n]};
+    end
+  endtask
+
+  function automatic void axi_defaults();
+    u_axi.aw_ready_percent = 100;
+    u_axi.w_ready_percent  = 100;
+    u_axi.b_delay_min      = 1;
+    u_axi.b_delay_max      = 1;
+    u_axi.hold_aw          = 0;
+    u_axi.hold_w           = 0;
+    u_axi.hold_b           = 0;
+    u_axi.skip_pairs       = 0;
+  endfunction
+
+  // A point over the four bins of local block lb of slice s
+  function automatic logic [159:0] block_point(input int s, input int lb, input int id);
+    longint kx, ky;
+    kx = 4 * (lb % 4) + s % 4;
+    ky = 2 * (lb / 4) + s / 4;
+    return point_at(kx * BLOCK + BIN, ky * BLOCK + BIN, BIN - PIXEL, 4'd0, id);
+  endfunction
+
+  // Every slice's beats of the last pass, as compare_image counted them
+  task automatic check_slice_lists(input string what);
+    string counts;
+    bit    wrong;
+    counts = "";
+    wrong  = 0;
+    for (int s = 0; s < 8; s++) begin
+      counts = {counts, $sformatf(" %0d/%0d", slice_matched[s], slice_expected[s])};
+      if (slice_extra[s] != 0)
+        counts = {counts, $sformatf("+%0d", slice_extra[s])};
+      if (slice_matched[s] != slice_expected[s] || slice_extra[s] != 0 || slice_expected[s] < 128)
+        wrong = 1;
+    end
+    if (wrong)
+      fail($sformatf("%s: beats matched per slice%s", what, counts));
+    else
+      $display("%s: every slice's list image matches, beats per slice%s", what, counts);
+  endtask
+
+  // AXI ACTIVITY AT THE PORTS
+  longint      last_axi_cycle;      // last edge with AWVALID, WVALID or BVALID high
+  logic [39:0] last_aw_address;
+
+  always @(posedge core_clk)
+    if (checks_on) begin
+      if (axi_awvalid || axi_wvalid || axi_bvalid)
+        last_axi_cycle <= cycle;
+      if (axi_awvalid && axi_awready)
+        last_aw_address <= axi_awaddr;
+    end
+
+  // FLUSH END
+  // DONE is set as the offset-table clear ends, and the clear must find every line written and
+  // answered. Every write must therefore be answered when DONE is read, and no AW, W or B may
+  // appear from then until the next pass sends its first word. A write that crossed the clear
+  // would also leave a wrong offset behind, which the next pass's image shows.
+  task automatic check_quiet_after_done(input string what);
+    if (last_axi_cycle >= done_cycle)
+      fail($sformatf("%s: AXI valid at cycle %0d, after DONE was read at cycle %0d", what, last_axi_cycle,
+                     done_cycle));
+  endtask
+
+  task automatic case_flush_end();
+    int id;
+    int reached;
+    int last_slice;
+    bit last_seen [8];
+    string previous;
+    id = 1;
+    previous = "";
+
+    // Each pass ends with a chain of twelve points on the first block of one slice. Its lines
+    // fill three times in a row, so that slice reaches the marker and ends its flush last. The
+    // first two passes have no other traffic, the rest a random mix.
+    for (int pass = 0; pass < 10; pass++) begin
+      int behind;
+      string what;
+      behind = (7 + 3 * pass) % 8;
+      what   = $sformatf("flush end, pass %0d, chain on slice %0d", pass, behind);
+      configure(SCISSOR_RESET, 10, 40'h00_0400_0000);
+      clear_counters();
+      clear_status();
+      start_pass();
+      if (pass > 0)
+        check_quiet_after_done(previous);
+      if (pass >= 2)
+        send_random(30 + 10 * pass, 40 * pass, id);
+      for (int k = 0; k < 12; k++)
+        send(block_point(behind, 0, id++));
+      finish_pass(what);
+      check_slice_lists(what);
+      if (unanswered_at_done != 0)
+        fail($sformatf("%s: %0d writes unanswered when DONE was read", what, unanswered_at_done));
+
+      last_slice = slice_of(last_aw_address);
+      last_seen[last_slice] = 1;
+      $display("%s: last write to slice %0d, DONE read at cycle %0d, %0d writes unanswered then",
+               what, last_slice, done_cycle, unanswered_at_done);
+      previous = what;
+    end
+    wait_core(400);
+    check_quiet_after_done(previous);
+
+    reached = 0;
+    foreach (last_seen[s])
+      if (last_seen[s])
+        reached++;
+    $display("FIGURE flush_end_last_write_slices %0d", reached);
+  endtask
+
+  // FLUSH PADDING BESIDE THE DRAIN
+  // With the drain held, every slice fills the lines of its local blocks 0 to 5 and leaves one,
+  // two or three entries in blocks 6 to 14. FLUSH then waits at the busy lines, and the hold is
+  // released a number of cycles after the FLUSH write, so that lines drain while the same macros
+  // are padded. The list macro model reports a row read and written at one edge.
+  task automatic wait_flush_write();
+    do
+      @(posedge apb_clk);
+    while (!(apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr == REG_CTRL && apb_pwdata[0]));
+  endtask
+
+  task automatic case_flush_padding();
+    int id;
+    int releases [4];
+    int unsigned collisions_before;
+    int unsigned both_at_release;
+    int unsigned beside;
+    id = 1;
+    releases = '{0, 30, 90, 250};
+    collisions_before = fakeregfile_64x64_events::same_row;
+    beside = 0;
+    foreach (releases[r]) begin
+      string what;
+      what = $sformatf("flush padding, drain released %0d cycles after FLUSH", releases[r]);
+      configure(SCISSOR_RESET, 10, 40'h00_0600_0000);
+      clear_counters();
+      clear_status();
+      start_pass();
+      u_axi.hold_aw = 1;
+      u_axi.hold_w  = 1;
+      for (int lb = 0; lb < 15; lb++) begin
+        int entries;
+        entries = lb < 6 ? 4 : 1 + (lb + r) % 3;
+        for (int k = 0; k < entries; k++)
+          for (int s = 0; s < 8; s++)
+            send(block_point(s, lb, id++));
+      end
+      wait_link_idle();
+      fork
+        finish_pass(what);
+        begin
+          wait_flush_write();
+          wait_core(releases[r]);
+          u_axi.hold_aw = 0;
+          u_axi.hold_w  = 0;
+          both_at_release = fakeregfile_64x64_events::both_ports;
+        end
+      join
+      beside += fakeregfile_64x64_events::both_ports - both_at_release;
+      check_slice_lists(what);
+    end
+    $display("FIGURE list_row_collisions %0d", fakeregfile_64x64_events::same_row - collisions_before);
+    $display("FIGURE list_read_beside_write_in_flush %0d", beside);
+    if (beside == 0)
+      fail("no list macro was read and written at one edge after the drain was released, so the case was not reached");
+  endtask
+
+  // FLUSH MARKER IN EVERY SLICE
+  // The marker carries a zero box, which only slice 0 would own. Every slice must still flush once
+  // for each FLUSH, also right after passes clipped by the scissor. DONE needs every slice's
+  // flush_done, and a second pulse from a slice would end the empty pass behind it early, so its
+  // own lines would be missing.
+  task automatic case_flush_slices();
+    int id;
+    logic [31:0] scissors [5];
+    id = 1;
+    scissors = '{{8'd19, 8'd12, 8'd5, 8'd3}, {8'd1, 8'd1, 8'd0, 8'd0}, {8'd31, 8'd31, 8'd30, 8'd29},
+                 {8'd4, 8'd9, 8'd20, 8'd10}, SCISSOR_RESET};
+    foreach (scissors[n]) begin
+      string what;
+      what = $sformatf("scissor 0x%08h", scissors[n]);
+      configure(scissors[n], 10, 40'h00_0800_0000);
+      clear_counters();
+      clear_status();
+      start_pass();
+      for (int i = 0; i < 50; i++)
+        send(random_primitive(300, id++));
+      finish_pass(what);
+      check_slice_lists(what);
+
+      // an empty pass right behind it, under the same scissor
+      clear_status();
+      start_pass();
+      finish_pass({what, ", then an empty pass"});
+      check_slice_lists({what, ", then an empty pass"});
+    end
+  endtask
+
+  // AXI VALID INTO A FABRIC RESET
+  // The fabric's ARESETn is the bench's fabric_rst_n. A pair is held with AWREADY and WREADY low,
+  // and the resets fall at two phases of core_clk. AWVALID and WVALID may be seen high at the
+  // first two rising edges with ARESETn low, for the two synchronizer flops, and at no later one.
+  bit valid_rule;
+  int valid_low_edges;     // rising edges since ARESETn fell
+  int valid_high_edges;    // of those, edges with AWVALID or WVALID high
+  int valid_last_edge;
+
+  always @(posedge core_clk) begin
+    if (fabric_rst_n) begin
+      valid_low_edges = 0;
+    end else begin
+      valid_low_edges++;
+      if (axi_awvalid || axi_wvalid) begin
+        valid_high_edges++;
+        valid_last_edge = valid_low_edges;
+        if (valid_rule && valid_low_edges > 2)
+          fail($sformatf("AWVALID %0d WVALID %0d at rising edge %0d with ARESETn low", axi_awvalid, axi_wvalid,
+                         valid_low_edges));
+      end
+    end
+  end
+
+  task automatic case_fabric_reset_valid();
+    int id;
+    int worst;
+    id = 1;
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      real phase;
+      bit with_apb;
+      phase    = round % 2 ? 0.2 : 0.7;
+      with_apb = round / 2;
+      configure(SCISSOR_RESET, 10, 40'h00_0700_0000);
+      clear_counters();
+      clear_status();
+      start_pass();
+      u_axi.hold_aw = 1;
+      u_axi.hold_w  = 1;
+      for (int i = 0; i < 60; i++)
+        send(point_in_bin(i % 12, 3 + round, id++));
+      for (int waited = 0; !(axi_awvalid && axi_wvalid); waited++) begin
+        if (waited == 20000) begin
+          fail("no pair was raised before the fabric reset");
+          break;
+        end
+        @(negedge core_clk);
+      end
+      wait_core(5);
+
+      // the resets fall at the given fraction of a cycle after a rising edge
+      @(posedge core_clk);
+      #(phase * core_period_ns);
+      valid_rule       = 1;
+      valid_high_edges = 0;
+      valid_last_edge  = 0;
+      core_rst_n   = 0;
+      fabric_rst_n = 0;
+      if (with_apb)
+        apb_rst_n = 0;
+      u_link.queue.delete();
+      writes_allowed = 0;
+      #(minimum_reset_ns());
+      core_rst_n   = 1;
+      fabric_rst_n = 1;
+      apb_rst_n    = 1;
+      valid_rule   = 0;
+      u_axi.hold_aw = 0;
+      u_axi.hold_w  = 0;
+      after_core_reset();
+      beats_at_clear   = u_axi.w_count;
+      u_axi.skip_pairs = 0;
+      $display("fabric reset at %.1f of a cycle%s: AWVALID or WVALID high at %0d rising edges with ARESETn low, the last at edge %0d",
+               phase, with_apb ? ", with APB" : "", valid_high_edges, valid_last_edge);
+      if (valid_high_edges > worst)
+        worst = valid_high_edges;
+      if (valid_high_edges == 0)
+        fail("no VALID was high as ARESETn fell, so the case was not reached");
+
+      // the unit works again from AWID 0
+      wait_init_done();
+      expect_awid = 0;
+      check_awid  = 1;
+      start_pass();
+      for (int i = 0; i < 20; i++)
+        send(point_in_bin(i % 20, 20, id++));
+      finish_pass($sformatf("pass after fabric reset round %0d", round));
+      check_awid = 0;
+    end
+    $display("FIGURE fabric_reset_valid_edges %0d", worst);
+  endtask
+
+  // FABRIC RESET ALONE
+  // fabric_rst_n is asserted for the minimum length with about ten writes outstanding, while the
+  // core and APB stay out of reset and the fabric model keeps its writes and answers them. Every
+  // answer to a write from before the reset must count in STALE_B_COUNT, the pass must end with
+  // DONE and its full image, and a later pass must end with DONE and no stale answer. A writer
+  // whose count wraps on a stale answer never reaches DONE.
+  task automatic case_fabric_reset_alone();
+    int id;
+    int outstanding_before;
+    logic [31:0] status;
+    logic [31:0] stale;
+    id = 1;
+    configure(SCISSOR_RESET, 10, 40'h00_0500_0000);
+    clear_counters();
+    clear_status();
+    start_pass();
+    u_axi.b_delay_min = 50;
+    u_axi.b_delay_max = 70;
+
+    // 48 bins with five entries each, so that 48 lines leave during the pass
+    for (int i = 0; i < 240; i++)
+      send(point_in_bin(i % 24, 14 + (i / 24) % 2, id++));
+    for (int waited = 0; u_axi.outstanding(0) + u_axi.outstanding(1) < 10; waited++) begin
+      if (waited == 20000) begin
+        fail("fewer than 10 writes outstanding before the fabric reset");
+        break;
+      end
+      @(negedge core_clk);
+    end
+    outstanding_before = u_axi.outstanding(0) + u_axi.outstanding(1);
+    fabric_alone = 1;
+    #(minimum_reset_ns());
+    @(negedge core_clk);
+    fabric_alone = 0;
+    $display("fabric reset alone: %0d writes outstanding at the fabric", outstanding_before);
+
+    finish_pass("pass across a fabric reset alone");
+    reg_read(REG_STATUS, status);
+    reg_read(REG_STALE_B_COUNT, stale);
+    $display("fabric reset alone: STATUS 0x%08h, STALE_B_COUNT %0d, %0d writes still at the fabric", status, stale,
+             u_axi.outstanding(0) + u_axi.outstanding(1));
+    $display("FIGURE fabric_alone_outstanding %0d", outstanding_before);
+    $display("FIGURE fabric_alone_stale_b_count %0d", stale);
+    if (stale != 32'(outstanding_before))
+      fail($sformatf("STALE_B_COUNT %0d after a fabric reset alone with %0d writes outstanding, expected %0d",
+                     stale, outstanding_before, outstanding_before));
+
+    // A flush that is still BUSY ignores the next FLUSH, so the later pass is left out
+    if (!status[STATUS_DONE] || status[STATUS_BUSY]) begin
+      fail("no DONE after a fabric reset alone, so the later pass was not run");
+      return;
+    end
+
+    // later pass
+    u_axi.b_delay_min = 1;
+    u_axi.b_delay_max = 20;
+    clear_counters();
+    for (int i = 0; i < 60; i++)
+      send(random_primitive(120, id++));
+    finish_pass("pass after a fabric reset alone");
+    reg_expect(REG_STALE_B_COUNT, 32'h0, "STALE_B_COUNT after the later pass");
+    if (u_axi.outstanding(0) + u_axi.outstanding(1) != 0)
+      fail($sformatf("%0d writes unanswered after the later pass", u_axi.outstanding(0) + u_axi.outstanding(1)));
+  endtask
