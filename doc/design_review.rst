@@ -164,3 +164,110 @@ synthesis. Each changed the design and the specification.
      - The slice writes the null entries itself and flags the request as a
        flush line, so the drain keeps one bit a line.
      - every bench run with a flush, top synthesis cell count
+
+
+Review of the architecture changes
+==================================
+
+The architecture moved from the plan in seven ways: the packet carries the
+clipped box in bins (527 bits in two beats), fabric_rst_n clears the AXI
+state that survives a core reset, the packet buffer holds four entries, the
+slice pads flush lines itself, a line's box takes 2w on its minor axis, the
+AXI beat path is registered, and the list macros are clocked from the
+register tree. These changes were reviewed in the same way as the plan, from
+the requirements and the specification alone. The review found A1 to A11
+and held the rest (a one-bin scissor, the 2w box at bin edges, zero-width
+and zero-length lines, the beat register's budget, the allowed reset
+orders, the cost of padding, and the early list-macro clock at 125 ps, which
+leaves about 35 ps on the write path and needs no hold buffers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The specification's area table assumes 4,000 flops a slice, but the
+       scan figures give 6,126 and the packet buffer alone holds 2,108, so
+       a slice of 38 x 137 um is filled to 70%, not 58%.
+     - serious
+     - The outline is derived again from the frozen netlists (RTL freeze in
+       the specification).
+     - slice and top placement, utilization check
+   * - A2
+     - With four packet entries the credit round trip of 7 cycles leaves no
+       slack at one packet every two cycles, so one added cycle (a spare
+       band register both ways) drops a slice that owns 1 and 3 blocks of
+       alternate primitives to 25.6 bin tests a cycle.
+     - serious
+     - Open. No band register is in the design, and the workload run reads
+       32.00 with four entries. The free point and latency are to be
+       stated and the 1/3 pattern tested.
+     - open
+   * - A3
+     - The 12 um broadcast band has about 218 usable tracks and needs 282 to
+       314 wires.
+     - moderate
+     - The band is 16.2 um in the layout (the slice row starts 17.28 um up
+       the die), and the top routes without router violations.
+     - top detailed route
+   * - A4
+     - flush_done means requested, not written, so a sequencer waiting for
+       eight pulses and a zero write count can start the offset clear about
+       three cycles before the last flush line is written.
+     - moderate
+     - Holds as built. DONE is read only after every write is answered, and
+       no AW, W or B follows it until the next pass.
+     - +test=reset_and_flush_cases (flush_end)
+   * - A5
+     - Padding an empty line after a flush marker can write row 1 of a list
+       macro in the cycle in which the drain reads it.
+     - moderate
+     - Holds as built. The list macro model reports a row read and written
+       at one edge, and none came in 256 reads beside padding.
+     - +test=reset_and_flush_cases (flush_padding)
+   * - A6
+     - fabric_rst_n alone, with ten writes outstanding that the fabric still
+       answers, wraps the unanswered-write count and hangs the writer.
+     - moderate
+     - Open. The count wraps from 0 to 244, FLUSH never reaches DONE, 36 of
+       1,072 beats are lost and STALE_B_COUNT stays 0. The outcome of
+       fabric_rst_n alone is to be stated and the writer mended.
+     - +test=reset_and_flush_cases (fabric_reset_alone), fails
+   * - A7
+     - AWVALID and WVALID stay high for about three cycles after the fabric
+       enters reset, which AXI forbids.
+     - minor
+     - Open. AWVALID and WVALID stay high for 4 rising edges of ARESETn
+       low, two beyond the synchronizer. They are to be cleared as the reset
+       is asserted.
+     - +test=reset_and_flush_cases (fabric_reset_valid), fails
+   * - A8
+     - The flush marker carries a zero box, so by the ownership rule as
+       written seven slices drop it.
+     - minor
+     - Holds as built. The slices take the marker whatever its box, and
+       every slice's list matched in ten passes after scissored ones.
+     - +test=reset_and_flush_cases (flush_slices)
+   * - A9
+     - The specification gives two different points at which prim_ready
+       rises after a core reset.
+     - minor
+     - Open in the specification.
+     - open
+   * - A10
+     - No width is given for the box limits, and a line near the edge of
+       the range with the largest w wraps in 21 bits.
+     - minor
+     - Open in the specification.
+     - open
+   * - A11
+     - Several pin counts in the specification are stale, though all still
+       fit.
+     - minor
+     - Open in the specification.
+     - open
