@@ -72,10 +72,13 @@ set_output_delay {*}$apb_ref -max 4000 $apb_outputs
 set_output_delay {*}$apb_ref -min 0 $apb_outputs
 
 # SCAN
+# In func mode the scan ports carry no function. They keep 300 ps outside the
+# block, so that the slices' own 450 ps leave room for the wire between a
+# slice's scan pins and the top's.
 if {$core_period > 5000} {
   set scan_delay 3000
 } else {
-  set scan_delay 450
+  set scan_delay 300
 }
 # The top's first chain holds the APB domain's flops, so its ports count
 # against apb_clk.
@@ -101,7 +104,7 @@ set_output_delay {*}$apb_ref -min 0 $apb_scan_out
 # Both modes hold scan_en constant, so its paths exist only in the layout flow,
 # which reads this file with scan_en free. It switches in shift mode alone,
 # whose 10 ns period leaves 7 ns after its input delay. Eight core periods less
-# the 450 ps input delay give 6.7 ns, so the flow never times these paths looser
+# the 300 ps input delay give 6.8 ns, so the flow never times these paths looser
 # than shift mode would, and hold stays on the launch edge. The flow has no
 # clock groups, so the paths into the asynchronous apb_clk are left out.
 if {![info exists scan_shift]} {

@@ -46,7 +46,9 @@ The macro meets these external delays in func mode, at the boundary:
 
 - primitive link: 320 ps in and out, since the geometry stage is adjacent;
 - AXI4: 400 ps in, 445 ps out;
-- APB: 4 ns each way.
+- APB: 4 ns each way;
+- scan ports: 300 ps each way in func mode, where they carry no function,
+  and 3 ns in shift mode.
 
 The GPU's paths to and from the pins must fit the same figures.
 

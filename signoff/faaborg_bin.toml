@@ -83,12 +83,13 @@ reason = "scan flops are swapped in and stitched by the layout flows of both lev
 
 # PORTS BEYOND THE SPECIFICATION'S
 # The link, AXI and APB ports keep their functional budgets in shift mode. The
-# scan ports have 450 ps in functional mode and 3 ns in shift mode.
+# scan ports have 300 ps in functional mode, where they carry no function,
+# and 3 ns in shift mode.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
