@@ -70,10 +70,16 @@ export SCAN_MAX_LENGTH    = 450
 # PLACEMENT
 export PLACE_DENSITY                 = 0.70
 export GPL_TIMING_DRIVEN             = 1
+# Buffers that the timing-driven placer keeps from its own repairs stood as
+# chains of up to 20 in one spot (run 022, on list macro write masks): its
+# repairs stay virtual, and the placed repair buffers the nets.
+export GPL_KEEP_OVERFLOW             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_DIR)/pre_place.tcl
 export BROADCAST_REGISTERS           = u_bcast.pkt_* u_bcast.second_beat*
 export BROADCAST_REGISTER_AREA       = 24.0 1.08 46.5 16.2
+export AXI_ADDRESS_REGISTERS         = u_axi.base_q* u_axi.fetch_address_q*
+export AXI_ADDRESS_REGISTER_AREA     = 200.0 206.0 260.0 234.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(TOP_DIR)/port_registers.tcl
@@ -88,7 +94,11 @@ export IO_PLACER_V                   = M5
 export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
-export SETUP_SLACK_MARGIN     = 0
+export LIST_MACRO_CLOCK_LEAD  = 50
+export LIST_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
+# Sign-off's extraction read setup 25 ps worse than the flow's on run 018, and
+# no repair follows global route: the tree's repair aims 40 ps above zero.
+export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
@@ -98,4 +108,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/post_grt.tcl
 
 # FINISH
+# Sign-off's extraction reads about 25 ps worse than the flow's, so the
+# threshold swap aims above that.
 export PRE_FINAL_REPORT_TCL    = $(TOP_DIR)/pre_final_report.tcl
+export ECO_SETUP_MARGIN        = 40
+export ECO_HOLD_MARGIN         = 5

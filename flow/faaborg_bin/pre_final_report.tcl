@@ -2,3 +2,6 @@
 # the final report. The values are those of the platform's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The threshold swap runs on the routed and filled layout, before it is written.
+source $::env(TOP_DIR)/eco_vt.tcl

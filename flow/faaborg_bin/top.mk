@@ -54,6 +54,10 @@ $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place $(TOP_FLOW)/pre_cts.tcl $(TOP
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	touch $@
 
+$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/stamps/cts $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/eco_vt.tcl
+	rm -f $(TOP_RESULTS)/6_final.* $(TOP_RESULTS)/6_1_merged.* $(TOP_BUILD)/orfs/logs/asap7/faaborg_bin/base/6_report.*
+	touch $@
+
 TOP_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 
 floorplan-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/floorplan
@@ -73,7 +77,7 @@ route-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/cts
 	$(call layout,faaborg_bin,$(TOP_RESULTS)/5_route.odb) $(TOP_LAYOUT_VARS)
 
 # The sign-off configuration reads the final layout under the top's build folder.
-finish-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/cts
+finish-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/finish
 	$(call layout,faaborg_bin,$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v) $(TOP_LAYOUT_VARS)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds

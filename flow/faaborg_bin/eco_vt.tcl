@@ -1,0 +1,76 @@
+# THRESHOLD SWAP ECO
+# Every LVT or RVT cell on a path with less than ECO_SETUP_MARGIN of setup
+# slack takes its SLVT twin. The three flavours share their pins and differ only
+# in the implant layer, so the routed wires stand. A swapped cell on a path that
+# then has less than ECO_HOLD_MARGIN of hold slack returns to its flavour.
+
+# The final report sets the propagated clocks only after this hook.
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+read_spef $::env(RESULTS_DIR)/6_eco.spef
+
+set ::eco_block [ord::get_db_block]
+set ::eco_db [ord::get_db]
+set margin $::env(ECO_SETUP_MARGIN)
+
+proc eco_path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    lappend cells [get_full_name [get_cells -of_objects $pin]]
+  }
+  return [lsort -unique $cells]
+}
+
+utl::info FLW 960 [format "eco: before, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# SETUP
+set swapped [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  set count 0
+  foreach path $paths {
+    foreach name [eco_path_cells $path] {
+      if {[dict exists $swapped $name]} continue
+      if {[string match "clkbuf*" $name] || [string match "*u_icg*" $name]} continue
+      set inst [$::eco_block findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [$inst getMaster]
+      if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} twin]} continue
+      set twin [$::eco_db findMaster $twin]
+      if {$twin eq "NULL"} continue
+      dict set swapped $name [$master getName]
+      $inst swapMaster $twin
+      incr count
+    }
+  }
+  utl::info FLW 961 [format "eco: round %d, %d paths under %.1f ps, %d cells to SLVT, setup WNS %.1f ps" \
+    $round [llength $paths] $margin $count [worst_slack -max]]
+  if {$count == 0} break
+}
+
+# HOLD
+set restored 0
+set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $::env(ECO_HOLD_MARGIN)]
+foreach path $paths {
+  foreach name [eco_path_cells $path] {
+    if {![dict exists $swapped $name]} continue
+    [$::eco_block findInst $name] swapMaster [$::eco_db findMaster [dict get $swapped $name]]
+    dict unset swapped $name
+    incr restored
+  }
+}
+utl::info FLW 962 [format "eco: %d cells to SLVT, %d restored for hold; setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [dict size $swapped] $restored [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+set report [open $::env(REPORTS_DIR)/eco_vt.txt w]
+dict for {name master} $swapped {
+  puts $report "$name $master"
+}
+close $report
