@@ -629,12 +629,17 @@ Clock tree
 - Each slice's clock pin is on its north edge. The slice has its own tree, and
   the top's tree is balanced to the slices' insertion delay taken from their
   timing views.
-- SRAM clock pins are hung on the top's register tree after CTS.
-- The 64 clock pins of the list macros (wclk and rclk) are clocked about
-  50 ps ahead of the slice flops that launch into them. The skew then covers
-  most of the macros' 55 ps hold, which would otherwise need several thousand
-  hold buffers (about five at each of 142 inputs a macro). The write paths
-  are short hops and keep their setup margin, and the read data gains 50 ps.
+- SRAM clock pins are sinks of the top's register tree when it is built.
+  Hung on the tree after CTS, as first planned, they drove the insertion
+  delay to 1,340 ps.
+- The list macros sit near the clock root, so their 64 clock pins (wclk and
+  rclk) come out of the tree 100 to 130 ps ahead of the registers' median
+  arrival. At that lead the slices' write masks missed setup by up to 99 ps
+  (run 022) and the drains' reads missed hold by up to 43 ps (run 023). After
+  the tree, buffers in front of each list macro clock pin bring it to about
+  50 ps ahead of the registers' median arrival, which the macros' 55 ps hold
+  needs. The write paths then keep about 110 ps of setup by the budgets
+  below, and the read data about 650 ps.
 - Skew and insertion delay are measured flat by our own script, and the
   number of hold buffers at SRAM pins is recorded after CTS.
 
@@ -821,8 +826,12 @@ lw_*, dq_* out                      250       612     about 30 um to the macros 
 da_* in                             250       612     drain engine just above
 ==================================  ========  ======  ==================================
 
-slice_id is tied at the top. scan_en is held at 0 in func mode. The scan
-ports have 450 ps in func mode and 3 ns in shift mode.
+slice_id is tied at the top. scan_en is held at 0 in func mode. The slice's
+scan ports have 450 ps in func mode and 3 ns in shift mode. The top's scan
+ports have 300 ps outside the block in func mode, where they carry no
+function, so that the slice's 450 ps leave about 150 ps for the wire between
+the slice's scan pins and the top's. With 450 ps at both levels, flat timing
+of run 018 missed on the slices' chain ends by 41 to 54 ps.
 
 Broadcast span
 --------------
