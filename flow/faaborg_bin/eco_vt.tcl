@@ -3,6 +3,7 @@
 # slack takes its SLVT twin. The three flavours share their pins and differ only
 # in the implant layer, so the routed wires stand. A swapped cell on a path that
 # then has less than ECO_HOLD_MARGIN of hold slack returns to its flavour.
+# Last, cells on paths that miss hold take their RVT twin where setup allows.
 
 # The final report sets the propagated clocks only after this hook.
 set_propagated_clock [all_clocks]
@@ -69,8 +70,56 @@ foreach path $paths {
 utl::info FLW 962 [format "eco: %d cells to SLVT, %d restored for hold; setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [dict size $swapped] $restored [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
+# HOLD MISSES
+# Cells on a path under ECO_HOLD_MARGIN of hold, mostly scan shift paths
+# between neighbouring flops, take the RVT twin. A cell whose swap leaves a
+# setup path under 10 ps goes back.
+set setup_floor 10.0
+set slowed [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN)]
+  set count 0
+  foreach path $paths {
+    foreach name [eco_path_cells $path] {
+      if {[dict exists $slowed $name] || [dict exists $swapped $name]} continue
+      if {[string match "clkbuf*" $name] || [string match "*u_icg*" $name]} continue
+      set inst [$::eco_block findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [$inst getMaster]
+      if {![regsub {_ASAP7_75t_(SL|L)$} [$master getName] {_ASAP7_75t_R} twin]} continue
+      set twin [$::eco_db findMaster $twin]
+      if {$twin eq "NULL"} continue
+      dict set slowed $name [$master getName]
+      $inst swapMaster $twin
+      incr count
+    }
+  }
+  set back 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $setup_floor] {
+    foreach name [eco_path_cells $path] {
+      if {![dict exists $slowed $name] || [dict get $slowed $name] eq ""} continue
+      [$::eco_block findInst $name] swapMaster [$::eco_db findMaster [dict get $slowed $name]]
+      dict set slowed $name ""
+      incr back
+    }
+  }
+  utl::info FLW 963 [format "eco: hold round %d, %d paths under %.1f ps, %d cells to RVT, %d back for setup, hold WNS %.1f ps" \
+    $round [llength $paths] $::env(ECO_HOLD_MARGIN) $count $back [worst_slack -min]]
+  if {$count == 0} break
+}
+dict for {name master} $slowed {
+  if {$master eq ""} { dict unset slowed $name }
+}
+utl::info FLW 964 [format "eco: %d cells to RVT; setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+  [dict size $slowed] [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
 set report [open $::env(REPORTS_DIR)/eco_vt.txt w]
 dict for {name master} $swapped {
-  puts $report "$name $master"
+  puts $report "$name $master SLVT"
+}
+dict for {name master} $slowed {
+  puts $report "$name $master RVT"
 }
 close $report
