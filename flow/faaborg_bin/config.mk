@@ -107,6 +107,14 @@ export SKIP_REPORT_METRICS    = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/post_grt.tcl
 
+# DETAILED ROUTE
+# Scan inputs and data inputs that miss hold after routing get buffers, and
+# the touched nets are routed again.
+export POST_DETAIL_ROUTE_TCL   = $(TOP_DIR)/post_route.tcl
+export HOLD_ECO_MARGIN         = 5
+export HOLD_ECO_STEP           = 10
+export HOLD_ECO_BUFFER         = BUFx2_ASAP7_75t_R
+
 # FINISH
 # Sign-off's extraction reads about 25 ps worse than the flow's, so the
 # threshold swap aims above that.
