@@ -20,13 +20,10 @@ lassign $::env(SLICE_ORIGIN) row_x row_y
 set row_top [expr {$row_y + [[[ord::get_db] findMaster bin_slice] getHeight] / double($units)}]
 # Pairs of M6 straps that fit in each band, so that none reaches the reserved
 # tracks over the slice row.
-# The list band's straps are twice as wide, since its 32 list macros draw
-# most of the band's current.
 set m6_pitch 5.4
 set m6_pair 0.864
-set m6_pair_above 1.44
 set m6_below [expr {int(($row_y - $core_bottom - 1.0 - $m6_pair) / $m6_pitch) + 1}]
-set m6_above [expr {int(($core_top - $row_top - 1.0 - $m6_pair_above) / $m6_pitch) + 1}]
+set m6_above [expr {int(($core_top - $row_top - 1.0 - $m6_pair) / $m6_pitch) + 1}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -34,7 +31,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $m6_pitch \
   -offset 0.5 -number_of_straps $m6_below
-add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.288 -pitch $m6_pitch \
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $m6_pitch \
   -offset [expr {$row_top - $core_bottom + 0.5}] -number_of_straps $m6_above
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 # M8 and M9 carry power only, so their straps stand at half the first pitch.
