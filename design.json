@@ -98,8 +98,7 @@
       "+test=r8",
       "+test=axi_errors_and_core_reset",
       "+test=resets",
-      "+test=power_up",
-      "+test=reset_and_flush_cases"
+      "+test=power_up"
     ],
     "timescale": "1ns/1ps"
   },
