@@ -876,6 +876,34 @@ lines, at best in 256 four-beat grants, then clears the offset table, so it
 takes at least about 1,300 cycles (1.2 us) plus the fabric's round trip.
 
 
+RTL freeze and outline
+======================
+
+The RTL was frozen at commit 2e3ac20. From then on an RTL change needs a
+reason from a report, a review or a failing test. Two such reasons stand
+already: the fabric reset cases of the review of the architecture changes
+(A6 and A7 in the design review), whose runs fail on the frozen RTL.
+
+The outline is derived from the placed layouts of the frozen netlists (slice
+run 020, top run 025), with utilization counted as in the Area section.
+
+=====================  ===============  ==============  ==============  ===============
+level                  cell area        target          core            die
+=====================  ===============  ==============  ==============  ===============
+slice                  3,849.8 um2      58%             6,637.6 um2     45.36 x 155.52 um
+top, flat              51,661.2 um2     52%, about 2:1  99,348 um2      447.9 x 225.0 um
+=====================  ===============  ==============  ==============  ===============
+
+The top's flat cell area is its own 10,914.4 um2, eight slices of 3,849.8
+um2 and 9,948.4 um2 of SRAM macros. The slice's present outline already
+gives 58.1%, so it stays. The top's present die of 457.92 x 237.60 um gives
+48.1%, and the derived one, about 445.8 x 222.9 um of core with the 1.08 um
+margins, is smaller by 7.4% of area. It leaves about 62 um across for the
+west and east columns beside the 384 um slice row (72 um today) and about
+67 um of height for the bands above and below the 155.5 um slice row (80 um
+today).
+
+
 Verification
 ============
 

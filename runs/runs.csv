@@ -20,3 +20,13 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 017,faaborg_bin,global route,-15.6,,10.0,4238,,10938.7,48.1,die 4.32 um taller; AXI pins in the north-east; placed WNS +29.0; 9262 hold buffers; 78 at SRAM pins
 018,faaborg_bin,detailed route,-52.0,-3675.7,1.6,2254,0,12144.1,49.2,M6 straps clear of the reserved tracks; placed WNS +5.4; slack on the flow's SPEF; 8560 hold buffers; 70 at SRAM pins; GDS written
 019,faaborg_bin,place,,,,,,,,run 018 netlist with single-track M6 supply wires over the row in both columns (536 wires); static drop estimate 5.4% VDD and 4.6% VSS against 103.7% and 103.6% on run 018
+020,bin_slice,final (sign-off),35.7,0,4.4,0,0,4267.8,58.1,list writer's queue read for every pointer code; whole sign-off SIGNOFF PASS (record 008)
+020,faaborg_bin,detailed route,-54.4,-5008,1.4,,0,,,line offset in two partial products; tree repair aims 40 ps high; sign-off slack and electrical only: setup misses 193 endpoints in setup (area and cross products)
+021,faaborg_bin,detailed route,-90.6,-1052,-0.1,,0,,,forward sum on entry to stage 3; threshold-swap ECO in the finish stage; sign-off slack only: 35 misses on the AXI base-to-beat-address adder that crossed the die twice
+022,faaborg_bin,detailed route,-99.5,,,,0,,,AXI address registers fixed in the east column; flow timing after the ECO: list macro write masks behind chains of up to 20 placer buffers
+023,faaborg_bin,detailed route,-39.9,,-15.4,,0,,,placer repairs kept virtual (GPL_KEEP_OVERFLOW 0); flow timing after the ECO: scan_out (14) and write masks (-8.3); hold at the drains
+024,faaborg_bin,detailed route,-116.2,-7716,1.4,,0,,,list macro clocks delayed to 50 ps early; top scan ports 300 ps in func mode; flow timing after the ECO: the beat queue followed the AXI anchors east
+025,faaborg_bin,detailed route,26.4,0,-12.2,9083,0,,,AXI anchors in the middle of the north band; tree +33 ps; sign-off slack: setup +26.4 ps, hold misses by 12.2 ps on 71 scan and drain inputs
+026,faaborg_bin,detailed route,7.6,0,,,0,,,hold buffers after routing on scan and data inputs (268 on 212); flow timing only
+027,faaborg_bin,global route,,,,,,,,SRAM M5 straps every 0.54 um, M6 0.576 um in the list band, M8 and M9 at 10.8 um; stopped in global routing (GRT-0232), M6 at 151% in the north band
+028,faaborg_bin,final (sign-off),10.1,0,-1.2,,24,,48.2,list band M6 back to 0.288 um; hold buffers 520 on 425 inputs; whole sign-off (record 010): setup met, hold -1.2 ps at SS on one input path, slew and clock slew misses, IR 2.24% VDD, DRC and LVS pass

@@ -8,81 +8,88 @@ memory over AXI4. It is hardened on ASAP7 at 1.125 GHz as one top,
 `faaborg_bin`, with eight instances of a hardened slice, `bin_slice`, and
 35 SRAM macros, and is handed to chip integration as a hard macro.
 
-![Routed top, run 018](doc/images/faaborg_bin.png)
+![Routed top, run 028](doc/images/faaborg_bin.png)
 
-The picture is the routed top of run 018 (457.9 x 237.6 um): the eight
+The picture is the routed top of run 028 (457.9 x 237.6 um): the eight
 slices in one row, their 32 list macros in the band above them, the FIFO
 macros at the west and the offset table at the south-east.
 
-**The design is not signed off.** The slice's last whole sign-off run gave
-SIGNOFF OPEN on its mutant score alone, which a later mutants-only run now
-passes (28 of 30); a whole run has not been repeated since. The top is routed
-with GDS and has listed misses in timing and IR drop. The figures below come from the slice's run 016 (its sign-off
-recorded in runs/signoff.csv) and the top's run 018, built from the files of
-commit 3ad682d; the flat and own checks were run on those layouts at commit
-4600d4e.
+**The design is not signed off.** The slice gives SIGNOFF PASS (run 020,
+files of commit 0dfc6b0, record runs/008_slice_signoff.rst). The top's
+whole sign-off on run 028 (files of commit 11b3b04, record
+runs/010_top_signoff.rst) meets setup at every corner and mode, and leaves
+the misses listed under Status. The RTL is frozen at commit 2e3ac20.
 
 ## Targets and results
 
-| target | limit | slice (run 016) | top (run 018) |
+Slice figures are from run 020, top figures from run 028; the flat and own
+checks were run on those two layouts.
+
+| target | limit | slice (run 020) | top (run 028) |
 |---|---|---|---|
-| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +39.8 ps | -38.3 ps on 133 endpoints inside setup (open) |
-| hold at FF | 8 ps uncertainty | +5.5 ps | passes |
-| step loop, flat, each of the eight instances | meets setup | +37.3 ps in every instance (flat run on run 018) | |
-| flat timing of top and slices | meets setup and hold | | -54.2 ps setup, -3.9 ps hold (open) |
-| flat timing with the reserved M6 tracks filled | meets setup and hold | +4.5 ps setup, +6.2 ps hold | -56.5 ps setup, -3.9 ps hold (open) |
-| starting utilization | slice 58%, top 52% flat | 57.9% | 48.1% (open) |
+| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +35.7 ps | +10.1 ps |
+| hold at FF | 8 ps uncertainty | +4.4 ps | +0.7 ps at FF; -1.2 ps at SS on one input path, axi_bvalid (open) |
+| max transition | 320 ps | passes | 12 pins over at SS, worst 807 ps at one clock gate enable (open); clock slew 74 ps against 60 ps at TT on 9 pins (open) |
+| step loop, flat, each of the eight instances | meets setup and hold | +41.7 ps setup, +8.9 ps hold alone | +41.7 ps setup, +10.8 ps hold in every instance |
+| flat timing of top and slices | meets setup and hold | +27.5 ps, +3.3 ps | -2.2 ps setup (7 AXI output ports), -12.6 ps hold (3 input ports) (open) |
+| flat timing with the reserved M6 tracks filled | meets setup and hold | +18.1 ps, +3.4 ps | -7.5 ps setup, -14.3 ps hold (open) |
+| starting utilization | slice 58%, top 52% flat | 58.1% | 48.2% (open) |
 | channels between slices | at most 10 um | | 3.0 um |
-| SLVT share | at most 32% of cells | 7.9% | 17.2% own, 10.6% flat |
-| static IR drop | slice 1.0%, top 2.0% | 0.32% | 15.2% VDD, 14.8% VSS at the FIFO tag macro (open) |
-| scan chains | at most 450 flops (limit 500) | 16 x 383 | 40 top chains of at most 333, 121 in apb_clk |
-| cells at synthesis | size ratio 1.5 of the locked figure | 20,432 (limit 78,000) | about 51,300 of its own (limit 54,000) |
-| DRC, LVS | no class beyond a stock block's | pass, pass | DRC not finished in the session, LVS pass |
+| SLVT share | at most 32% of cells | 8.4% | 22.7% own, 12.3% flat |
+| static IR drop | slice 1.0%, top 2.0% | passes | 2.24% VDD (open), VSS passes |
+| scan chains | at most 450 flops (limit 500) | 16 x 381 to 383, shift passes | 168 chains of 121 to 383, shift passes |
+| cells at synthesis | size ratio 1.5 of the locked figure | 20,434 (limit 78,000) | 48,080 of its own (limit 54,000) |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
 | walker_lost_cycles (workload, AXI always ready) | 0 | 0 | |
 | bin_tests_per_cycle (elapsed cycles, walkers fed) | at least 32 | 32.00 | |
 | axi_beats_per_cycle | printed | 0.66 | |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (slice draw) | 29 of 30, 20 of 20 (top draw) |
-| coverage | 90% lines and branches | 99.93% lines, 99.21% branches | |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | not measured in run 028 (stopped by the failing run); 29 of 30, 20 of 20 on the earlier top draw |
+| coverage | 90% lines and branches | 100%, 100% | not measured in run 028 (stopped by the failing run); 99.93%, 99.21% earlier |
 
-Figures that
-rest on the fakeram models are estimates, since those macros have only one
-timing view.
+Figures that rest on the fakeram models are estimates, since those macros
+have only one timing view.
 
 ## Status
 
 Closed:
 
-- Specification, interface and integration notes, review table (doc/).
+- Specification, interface and integration notes, review table with a
+  second review of the architecture changes since the plan (doc/).
 - Bit-exact model with its self-test, generated test cases, and the
-  self-checking testbench: every run passes in the simulator and at gate
-  level from random starts.
-- Slice: synthesized, placed, routed, GDS and views for the top; every
-  sign-off check passes (the mutants in a later run of that check alone).
-- Top: synthesized with the slices as hard macros, placed at +5.4 ps, routed
-  without router violations, GDS written.
-- CI (`make ci`) and `make signoff`.
+  self-checking testbench: its eleven sign-off runs pass in the simulator
+  and at gate level.
+- RTL frozen at commit 2e3ac20; the outline derived from the frozen
+  netlists is in the specification (RTL freeze and outline).
+- Slice: routed, GDS and views; SIGNOFF PASS on run 020.
+- Top: routed and GDS on run 028, with setup met at every corner and mode
+  (+10.1 ps at SS), DRC and LVS passing, and the threshold-swap and
+  post-route hold steps scripted in the flow.
+- CI (`make ci`, now with coverage and the reset and flush cases) and
+  `make signoff`.
 
 Open, each listed in signoff/pending with its figure:
 
-- Top setup at SS: -38.3 ps on 133 endpoints inside setup (stage 3 to 4 and
-  the coefficient-to-packet paths), which need one more pipeline stage.
-- Top static IR drop: 15.2% against 2.0%, at the FIFO macros in the west
-  column, where the reserved M6 tracks left no M6 strap over the slice row.
-  The grid scripts now draw single-track M6 supply wires in both columns
-  (run 019 at placement: worst drop estimate 5.4%, FIFO tag macro 10 mV), but
-  the top has not been routed or signed off with them.
-- Flat timing of top and slices: -54.2 ps setup and -3.9 ps hold, on the
-  slices' chain ends into scan_out as timed in functional mode and on the
-  setup paths above. The step loop meets setup (+37.3 ps) and hold in all
-  eight instances. With the reserved M6 tracks filled: -56.5 ps, same paths.
-- Top flat utilization 48.1% against 52%.
-- The global route of the top leaves 2,254 tracks of overflow counted
-  against the 25% reserve, although detailed routing finished clean.
-
-RTL freeze has not been declared. Two RTL changes are still owed: the
-setup stage above, and the slice's list writer, which reads a three-entry
-queue through a two-bit pointer, so the equivalence check runs with unknown
-reference values as don't-care until it is mended.
+- Reset and flush cases (`make review-cases`): fabric_rst_n asserted alone
+  wraps the unanswered-write count and hangs FLUSH, and the AXI VALIDs stay
+  high for two edges into the fabric's reset. Both need RTL changes after
+  the freeze. In run 028's whole sign-off, this run, then in the bench
+  list, also stopped the coverage and mutant checks; it now stands apart.
+- Top hold: -1.2 ps at SS on one input path (axi_bvalid); FF passes.
+- Top slew: 12 pins over 320 ps at SS behind one weak inverter, and clock
+  slew of 74 ps against 60 ps at TT on 9 drain clock pins, both after the
+  post-route hold step, which runs no slew repair.
+- Top rtl check: 2,029 array registers find no partner by name, so 832
+  registers behind them are not matched; the equivalence of the final and
+  synthesized netlists passes.
+- Top static drop: 2.24% on VDD against 2.0% (VSS passes), at the list
+  macros, down from 5.6% on run 025.
+- Flat timing: -2.2 ps setup on AXI output ports and -12.6 ps hold on three
+  input ports; with the reserved M6 tracks filled, -7.5 ps and -14.3 ps.
+  The step loop passes in all eight instances.
+- Top flat utilization 48.2% against 52%; the derived outline is to be
+  taken into the floorplan.
+- The router leaves 24 rect-only markers on VSS M5 at the offset table's
+  top edge; the sign-off DRC passes.
 
 ## Documents
 
@@ -104,7 +111,7 @@ Python 3. Synthesis, layout, simulation and equivalence run through the make
 includes in tools/, whose README names the tools and their versions.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-takes about 22 minutes on 8 threads, most of it for the mutants. Every step
+takes about 30 minutes on 8 threads, most of it for the mutants and coverage. Every step
 runs under a time limit, later steps still run after a failure, and the run
 fails if any step failed. Logs go to build/ci/logs.
 
@@ -113,6 +120,8 @@ fails if any step failed. Logs go to build/ci/logs.
 | model | self-test of the reference model against brute-force sampling |
 | cases | regenerates the test cases and compares them with tests/cases |
 | bench | `signoff run signoff/faaborg_bin.toml --only lock,design,bench,mutants` |
+| coverage | `signoff run signoff/faaborg_bin.toml --only lock,design,coverage` |
+| review-cases | the reset and flush cases in the simulator; open while listed in signoff/pending |
 | place-slice | the slice through global placement, scan flops swapped and chains stitched |
 | eqcheck-slice | equivalence of the placed slice's netlist with its RTL, scan_en held at 0 |
 | check-slice, check-top | the placed levels and the flow settings against the floorplan and scan targets |
