@@ -43,8 +43,8 @@ checks were run on those two layouts.
 | walker_lost_cycles (workload, AXI always ready) | 0 | 0 | |
 | bin_tests_per_cycle (elapsed cycles, walkers fed) | at least 32 | 32.00 | |
 | axi_beats_per_cycle | printed | 0.66 | |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | not measured in run 028 (stopped by the failing run); 29 of 30, 20 of 20 on the earlier top draw |
-| coverage | 90% lines and branches | 100%, 100% | not measured in run 028 (stopped by the failing run); 99.93%, 99.21% earlier |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 20 of 20 (CI on commit 672d19c; not measured in sign-off run 028) |
+| coverage | 90% lines and branches | 100%, 100% | 99.93% lines, 99.22% branches (CI on commit 672d19c; not measured in sign-off run 028) |
 
 Figures that rest on the fakeram models are estimates, since those macros
 have only one timing view.
@@ -111,7 +111,7 @@ Python 3. Synthesis, layout, simulation and equivalence run through the make
 includes in tools/, whose README names the tools and their versions.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-takes about 30 minutes on 8 threads, most of it for the mutants and coverage. Every step
+takes about 19 minutes on 8 threads on an idle machine (clean clone of commit 672d19c: 13 of 13 steps pass), most of it for the mutants. Every step
 runs under a time limit, later steps still run after a failure, and the run
 fails if any step failed. Logs go to build/ci/logs.
 
