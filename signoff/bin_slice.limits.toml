@@ -20,3 +20,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 58% utilization of the frozen netlist's placed cells
+[[goal]]
+figure = "die_area_um2"
+min = 6990.0
+max = 7125.0

@@ -70,3 +70,9 @@ min = 32.0
 [[goal]]
 figure = "bench_walker_lost_cycles"
 max = 0
+
+# Outline at RTL freeze: 52% flat utilization, about 2:1 (447.9 x 225.0 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 99800.0
+max = 101800.0
