@@ -234,18 +234,25 @@ leaves about 35 ps on the write path and needs no hold buffers).
      - fabric_rst_n alone, with ten writes outstanding that the fabric still
        answers, wraps the unanswered-write count and hangs the writer.
      - moderate
-     - Open. The count wraps from 0 to 244, FLUSH never reaches DONE, 36 of
-       1,072 beats are lost and STALE_B_COUNT stays 0. The outcome of
-       fabric_rst_n alone is to be stated and the writer mended.
-     - +test=reset_and_flush_cases (fabric_reset_alone), fails
+     - Mended after the freeze. On the frozen RTL the count wrapped from 0
+       to 244, FLUSH never reached DONE, 36 of 1,072 beats were lost and
+       STALE_B_COUNT stayed 0. A response now counts only while the count is
+       above zero and is stale otherwise, a pair not yet taken is held
+       through the reset, and writes taken at the reset's first two edges
+       stay counted. The outcome of fabric_rst_n alone is stated in the
+       interface document. The case now ends with DONE, all 1,072 beats and
+       STALE_B_COUNT 10 for 10 writes outstanding.
+     - +test=reset_and_flush_cases (fabric_reset_alone)
    * - A7
      - AWVALID and WVALID stay high for about three cycles after the fabric
        enters reset, which AXI forbids.
      - minor
-     - Open. AWVALID and WVALID stay high for 4 rising edges of ARESETn
-       low, two beyond the synchronizer. They are to be cleared as the reset
-       is asserted.
-     - +test=reset_and_flush_cases (fabric_reset_valid), fails
+     - Mended after the freeze. On the frozen RTL AWVALID and WVALID stayed
+       high for 4 rising edges of ARESETn low, two beyond the synchronizer.
+       They are now masked by the synchronizer's second stage, whose
+       registered copy is removed, so they are high at no more than the
+       first 2 edges in every round of the case, and low from the third.
+     - +test=reset_and_flush_cases (fabric_reset_valid)
    * - A8
      - The flush marker carries a zero box, so by the ownership rule as
        written seven slices drop it.

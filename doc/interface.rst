@@ -53,7 +53,9 @@ scan_in       in   168    (shift)   chain inputs, 40 top chains then 16 per
 scan_out      out  168    (shift)   chain outputs, in the same order
 ============  ===  =====  ========  ==========================================
 
-All AXI outputs and prim_ready come straight from flops.
+Every AXI output and prim_ready comes straight from a flop, except AWVALID
+and WVALID, which each pass one AND gate with the synchronized fabric reset
+(Fabric reset below).
 
 
 Primitive link
@@ -104,8 +106,9 @@ Outstanding writes
 The writer counts the pairs issued and not yet answered by a B response. A
 held pair counts from the cycle in which it is raised. At most 255 writes are
 outstanding. A core reset does not clear the count, and only fabric_rst_n
-does. The fabric must not return a B response for which no write is
-outstanding.
+restarts it. The fabric must not return a B response for which no write is
+outstanding. If it does, the response is stale and the count stays at zero,
+so the count never wraps.
 
 Epoch
 -----
@@ -132,6 +135,25 @@ reset. A response that is not stale and whose BRESP is not OKAY sets the
 sticky STATUS.AXI_ERROR. The write still counts as done, and it is not
 retried. BEAT_COUNT counts the W handshakes of the current epoch. The W
 handshake of a pair held through a core reset is not counted.
+
+Fabric reset
+------------
+
+fabric_rst_n is the fabric's ARESETn. It reaches the writer through a
+two-flop synchronizer, and AWVALID and WVALID are masked by the
+synchronizer's output. Counting the rising edges of core_clk from the fall of
+fabric_rst_n, AWVALID and WVALID can be high at edges 1 and 2 and are low from
+edge 3. BREADY is low from edge 4. A write that the fabric takes at edge 1 or
+2 counts as a write after the reset, and a response taken at edge 3 is
+stale. The fabric must therefore answer a write that it takes at those edges,
+or hold AWREADY low from the fall of fabric_rst_n. Otherwise the write stays
+in the count, and FLUSH can't reach DONE until the next fabric reset. After
+fabric_rst_n rises, AWVALID and WVALID are low at edges 1 and 2, and BREADY at
+edges 1 to 3.
+
+With core_rst_n asserted too, the pair is dropped and every write is
+forgotten. fabric_rst_n asserted alone is described under *Where requests
+meet*.
 
 Order
 -----
@@ -341,8 +363,24 @@ Where requests meet
      - Everything returns to reset, AWVALID and WVALID fall, AWID is 0, and
        no write appears until a primitive or a FLUSH causes one.
    * - fabric_rst_n without core_rst_n
-     - Not allowed. The writes in flight would be lost, and a later FLUSH
-       could complete with lists incomplete.
+     - The core domain runs on. The link, the slices, the drains and the
+       beats queued in the writer are kept, and the writer issues no pair
+       during the reset. AWVALID, WVALID and BREADY behave as under Fabric
+       reset above. A pair not yet taken is held with its VALIDs low and
+       offered afterwards with AWID 0, and a half of it that was already
+       taken is not offered again. The epoch bit restarts at 0. The count
+       of outstanding writes restarts from the held pair and the writes
+       that the fabric took at the first two edges of the reset, less the
+       responses taken there. Every older write is forgotten, and a response
+       that arrives while the count is zero is stale. The queued beats are
+       written after the reset, and FLUSH reaches DONE as usual. If the
+       fabric dropped the older writes with its own reset, as AXI requires,
+       no answer to them arrives and the lists of the pass lack their beats.
+       If it still answers them, STALE_B_COUNT counts one stale response for
+       each once every write is answered. An old answer that arrives while
+       new writes are outstanding is taken for one of theirs, and that new
+       write's own answer is then the stale one, so DONE can come before
+       every write of the pass is answered.
    * - core reset during a flush
      - The flush is abandoned. DONE stays 0 and the lists of that pass are
        undefined.

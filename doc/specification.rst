@@ -448,13 +448,15 @@ The unit has three reset inputs, all active low and asynchronous at the pins:
 - ``core_rst_n`` resets the core_clk domain;
 - ``apb_rst_n`` resets the apb_clk domain;
 - ``fabric_rst_n`` clears the AXI state that a core reset keeps. It is
-  asserted at power-up and together with the fabric's own reset, and only
+  asserted at power-up and together with the fabric's own reset, normally
   while core_rst_n is asserted too.
 
 Each is synchronized by two flops in its clock domain and then used as a
 synchronous reset. The top takes one more register stage for its units and a
 registered copy for each slice, so the whole core domain enters and leaves
-reset in the same cycle, three core_clk cycles after the pin.
+reset in the same cycle, three core_clk cycles after the pin. The AXI writer
+takes the fabric reset from the second synchronizer stage without a copy,
+because it masks AWVALID and WVALID with it.
 
 What each reset does
 --------------------
@@ -481,10 +483,13 @@ What each reset does
      - All core state and traffic run on. A write that was in flight takes
        effect whole or not at all.
    * - fabric_rst_n
-     - AWVALID, WVALID, BREADY, the epoch bit (to 0) and the outstanding
-       count.
-     - Used with core_rst_n. Alone it would lose the writes in flight, and a
-       later FLUSH could complete with incomplete lists.
+     - BREADY, the epoch bit (to 0) and the outstanding count. AWVALID and
+       WVALID are masked, and the pair is dropped if the core is in reset
+       too.
+     - Alone, the core runs on, a pair not yet taken is held and the queued
+       beats are written after the reset. The writes in flight are
+       forgotten, and answers to them count as stale. The outcome is given
+       in full in the interface document.
    * - all three
      - Everything above. No AXI write appears until a primitive or a FLUSH
        causes one, and AWID starts at 0.
@@ -519,8 +524,9 @@ still asserted:
   the APB side leaves reset, which is two apb_clk cycles after the pin.
   Otherwise a stale acknowledge would complete the next access. This needs
   about 4 core_clk and 5 apb_clk cycles, 54 ns.
-- Fabric reset. Three core_clk cycles clear the AXI state. The AXI handshakes
-  themselves need no time in reset, because a held pair stays valid.
+- Fabric reset. AWVALID and WVALID are masked after two core_clk cycles and
+  the AXI state is cleared after three. The AXI handshakes themselves need no
+  time in reset, because a pair not yet taken is either held or dropped.
 
 80 ns leaves more than 25 ns of margin over the longest of these, and the 64
 core_clk cycles leave room for one more reset register stage should the placed
@@ -537,6 +543,20 @@ No port accepts a transfer while the logic behind it is in reset:
 - AWVALID and WVALID are raised for a new pair only outside reset. A pair held
   through a core reset is the only transfer offered then, and the flops behind
   it are not in reset.
+- AWVALID and WVALID are low at every rising edge of core_clk from the third
+  after fabric_rst_n falls to the second after it rises.
+
+AXI lets ARESETn fall asynchronously, wants VALID low in reset, and lets a
+master raise VALID only at a rising edge after ARESETn is high. The last rule
+is met with two edges to spare. For the first, VALID can still be high at the
+first two edges, which are the synchronizer's own latency, and is low for the
+rest of a reset of at least 64 cycles. We mask with the synchronizer's second
+stage rather than with the pin because the pin is asynchronous. A gate on the
+raw pin would give a path from an asynchronous input to the AXI outputs that
+no clock times, and the writer, which sees the reset two edges late, would
+count handshakes at those edges that the fabric never saw and lose their
+beats. A write that the fabric takes at the first two edges therefore stays
+in the outstanding count, because the writer and the fabric agree on it.
 
 
 Floorplan
@@ -808,7 +828,11 @@ apb_p* in, out    4,000     5,700   APB slave at the north-west
 
 Every AXI and link output comes straight from a flop, and the AXI writer sits
 next to the east pins, so 417 ps covers the clock insertion, the flop and
-about 100 um of wire.
+about 100 um of wire. The exceptions are AWVALID and WVALID, each of which
+passes one AND2 with the fabric reset's second synchronizer stage. The slow
+library gives about 30 to 50 ps for that cell at light load, which the 417 ps
+still cover. The synchronizer must then be placed beside the writer, so that
+the second stage reaches the gates within the same budget.
 
 The slice's budgets are derived from the top's paths and kept in its own
 constraints. Each path between a top flop and a slice flop has 862 ps
@@ -880,9 +904,19 @@ RTL freeze and outline
 ======================
 
 The RTL was frozen at commit 2e3ac20. From then on an RTL change needs a
-reason from a report, a review or a failing test. Two such reasons stand
-already: the fabric reset cases of the review of the architecture changes
-(A6 and A7 in the design review), whose runs fail on the frozen RTL.
+reason from a report, a review or a failing test. The changes since then are
+these:
+
+- AXI writer and fabric reset synchronizer, for review findings A6 and A7 and
+  the failing run ``reset_and_flush_cases`` (cases fabric_reset_alone and
+  fabric_reset_valid). With fabric_rst_n asserted alone, stale responses
+  wrapped the count of outstanding writes, so FLUSH never reached DONE, and
+  the VALIDs stayed high at four edges of the reset. A response now counts
+  only while the count is above zero and is stale otherwise. The pair not yet
+  taken is held through a fabric reset alone, and the writes taken at the
+  first two edges stay counted. AWVALID and WVALID are masked by the
+  synchronizer's second stage, whose registered copy is removed. The run
+  passes all five cases.
 
 The outline is derived from the placed layouts of the frozen netlists (slice
 run 020, top run 025), with utilization counted as in the Area section.

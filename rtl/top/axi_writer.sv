@@ -2,7 +2,7 @@
 module axi_writer (
   input  logic           core_clk,
   input  logic           core_rst_n,
-  input  logic           fabric_rst_n,     // clears the AXI state that survives a core reset
+  input  logic           fabric_rst_n,     // clears the AXI state that survives a core reset, straight from its synchronizer
   input  logic           scan_en,
 
   // CONFIGURATION
@@ -145,6 +145,7 @@ module axi_writer (
   logic              pair_allowed;
   logic              pair_load;
   logic              pair_clk;
+  logic              aw_fire;
   logic              awvalid_q;
   logic              wvalid_q;
   logic              awid_q;
@@ -158,8 +159,14 @@ module axi_writer (
   logic              drain_old_q;        // writes from before a core reset still unanswered
   logic [7:0]        outstanding_q;
   logic              b_fire;
+  logic              b_counted;          // answers a write that the count holds
   logic              b_stale;
   logic              w_fire;
+  logic [1:0]        aw_window_q;        // AW handshakes at the last two edges before a fabric reset
+  logic [1:0]        b_window_q;         // responses of the current epoch at the same edges
+  logic [1:0]        window_writes;
+  logic [1:0]        window_answers;
+  logic [7:0]        kept_writes;        // count carried through a fabric reset alone
 
   // DRAIN STATUS
   logic [SLICES-1:0] drain_empty_q;
@@ -475,9 +482,12 @@ module axi_writer (
 
   // AXI PAIR
   // AW and W are loaded together from the beat queue and each VALID stays
-  // high until its own handshake, through a core reset too.
-  assign pair_free    = !(awvalid_q && !axi_awready) && !(wvalid_q && !axi_wready);
-  assign pair_allowed = core_rst_n && !drain_old_q && outstanding_q != 8'hff;
+  // high until its own handshake, through a core reset too. The fabric reset
+  // masks both VALIDs, so a handshake counts only outside it.
+  assign aw_fire      = awvalid_q && fabric_rst_n && axi_awready;
+  assign w_fire       = wvalid_q && fabric_rst_n && axi_wready;
+  assign pair_free    = !(awvalid_q && !aw_fire) && !(wvalid_q && !w_fire);
+  assign pair_allowed = core_rst_n && fabric_rst_n && !drain_old_q && outstanding_q != 8'hff;
   assign pair_load    = pair_free && pair_allowed && queue_count_q != 2'd0;
 
   clock_gate u_pair_gate (
@@ -498,14 +508,17 @@ module axi_writer (
     end
   end
 
+  // A fabric reset with the core running holds the halves of the pair not yet
+  // taken, masked, and offers them afterwards with AWID 0. With the core in
+  // reset too the pair is dropped.
   always_ff @(posedge core_clk) begin
     if (!fabric_rst_n) begin
-      awvalid_q <= 1'b0;
-      wvalid_q  <= 1'b0;
+      awvalid_q <= core_rst_n && awvalid_q;
+      wvalid_q  <= core_rst_n && wvalid_q;
       awid_q    <= 1'b0;
     end else begin
-      awvalid_q <= pair_load || (awvalid_q && !axi_awready);
-      wvalid_q  <= pair_load || (wvalid_q && !axi_wready);
+      awvalid_q <= pair_load || (awvalid_q && !aw_fire);
+      wvalid_q  <= pair_load || (wvalid_q && !w_fire);
       if (pair_load)
         awid_q <= epoch_q;
     end
@@ -514,10 +527,37 @@ module axi_writer (
   // EPOCH AND OUTSTANDING WRITES
   // Only the fabric reset clears these. After a core reset no pair is loaded
   // until every older write is answered, so every response taken meanwhile
-  // is stale, whatever its ID.
-  assign b_fire  = axi_bvalid && bready_q;
-  assign b_stale = drain_old_q || axi_bid != epoch_q;
-  assign w_fire  = wvalid_q && axi_wready;
+  // is stale, whatever its ID. The fabric reset forgets the writes in flight,
+  // so a response may arrive while the count is zero. It answers no write
+  // that the count holds, so it is stale and leaves the count at zero. So is
+  // a response taken in the first cycle of a fabric reset, before BREADY
+  // falls.
+  assign b_fire    = axi_bvalid && bready_q;
+  assign b_counted = b_fire && outstanding_q != '0;
+  assign b_stale   = !fabric_rst_n || drain_old_q || axi_bid != epoch_q || outstanding_q == '0;
+
+  // FABRIC RESET WINDOW
+  // The reset reaches the writer two edges after the pin, and VALID and
+  // BREADY can still be high at those edges. A write that the fabric takes
+  // there is later than the pin, so it stays in the count unless a response
+  // at the same edges has answered it. The history holds through the reset.
+  always_ff @(posedge core_clk) begin
+    if (fabric_rst_n) begin
+      aw_window_q <= {aw_window_q[0], aw_fire};
+      b_window_q  <= {b_window_q[0], b_counted && !b_stale};
+    end
+  end
+
+  assign window_writes  = 2'(aw_window_q[0]) + 2'(aw_window_q[1]);
+  assign window_answers = 2'(b_window_q[0]) + 2'(b_window_q[1]);
+
+  always_comb begin
+    kept_writes = 8'(awvalid_q);
+    if (window_writes > window_answers)
+      kept_writes = kept_writes + 8'(window_writes - window_answers);
+    if (!core_rst_n)
+      kept_writes = '0;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!fabric_rst_n) begin
@@ -525,14 +565,14 @@ module axi_writer (
       epoch_q       <= 1'b0;
       reset_seen_q  <= 1'b1;
       drain_old_q   <= 1'b0;
-      outstanding_q <= '0;
+      outstanding_q <= kept_writes;
     end else begin
       bready_q      <= core_rst_n;
       reset_seen_q  <= !core_rst_n;
       if (!core_rst_n && !reset_seen_q)
         epoch_q <= !epoch_q;
       drain_old_q   <= !core_rst_n || (drain_old_q && outstanding_q != '0);
-      outstanding_q <= outstanding_q + 8'(pair_load) - 8'(b_fire);
+      outstanding_q <= outstanding_q + 8'(pair_load) - 8'(b_counted);
     end
   end
 
@@ -580,13 +620,15 @@ module axi_writer (
   assign beat_pop    = pop_q;
   assign drain_idle  = drain_idle_q;
 
-  assign axi_awvalid = awvalid_q;
+  // The VALIDs are masked by the synchronized fabric reset, a gate behind
+  // their flops, so that they are low from the third edge after the pin falls.
+  assign axi_awvalid = awvalid_q && fabric_rst_n;
   assign axi_awaddr  = {awaddr_q, 4'h0};
   assign axi_awid    = awid_q;
   assign axi_awlen   = 8'd0;
   assign axi_awsize  = 3'd4;
   assign axi_awburst = 2'b01;
-  assign axi_wvalid  = wvalid_q;
+  assign axi_wvalid  = wvalid_q && fabric_rst_n;
   assign axi_wdata   = wdata_q;
   assign axi_wstrb   = '1;
   assign axi_wlast   = 1'b1;

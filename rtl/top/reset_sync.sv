@@ -17,7 +17,6 @@ module reset_sync
 );
 
   logic core_sync_n;
-  logic fabric_sync_n;
   logic core_view_n;
   logic core_view_delay_n;
 
@@ -35,15 +34,14 @@ module reset_sync
   end
 
   // FABRIC RESET
+  // The writer masks the AXI VALIDs with the second stage itself, so that
+  // they are low from the third edge after the pin. A registered copy would
+  // leave them high at one more edge.
   sync_2ff u_fabric_sync (
     .clk (core_clk),
     .d   (fabric_rst_n),
-    .q   (fabric_sync_n)
+    .q   (fabric_reset_n)
   );
-
-  always_ff @(posedge core_clk) begin
-    fabric_reset_n <= fabric_sync_n;
-  end
 
   // APB DOMAIN
   sync_2ff u_apb_sync (
