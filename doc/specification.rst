@@ -917,6 +917,11 @@ these:
   first two edges stay counted. AWVALID and WVALID are masked by the
   synchronizer's second stage, whose registered copy is removed. The run
   passes all five cases.
+- Broadcast credit counters, for the sign-off's register check on run 028.
+  The eight counters were an unpacked array, which synthesis and the check
+  name differently, so 2,029 registers of the top found no partner by name.
+  They are now one packed array, and synthesis names the top's other
+  unpacked arrays by row and bit as the check does (see the tools' notes).
 
 The outline is derived from the placed layouts of the frozen netlists (slice
 run 020, top run 025), with utilization counted as in the Area section.

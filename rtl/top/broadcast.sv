@@ -18,7 +18,7 @@ module broadcast
 
   localparam int CREDIT_W = $clog2(PKT_DEPTH + 1);
 
-  logic [CREDIT_W-1:0] credit [NUM_SLICES];
+  logic [NUM_SLICES-1:0][CREDIT_W-1:0] credit;
   logic                all_credit;
   logic                start;
   logic                second_beat;
