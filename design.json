@@ -98,7 +98,8 @@
       "+test=r8",
       "+test=axi_errors_and_core_reset",
       "+test=resets",
-      "+test=power_up"
+      "+test=power_up",
+      "+test=reset_and_flush_cases"
     ],
     "timescale": "1ns/1ps"
   },

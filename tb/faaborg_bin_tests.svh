@@ -39,6 +39,12 @@
                      4095 * PIXEL, 4095 * PIXEL);
   endfunction
 
+  // a triangle beyond the lower right corner whose box starts at pixel (x, y)
+  function automatic logic [159:0] beyond_corner_box(input longint x_px, input longint y_px, input int id);
+    return link_word(4'd0, PTYPE_TRIANGLE, 28'(id), 4095 * PIXEL, y_px * PIXEL, x_px * PIXEL, 4095 * PIXEL,
+                     4095 * PIXEL, 4095 * PIXEL);
+  endfunction
+
   task automatic test_workload();
     int id;
     int first, last, window_blocks;
@@ -108,7 +114,79 @@
 
     workload_corners(id);
     workload_held_lines(id);
+    workload_flush_held(id);
+    workload_one_slice(id);
     $display("FIGURE workload_end_ns %0d", $time);
+  endtask
+
+  // ONE SLICE FED ALONE
+  // Block column 15 belongs to slices 3 and 7 only. Triangles beyond the target's lower right corner
+  // alternate between a box of block (15,15), one block of slice 7, and a box of blocks (15,11) to
+  // (15,15), three blocks of slice 7 and two of slice 3. Slice 7 then needs a packet every two
+  // cycles on average, and two packets in two cycles after each short one, while the other slices
+  // drop or idle. The window is timed by the link handshakes with the FIFO full, as in the workload
+  // window, over an even number of words so that both kinds count equally.
+  task automatic workload_one_slice(inout int id);
+    logic [159:0] short_word, long_word;
+    prim_setup    short_setup, long_setup;
+    int           first, last, short_blocks, long_blocks, cycles;
+    logic [31:0]  stalled, lost;
+    real          blocks_per_cycle, measured;
+
+    configure(SCISSOR_RESET, 10, 40'h00_4000_0000);
+    set_patterns(model.pattern);
+    short_word  = beyond_corner_box(1920, 1920, 0);
+    long_word   = beyond_corner_box(1920, 1408, 0);
+    short_setup = new();
+    long_setup  = new();
+    short_setup.build(short_word, model.pattern[0], SCISSOR_RESET);
+    long_setup.build(long_word, model.pattern[0], SCISSOR_RESET);
+    short_blocks = short_setup.walk(7);
+    long_blocks  = long_setup.walk(7);
+    if (short_blocks != 1 || long_blocks != 3)
+      fail($sformatf("one slice: slice 7 walks %0d and %0d blocks, expected 1 and 3", short_blocks, long_blocks));
+    for (int s = 0; s < 7; s++)
+      if (short_setup.walk(s) != 0 || long_setup.walk(s) > 2)
+        fail($sformatf("one slice: slice %0d walks %0d and %0d blocks", s, short_setup.walk(s), long_setup.walk(s)));
+
+    clear_counters();
+    clear_status();
+    start_pass();
+    for (int i = 0; i < 30; i++)
+      send(beyond_corner(5, id++));
+    for (int i = 0; i < 300; i++) begin
+      send(beyond_corner_box(1920, 1920, id++));
+      send(beyond_corner_box(1920, 1408, id++));
+    end
+    wait_link_idle();
+
+    // window of close handshakes at the end, less its first words
+    last  = u_link.accepted.size() - 1;
+    first = last;
+    while (first > pass_start + 30 && u_link.accepted_cycle[first] - u_link.accepted_cycle[first - 1] <= 4)
+      first--;
+    first += 8;
+    if ((last - first) % 2 != 0)
+      first++;
+    cycles = int'(u_link.accepted_cycle[last] - u_link.accepted_cycle[first]);
+    if (last - first < 100) begin
+      fail($sformatf("one slice: only %0d handshakes with the FIFO full", last - first));
+    end else begin
+      blocks_per_cycle = real'(short_blocks + long_blocks) * real'(last - first) / 2.0 / real'(cycles);
+      measured         = real'(NUM_SLICES * BINS_PER_CYCLE) * blocks_per_cycle;
+      $display("one slice: %0d primitives, %0d blocks of slice 7, in %0d cycles", last - first,
+               (short_blocks + long_blocks) * (last - first) / 2, cycles);
+      $display("FIGURE one_slice_blocks_per_cycle %.3f", blocks_per_cycle);
+      $display("FIGURE one_slice_bin_tests_per_cycle %.2f", measured);
+      if (measured < 32.0)
+        fail($sformatf("one slice: %.2f bin tests per cycle, required 32", measured));
+    end
+    finish_pass("one slice");
+    read_counter(REG_STALL_COUNT, stalled);
+    read_counter(REG_LOST_COUNT, lost);
+    $display("FIGURE one_slice_stall_cycles %0d", stalled);
+    if (lost != 0)
+      fail($sformatf("one slice: %0d lost cycles", lost));
   endtask
 
   // BIN CORNERS
@@ -203,6 +281,36 @@
     u_axi.hold_aw = 0;
     u_axi.hold_w  = 0;
     finish_pass("held lines");
+  endtask
+
+  // FLUSH AT A HELD LINE
+  // With the drain held, every slice fills the lines of local blocks 4 and 5, which take its drain
+  // slots, then those of block 28, which stay busy. FLUSH is written with the drain still held, so
+  // each macro's flush reaches block 28 and waits there with a count of 0 until the drain is
+  // released 300 cycles later. The flush line of block 28 must then be null in every position.
+  task automatic workload_flush_held(inout int id);
+    int blocks [3];
+    configure(SCISSOR_RESET, 10, 40'h00_0A00_0000);
+    clear_counters();
+    clear_status();
+    start_pass();
+    u_axi.hold_aw = 1;
+    u_axi.hold_w  = 1;
+    blocks = '{4, 5, 28};
+    foreach (blocks[k])
+      for (int entry = 0; entry < 4; entry++)
+        for (int s = 0; s < 8; s++)
+          send(block_point(s, blocks[k], id++));
+    wait_link_idle();
+    fork
+      finish_pass("flush at a held line");
+      begin
+        wait_flush_write();
+        wait_core(300);
+        u_axi.hold_aw = 0;
+        u_axi.hold_w  = 0;
+      end
+    join
   endtask
 
   // RANDOM BACK-PRESSURE
