@@ -65,9 +65,7 @@ xcheck:
 	  [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
 # RESET AND FLUSH CASES
-# The run that holds the failing fabric reset cases stands outside the bench
-# list of the sign-off configuration, whose coverage and mutant checks need
-# every listed run to pass. It runs here in the simulator, with the bench's
+# One run of the bench list on its own in the simulator, with the bench's
 # files from design.json.
 REVIEW_DIR := build/review
 

@@ -27,7 +27,7 @@ foreach dir $::env(SYNTH_INCLUDE) {
 foreach box $::env(SYNTH_BLACKBOX) {
   lappend includes -blackbox $box
 }
-read_rtl -top $top {*}$includes {*}$::env(SYNTH_RTL)
+read_rtl -top $top -arrays $::env(SYNTH_ARRAYS) {*}$includes {*}$::env(SYNTH_RTL)
 
 # REGISTERS
 # Registers keep their names and polarity so that sign-off can pair them with the RTL.

@@ -20,12 +20,19 @@ SYNTH_LEFS      := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 SYNTH_EFFORT    ?= medium
 SYNTH_FIGURES   ?=
 
+# Sign-off reads the RTL with Yosys and pairs registers by name, so the top's
+# unpacked arrays take Yosys's names (row and bit, or a count over the whole
+# array). The slice has no unpacked arrays and keeps the default, under which
+# its signed-off netlist was built.
+SYNTH_YOSYS_ARRAYS := faaborg_bin
+
 # $(call synthesize,TOP,RTL,SDC,NETLIST,BLACKBOXES,MORE_LIBERTY)
 define synthesize
 	mkdir -p $(dir $(4))
 	SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 	SYNTH_BLACKBOX="$(5)" SYNTH_LIBERTY="$(SYNTH_CELL_LIBS) $(6)" SYNTH_LEF="$(SYNTH_LEFS)" \
 	SYNTH_INCLUDE="" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FIGURES="$(SYNTH_FIGURES)" \
+	SYNTH_ARRAYS=$(if $(filter $(1),$(SYNTH_YOSYS_ARRAYS)),bits,words) \
 	$(GATESYN) tools/synth.tcl > $(basename $(4)).log 2>&1 || (tail -20 $(basename $(4)).log; exit 1)
 	scripts/vt_mix.sh $(4)
 endef
@@ -47,3 +54,18 @@ endef
 
 # Own Tcl on a saved database runs in the layout tool.
 LAYOUT_SHELL := $(LAYPNR) -exit -no_init -threads $(THREADS)
+
+# HAND-OFF VIEW NETLISTS
+# The view netlist against the final netlist, register by register, with the
+# SRAMs and slices compared at their pins. The checker wants its inputs one
+# folder below its working folder, in the real path.
+# $(call views_netlist_final,VIEW_NETLIST,FINAL_NETLIST,TOP,LIBERTY,DIR)
+define views_netlist_final
+	rm -rf $(5) && mkdir -p $(5)/in
+	cp $(1) $(5)/in/view.v
+	cp $(2) $(5)/in/final.v
+	cd $$(realpath $(5)) && $(EQCHECK) in/final.v in/view.v --top $(3) $(addprefix --lib ,$(abspath $(4))) \
+	  --paired --threads $(THREADS) --wall 900 --report equivalence.json > equivalence.log 2>&1; \
+	  status=$$?; tail -6 equivalence.log | cut -c1-240; \
+	  echo "equivalence exit status $$status"; exit $$status
+endef
