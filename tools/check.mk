@@ -1,7 +1,7 @@
 EQCHECK ?= eqcheck
 POPPY   ?= poppy
 
-.PHONY: eqcheck-slice xcheck review-cases
+.PHONY: equivalence-slice xcheck review-cases
 
 # EQUIVALENCE OF THE PLACED SLICE
 # The placed netlist carries the scan flops and chains, so scan_en is held at 0
@@ -22,7 +22,7 @@ $(SLICE_BUILD)/placed.v $(SLICE_BUILD)/placed_no_scan.v &: $(SLICE_RESULTS)/3_pl
 	  $(LAYOUT_SHELL) scripts/write_netlist.tcl > $(SLICE_BUILD)/placed_netlist.log 2>&1 \
 	  || (tail -20 $(SLICE_BUILD)/placed_netlist.log; exit 1)
 
-eqcheck-slice: $(SLICE_EQ_NETLIST) $(SLICE_BUILD)/synth/bin_slice.v
+equivalence-slice: $(SLICE_EQ_NETLIST) $(SLICE_BUILD)/synth/bin_slice.v
 	rm -rf $(SLICE_EQ_DIR)
 	mkdir -p $(SLICE_EQ_DIR)/in
 	$(GATESYN) ref --top bin_slice $(addprefix --lib ,$(SYNTH_CELL_LIBS)) --remove-port scan_out \
