@@ -104,6 +104,7 @@ include flow/faaborg_bin/top.mk
 include tools/own.mk
 
 include scripts/ci.mk
+include flow/views.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, then the sign-off command on each
@@ -114,6 +115,7 @@ signoff:
 	$(MAKE) finish-slice abstract-slice
 	$(MAKE) finish-top
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/bin_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/faaborg_bin.toml -j $(THREADS) || status=1; \
 	$(MAKE) own-signoff || status=1; \

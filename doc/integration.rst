@@ -141,6 +141,91 @@ Timing figures that rest on the SRAMs' typical-only models are estimates, and
 the views say so.
 
 
+Rebuilding the views
+====================
+
+The views are written from the final databases of both levels, the slice's as
+the partition and the top's as the hard macro. From a clean checkout we build
+both layouts and then the views:
+
+.. code-block:: sh
+
+   make finish-slice abstract-slice
+   make finish-top
+   make views
+
+``make views`` takes about four minutes on three threads once both layouts
+exist. It writes into ``build/bin_slice/views/`` and ``build/faaborg_bin/views/``,
+which are never committed. Logs, read-back figures and the equivalence runs go
+into ``readback/`` below each of them.
+
+- The GDS is a copy of the flow's final GDS, which already holds the slices'
+  layouts. The platform's SRAMs have no layout, so their cells are empty and
+  the integrator puts in the real memories.
+- The LEF is the router's abstract of the final layout. Every used layer is
+  closed, except that M6 is open on each reserved track over the slice row
+  (810 tracks at the final outline, between y = 17.28 and 172.8 um at the top).
+  An opening is 0.096 um high, the gap between the unit's wires on the
+  neighbouring tracks.
+- Each Liberty view is written in a session with one corner loaded, from the
+  mode's constraints without driving cells. The top's views time the slices by
+  the slice views of the same mode and corner.
+- ASAP7's extraction rules hold one corner, so one SPEF serves SS, TT and FF,
+  as in sign-off. Each level has its own. For flat timing the slice's SPEF is
+  read once for each instance (``read_spef -path u_slice_N``).
+- The SDC is written by the timer after reading the mode's constraints on the
+  extracted layout at SS. It stands alone: the port budgets name the register
+  clock pin that the budget helper chose as the reference.
+
+Note that the Liberty checks carry the 5% derates, but its clock-to-output
+arcs do not. The integrator must apply the derates of the SDC view to the
+macro's cell delays, or the outputs read 5% optimistic.
+
+Every view is read back before ``make views`` passes, and each check exits
+non-zero on a mismatch:
+
+========  ==================================================================
+view      read-back check
+========  ==================================================================
+LEF, GDS  outline, every signal pin by name, layer and edge, and the supply
+          pins against the GDS pin shapes. M6 openings against the reserved
+          tracks, and no M6 metal of the GDS inside an opening. Every cell
+          under a slice in the top's GDS against the slice's own GDS.
+Liberty   a wrapper around the view, timed with the clocks, loads and derates
+          of the SDC view, against the layout's own timing on four inputs and
+          four outputs (func at SS and FF, shift at SS), within 1 ps
+netlist   the slice against its RTL by the project's equivalence check, the
+          top against the flow's final netlist, register by register
+========  ==================================================================
+
+On the present builds (top run 028, slice run 020) all checks pass. The
+largest gap between a view's arc and the layout was 0.81 ps (axi_wdata[5],
+clock to output at SS).
+
+View files
+----------
+
+=========  ================================  ================================
+view       top (build/faaborg_bin/views/)    slice (build/bin_slice/views/)
+=========  ================================  ================================
+GDS        faaborg_bin.gds                   bin_slice.gds
+LEF        faaborg_bin.lef                   bin_slice.lef
+Liberty    faaborg_bin_MODE_CORNER.lib       bin_slice_MODE_CORNER.lib
+netlist    faaborg_bin.v                     bin_slice.v
+netlist    faaborg_bin_physical.v            bin_slice_physical.v
+SPEF       faaborg_bin.spef                  bin_slice.spef
+SDC        faaborg_bin_func.sdc,             bin_slice_func.sdc,
+           faaborg_bin_shift.sdc             bin_slice_shift.sdc
+=========  ================================  ================================
+
+MODE is func or shift, CORNER is ss (0.63 V, 100 C), tt (0.70 V, 25 C) or ff
+(0.77 V, 0 C). The shift views differ from the func ones in the arcs of
+scan_en and the scan chains. The plain netlist leaves out fill, tap and decap
+cells and supply pins. The physical netlist holds every cell and its supply
+connections. The top's netlist instantiates bin_slice and the SRAMs as cells,
+so the slice's netlist is read beside it.
+
+
 Software
 ========
 

@@ -6,11 +6,11 @@ include tools/check.mk
 CI_BUILD   := build/ci
 CI_LIMIT_S ?= 2400
 CI_STEPS   := model cases bench coverage \
-  place-slice eqcheck-slice:place-slice check-slice:place-slice early-slice:place-slice \
+  place-slice equivalence-slice:place-slice check-slice:place-slice early-slice:place-slice \
   place-top:place-slice check-top:place-top early-top:place-top \
   xcheck
 
-.PHONY: ci ci-model ci-cases ci-bench ci-coverage ci-place-slice ci-eqcheck-slice ci-check-slice ci-early-slice \
+.PHONY: ci ci-model ci-cases ci-bench ci-coverage ci-place-slice ci-equivalence-slice ci-check-slice ci-early-slice \
   ci-place-top ci-check-top ci-early-top ci-xcheck
 
 ci:
@@ -38,8 +38,8 @@ ci-coverage:
 ci-place-slice:
 	$(MAKE) place-slice
 
-ci-eqcheck-slice:
-	$(MAKE) eqcheck-slice
+ci-equivalence-slice:
+	$(MAKE) equivalence-slice
 
 ci-check-slice:
 	$(MAKE) check-slice

@@ -123,7 +123,7 @@ fails if any step failed. Logs go to build/ci/logs.
 | coverage | `signoff run signoff/faaborg_bin.toml --only lock,design,coverage` |
 | review-cases | the reset and flush cases in the simulator; open while listed in signoff/pending |
 | place-slice | the slice through global placement, scan flops swapped and chains stitched |
-| eqcheck-slice | equivalence of the placed slice's netlist with its RTL, scan_en held at 0 |
+| equivalence-slice | equivalence of the placed slice's netlist with its RTL, scan_en held at 0 |
 | check-slice, check-top | the placed levels and the flow settings against the floorplan and scan targets |
 | early-slice, early-top | `signoff run --early` on the placed DEF of each level |
 | place-top | the slice's views from its placed layout, then top synthesis and placement |
