@@ -50,16 +50,25 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]
 set apb_ref [at_mean_arrival apb_clk]
 
+# The layout flow repairs hold on input ports against an earlier minimum
+# arrival (port_hold_margin), because its estimates read these paths better
+# than sign-off does. Unset, the minimum input delay is 0.
+if {[info exists ::port_hold_margin]} {
+  set input_min [expr {-$::port_hold_margin}]
+} else {
+  set input_min 0
+}
+
 # PRIMITIVE LINK
 set_input_delay {*}$core_ref -max 320 [get_ports {prim_valid prim_data*}]
-set_input_delay {*}$core_ref -min 0 [get_ports {prim_valid prim_data*}]
+set_input_delay {*}$core_ref -min $input_min [get_ports {prim_valid prim_data*}]
 set_output_delay {*}$core_ref -max 320 [get_ports prim_ready]
 set_output_delay {*}$core_ref -min 0 [get_ports prim_ready]
 
 # AXI4 WRITE MASTER
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid axi_bresp*}]
 set_input_delay {*}$core_ref -max 400 $axi_inputs
-set_input_delay {*}$core_ref -min 0 $axi_inputs
+set_input_delay {*}$core_ref -min $input_min $axi_inputs
 set_output_delay {*}$core_ref -max 445 $axi_outputs
 set_output_delay {*}$core_ref -min 0 $axi_outputs
 
@@ -67,7 +76,7 @@ set_output_delay {*}$core_ref -min 0 $axi_outputs
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_input_delay {*}$apb_ref -max 4000 $apb_inputs
-set_input_delay {*}$apb_ref -min 0 $apb_inputs
+set_input_delay {*}$apb_ref -min $input_min $apb_inputs
 set_output_delay {*}$apb_ref -max 4000 $apb_outputs
 set_output_delay {*}$apb_ref -min 0 $apb_outputs
 
@@ -93,11 +102,11 @@ for {set port 1} {$port < [llength [get_ports scan_in*]]} {incr port} {
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
 set_input_delay {*}$core_ref -max $scan_delay $core_scan_in
-set_input_delay {*}$core_ref -min 0 $core_scan_in
+set_input_delay {*}$core_ref -min $input_min $core_scan_in
 set_output_delay {*}$core_ref -max $scan_delay $core_scan_out
 set_output_delay {*}$core_ref -min 0 $core_scan_out
 set_input_delay {*}$apb_ref -max $scan_delay $apb_scan_in
-set_input_delay {*}$apb_ref -min 0 $apb_scan_in
+set_input_delay {*}$apb_ref -min $input_min $apb_scan_in
 set_output_delay {*}$apb_ref -max $scan_delay $apb_scan_out
 set_output_delay {*}$apb_ref -min 0 $apb_scan_out
 

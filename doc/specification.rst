@@ -942,6 +942,24 @@ west and east columns beside the 384 um slice row (72 um today) and about
 67 um of height for the bands above and below the 155.5 um slice row (80 um
 today).
 
+The bands were derived again from track counts for that die, and placed and
+routed globally (record of runs 029 to 033):
+
+- The broadcast band carries about 290 nets along the row (267 of them the
+  broadcast bus). At 7.56 um it has 157 M4 and 118 M6 tracks, which forces
+  bus hops onto M2, and setup at global route fell by 355 ps (run 030). It
+  stays at 16.2 um, so the slices stay at y 17.28.
+- The north band carries the beat bus, the drains and the AXI writer. At
+  20.6 um global routing stopped with 3,168 nets across a 22 um edge that
+  has 2,378 tracks (run 029). It needs 29.2 um.
+- With both bands kept, the height is 233.28 um, and the goal's largest area
+  allows 436.32 um of width (101,785 um2, 1.87:1). The west column is then
+  29.2 um of core (FIFO macros and setup) and the east column 21.0 um (offset
+  table and AXI writer). The flow carries this outline. Its first detailed
+  route left 93 violations where the north band meets the list band above
+  slices 4 and 5 (run 032), so it is not yet signed off, and the signed-off
+  layout is still run 028's.
+
 
 Verification
 ============

@@ -30,3 +30,8 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 026,faaborg_bin,detailed route,7.6,0,,,0,,,hold buffers after routing on scan and data inputs (268 on 212); flow timing only
 027,faaborg_bin,global route,,,,,,,,SRAM M5 straps every 0.54 um, M6 0.576 um in the list band, M8 and M9 at 10.8 um; stopped in global routing (GRT-0232), M6 at 151% in the north band
 028,faaborg_bin,final (sign-off),10.1,0,-1.2,,24,,48.2,list band M6 back to 0.288 um; hold buffers 520 on 425 inputs; whole sign-off (record 010): setup met, hold -1.2 ps at SS on one input path, slew and clock slew misses, IR 2.24% VDD, DRC and LVS pass
+029,faaborg_bin,global route,,,,75721,,,,die 449.28 x 224.64 um with the north band at 20.6 um; global routing stopped (GRT-0116)
+030,faaborg_bin,global route,-227.5,,,17649,,,,die 449.28 x 224.64 um with slices at y 8.64; broadcast bus on M2 in the 7.56 um band; stopped in repair
+031,faaborg_bin,global route,,,,37883,,,,die 432.0 x 233.28 um; overflow at the AXI address registers; repair with ideal clocks; stopped
+032,faaborg_bin,detailed route,,,,34742,93,,,die 436.32 x 233.28 um; 93 router violations left (24 rect-only at the offset table); extraction refused the shorts
+033,faaborg_bin,detailed route,,,,11186,1607,,,run 028's die with run 032's flow changes; 2323 hold buffers at global route; 1607 router violations

@@ -33,9 +33,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/bin_sli
 # FLOORPLAN
 # The die is derived from the slice outline and the bands around the row; the
 # specification's floorplan gives the sizes. macros.tcl places every macro.
-export DIE_AREA            = 0 0 457.92 237.6
-export CORE_AREA           = 1.08 1.08 456.84 236.52
-export SLICE_ORIGIN        = 47.952 17.28
+export DIE_AREA            = 0 0 436.32 233.28
+export CORE_AREA           = 1.08 1.08 435.24 232.2
+export SLICE_ORIGIN        = 30.24 17.28
 export SLICE_CHANNEL       = 3.024
 export LIST_PIN_CHANNEL    = 6.0
 export PRE_FLOORPLAN_TCL   = $(COMMON_DIR)/pre_floorplan.tcl
@@ -50,10 +50,11 @@ export MAX_ROUTING_LAYER   = M7
 
 # M6 RESERVATION
 # Every third M6 track over the height of the slice row, across the die.
-export M6_RESERVE_AREA = 0 17.28 457.92 172.8
+export M6_RESERVE_AREA = 0 17.28 436.32 172.8
 
 # POWER GRID
 export PDN_TCL      = $(TOP_DIR)/pdn.tcl
+export LIST_M6_WIDTH = 0.576
 export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
 
 # One VDD and VSS pair of single-track M6 wires every six groups of three
@@ -77,9 +78,9 @@ export GPL_KEEP_OVERFLOW             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_DIR)/pre_place.tcl
 export BROADCAST_REGISTERS           = u_bcast.pkt_* u_bcast.second_beat*
-export BROADCAST_REGISTER_AREA       = 24.0 1.08 46.5 16.2
+export BROADCAST_REGISTER_AREA       = 6.3 1.08 28.8 16.2
 export AXI_ADDRESS_REGISTERS         = u_axi.base_q* u_axi.fetch_address_q*
-export AXI_ADDRESS_REGISTER_AREA     = 200.0 206.0 260.0 234.0
+export AXI_ADDRESS_REGISTER_AREA     = 160.0 206.0 300.0 231.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(TOP_DIR)/port_registers.tcl
@@ -101,10 +102,16 @@ export LIST_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
+# Input ports read hold up to 13 ps worse at sign-off than in the flow (run
+# 028): their repair at global route aims this much further.
+export PORT_HOLD_MARGIN       = 25
 export SKIP_REPORT_METRICS    = 1
 
 # GLOBAL ROUTE
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_grt.tcl
+export GRT_RELIEF_AREA         = 240.0 195.0 300.0 212.0
+export GRT_RELIEF_ADJUSTMENT   = 0.5
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/post_grt.tcl
 
 # DETAILED ROUTE

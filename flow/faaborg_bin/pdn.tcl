@@ -19,11 +19,17 @@ set core_top [expr {double([$core yMax]) / $units}]
 lassign $::env(SLICE_ORIGIN) row_x row_y
 set row_top [expr {$row_y + [[[ord::get_db] findMaster bin_slice] getHeight] / double($units)}]
 # Pairs of M6 straps that fit in each band, so that none reaches the reserved
-# tracks over the slice row.
+# tracks over the slice row. Above the row they stay within the list band, at
+# twice the width: the list macros drew 2.24% through the narrow straps on run
+# 028, and the north band's M6 tracks carry the beat bus east.
 set m6_pitch 5.4
 set m6_pair 0.864
 set m6_below [expr {int(($row_y - $core_bottom - 1.0 - $m6_pair) / $m6_pitch) + 1}]
-set m6_above [expr {int(($core_top - $row_top - 1.0 - $m6_pair) / $m6_pitch) + 1}]
+set list_height [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getHeight] / double($units)}]
+set list_top [expr {round(($row_top + 2.16) / 2.16) * 2.16 + $list_height}]
+set list_m6_width $::env(LIST_M6_WIDTH)
+set list_m6_pair [expr {3 * $list_m6_width}]
+set m6_above [expr {int(($list_top - $row_top - 1.0 - $list_m6_pair) / $m6_pitch) + 1}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -31,7 +37,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $m6_pitch \
   -offset 0.5 -number_of_straps $m6_below
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $m6_pitch \
+add_pdn_stripe -grid top -layer M6 -width $list_m6_width -spacing $list_m6_width -pitch $m6_pitch \
   -offset [expr {$row_top - $core_bottom + 0.5}] -number_of_straps $m6_above
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 # M8 and M9 carry power only, so their straps stand at half the first pitch.

@@ -1,9 +1,30 @@
-# HOLD ECO ON SCAN INPUTS
-# After routing, scan shift hops between the drains of neighbouring slices
-# missed hold by up to 12 ps at sign-off (run 025), which the repair at global
-# route could not mend in the packed north band. Each scan input under
-# HOLD_ECO_MARGIN at the fast corner gets buffers in front of it, and only the
-# nets that these buffers or the legalizer touched are routed again.
+# HOLD ECO AFTER ROUTING
+# Extraction reads some hold paths worse than the estimates at global route
+# did. Each scan or data input under HOLD_ECO_MARGIN gets buffers in front of
+# it.
+# ROUTE CLOSURE
+# The router stops when its count of violations no longer falls, and a further
+# call goes on from the wires it left. Extraction refuses a layout with shorts.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set left [route_violations $drc_report]
+for {set call 1} {$call <= 2 && $left > 0} {incr call} {
+  utl::info FLW 972 [format "route: %d violations left, router call %d" $left $call]
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $drc_report -verbose 0
+  set before $left
+  set left [route_violations $drc_report]
+  if {$left >= $before} break
+}
+
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -17,17 +38,30 @@ set step $::env(HOLD_ECO_STEP)
 
 # A data input takes the buffers only where its setup slack covers them
 # three times over, as a buffer is about three times slower at SS than at FF.
+# Paths from input ports aim PORT_HOLD_MARGIN higher, as at global route.
 set needs [dict create]
 set refused 0
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $margin] {
+set port_margin [expr {$margin + $::env(PORT_HOLD_MARGIN)}]
+set inputs [all_inputs -no_clocks]
+set input_names [dict create]
+foreach port $inputs {
+  dict set input_names [get_full_name $port] 1
+}
+set paths [concat \
+  [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] \
+  [find_timing_paths -path_delay min -from $inputs -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $port_margin]]
+foreach path $paths {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   if {![regexp {/(SI|D)$} $name -> kind]} continue
-  set count [expr {min(4, int(ceil(($margin - [get_property $path slack]) / $step)))}]
+  if {[dict exists $needs $name]} continue
+  set start [get_full_name [get_property $path startpoint]]
+  set aim [expr {[dict exists $input_names $start] ? $port_margin : $margin}]
+  set count [expr {min(4, int(ceil(($aim - [get_property $path slack]) / $step)))}]
   if {$kind eq "D"} {
     set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-    if {![llength $setup] || [get_property $setup slack] < 3 * $count * $step + $margin} {
+    if {![llength $setup] || [get_property $setup slack] < 3 * $count * $step + $aim} {
       incr refused
       continue
     }
@@ -37,62 +71,78 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 utl::info FLW 970 [format "hold eco: %d inputs under %.1f ps, %d left for their setup, hold WNS %.1f ps" \
   [dict size $needs] $margin $refused [worst_slack -min]]
 
-if {[dict size $needs]} {
-  remove_fillers
-
-  # The legalizer may move neighbours to make room. Their nets are routed
-  # again with the new ones.
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set before [$inst getName] [$inst getLocation]
-    }
-  }
-
-  global_route -start_incremental
-  set touched {}
-  set inserted 0
-  dict for {name count} $needs {
-    set pin [get_pins $name]
-    set iterm [$block findITerm $name]
-    lappend touched [[$iterm getNet] getName]
-    lassign [$iterm getAvgXY] found x y
-    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins $pin \
-        -location $location -buffer_name hold_eco -net_name hold_eco
-      incr inserted
-    }
-  }
-  detailed_placement -max_displacement {100 20}
-
-  set moved 0
-  dict for {name location} $before {
-    set inst [$block findInst $name]
-    if {[$inst getLocation] eq $location} continue
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend touched [$net getName]
-      }
-    }
-  }
-  foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/5_route_drc_hold_eco.rpt -verbose 0
-
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_hold.spef
-  read_spef $::env(RESULTS_DIR)/5_2_hold.spef
-  utl::info FLW 971 [format "hold eco: %d buffers on %d inputs, %d cells moved; hold WNS %.1f ps, setup WNS %.1f ps" \
-    $inserted [dict size $needs] $moved [worst_slack -min] [worst_slack -max]]
-  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
-    > $::env(REPORTS_DIR)/5_route_hold_eco.rpt
+# ECO ROUND
+# Only the new and resized cells may move: the legalizer moved neighbours up to
+# 60 um in the packed north band on run 028, which left slew and clock slew
+# misses behind. The round ends with a slew and capacitance repair, and every
+# net whose pins changed is routed again.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+
+global_route -start_incremental
+set inserted 0
+dict for {name count} $needs {
+  set pin [get_pins $name]
+  set iterm [$block findITerm $name]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins $pin \
+      -location $location -buffer_name hold_eco -net_name hold_eco
+    incr inserted
+  }
+}
+repair_design -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master status
+    if {[[$inst getMaster] getName] eq $master} {
+      if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+      continue
+    }
+  }
+  lappend changed $inst
+}
+detailed_placement -max_displacement {40 10}
+dict for {name entry} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $entry 1] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc_hold_eco.rpt -verbose 0
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_hold.spef
+read_spef $::env(RESULTS_DIR)/5_2_hold.spef
+utl::info FLW 971 [format "eco: %d hold buffers on %d inputs, %d cells new or resized, %d nets routed again; hold WNS %.1f ps, setup WNS %.1f ps" \
+  $inserted [dict size $needs] [llength $changed] [llength $touched] [worst_slack -min] [worst_slack -max]]
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $::env(REPORTS_DIR)/5_route_hold_eco.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_route_eco_electrical.rpt

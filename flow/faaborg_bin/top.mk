@@ -15,7 +15,7 @@ SLICE_VIEW_SLOW := $(SLICE_VIEWS)/bin_slice_slow.lib
 SLICE_VIEW_FAST := $(SLICE_VIEWS)/bin_slice_fast.lib
 TOP_LAYOUT_VARS := SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top congestion-top hold-top ir-top picture-top picture-final-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top congestion-top hold-top hold-classes-top ir-top picture-top picture-final-top early-top
 
 # TOP SYNTHESIS
 # The slice stays a black box. Setup's stages miss the clock by a few percent
@@ -50,7 +50,7 @@ $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/stamps/floorplan $(TOP_FLOW)/pins.tcl $(
 	rm -f $(TOP_RESULTS)/[3-6]_*
 	touch $@
 
-$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/post_grt.tcl \
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/pre_grt.tcl $(TOP_FLOW)/post_grt.tcl \
     $(TOP_FLOW)/post_route.tcl
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	touch $@
@@ -105,6 +105,12 @@ hold-top:
 	DB=$(TOP_RESULTS)/3_place.odb MODE_SDC=constraints/faaborg_bin_func.sdc LIST_CLOCK_EARLY=50 HOLD_BUFFER_DELAY=10 \
 	  LIBERTY="$(call fast_libs,$(SYNTH_CELL_LIBS)) $(TOP_MACRO_LIBS) $(SLICE_VIEW_FAST)" \
 	  $(LAYOUT_SHELL) $(TOP_FLOW)/hold_estimate.tcl
+
+# HOLD BUFFERS BY CLASS
+hold-classes-top:
+	mkdir -p $(TOP_BUILD)/reports
+	DB=$(TOP_RESULTS)/6_final.odb REPORT=$(TOP_BUILD)/reports/hold_classes.txt $(LAYOUT_SHELL) $(TOP_FLOW)/hold_classes.tcl
+	cat $(TOP_BUILD)/reports/hold_classes.txt
 
 # STATIC DROP
 # A quick measure of the grid on the placed layout, at the typical corner with
