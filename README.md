@@ -18,7 +18,12 @@ macros at the west and the offset table at the south-east.
 files of commit 0dfc6b0, record runs/008_slice_signoff.rst). The top's
 whole sign-off on run 028 (files of commit 11b3b04, record
 runs/010_top_signoff.rst) meets setup at every corner and mode, and leaves
-the misses listed under Status. The RTL is frozen at commit 2e3ac20.
+the misses listed under Status. The RTL was frozen at commit 2e3ac20 and has
+changed since for two listed reasons (specification, RTL freeze and
+outline). The main branch now carries a smaller top outline and a reworked
+post-route step that no finished layout has been built from yet (record
+runs/011_top_outline.rst), so every top figure below is run 028's, built
+from the frozen RTL on the 457.9 x 237.6 um die.
 
 ## Targets and results
 
@@ -56,40 +61,51 @@ Closed:
 - Specification, interface and integration notes, review table with a
   second review of the architecture changes since the plan (doc/).
 - Bit-exact model with its self-test, generated test cases, and the
-  self-checking testbench: its eleven sign-off runs pass in the simulator
-  and at gate level.
-- RTL frozen at commit 2e3ac20; the outline derived from the frozen
-  netlists is in the specification (RTL freeze and outline).
+  self-checking testbench. Its twelve sign-off runs pass in the simulator on
+  the present RTL, including the reset and flush run, which is back in the
+  bench list, and a window in which one slice reads 32.00 bin tests per
+  cycle (review finding A2).
+- AXI writer mended for a fabric reset alone (A6, A7): the outstanding count
+  can't wrap, FLUSH reaches DONE, and AWVALID and WVALID are low from the
+  third edge of the reset (interface, Fabric reset).
+- Register naming for the sign-off's rtl check settled in synthesis and in
+  the broadcast's declaration: the check passes 7 of 7 on a fresh synthesis
+  of the top (no routed layout yet).
 - Slice: routed, GDS and views; SIGNOFF PASS on run 020.
 - Top: routed and GDS on run 028, with setup met at every corner and mode
-  (+10.1 ps at SS), DRC and LVS passing, and the threshold-swap and
-  post-route hold steps scripted in the flow.
-- CI (`make ci`, now with coverage and the reset and flush cases) and
-  `make signoff`.
+  (+10.1 ps at SS), DRC and LVS passing.
+- Hand-off views (`make views`, also run by `make signoff`): GDS, LEF with
+  the reserved M6 tracks open, Liberty by mode and corner, netlists, SPEF
+  and SDC, each read back once; all read-backs pass on runs 028 and 020.
+- CI (`make ci`) and `make signoff`.
 
-Open, each listed in signoff/pending with its figure:
+Open:
 
-- Reset and flush cases (`make review-cases`): fabric_rst_n asserted alone
-  wraps the unanswered-write count and hangs FLUSH, and the AXI VALIDs stay
-  high for two edges into the fabric's reset. Both need RTL changes after
-  the freeze. In run 028's whole sign-off, this run, then in the bench
-  list, also stopped the coverage and mutant checks; it now stands apart.
-- Top hold: -1.2 ps at SS on one input path (axi_bvalid); FF passes.
-- Top slew: 12 pins over 320 ps at SS behind one weak inverter, and clock
-  slew of 74 ps against 60 ps at TT on 9 drain clock pins, both after the
-  post-route hold step, which runs no slew repair.
-- Top rtl check: 2,029 array registers find no partner by name, so 832
-  registers behind them are not matched; the equivalence of the final and
-  synthesized netlists passes.
-- Top static drop: 2.24% on VDD against 2.0% (VSS passes), at the list
-  macros, down from 5.6% on run 025.
-- Flat timing: -2.2 ps setup on AXI output ports and -12.6 ps hold on three
-  input ports; with the reserved M6 tracks filled, -7.5 ps and -14.3 ps.
-  The step loop passes in all eight instances.
-- Top flat utilization 48.2% against 52%; the derived outline is to be
-  taken into the floorplan.
+- Top outline: run 028's die (108,800 um2) misses the locked goal of
+  99,800 to 101,800 um2, and this miss is not in signoff/pending. The flow
+  carries a 436.32 x 233.28 um die (101,785 um2) whose first detailed route
+  left 93 violations (run 032); four dies were tried (record 011).
+- Listed in signoff/pending with their figures, all on run 028:
+  - hold -1.2 ps at SS on one input path (axi_bvalid); FF passes;
+  - slew: 12 pins over 320 ps at SS, and clock slew of 74 ps against 60 ps
+    at TT on 9 drain clock pins, both after the post-route hold step;
+  - rtl check: 2,029 array registers unpaired by name on run 028's netlist;
+  - static drop 2.24% on VDD against 2.0% at the list macros;
+  - flat timing -2.2 ps setup and -12.6 ps hold, with the reserved M6 tracks
+    filled -7.5 ps and -14.3 ps; the step loop passes in all eight
+    instances;
+  - flat utilization 48.2% against 52%.
+- The flow's answers to these (hold margin on input ports, one post-route
+  ECO round that ends with a slew repair and moves only new cells, wider
+  list-band M6 straps) have not reached a finished layout.
+- Three slice mutants survive with no check at the design's ports that can
+  tell them apart (two list port clock gates held open, which change outputs
+  only while their valid is low, and one extra cycle in the list writer's
+  queue); the fourth (flush_pad) now fails the workload run.
 - The router leaves 24 rect-only markers on VSS M5 at the offset table's
   top edge; the sign-off DRC passes.
+- Not run on the present RTL: synthesis to layout, gate-level simulation,
+  coverage and mutants at the top.
 
 ## Documents
 
@@ -111,7 +127,7 @@ Python 3. Synthesis, layout, simulation and equivalence run through the make
 includes in tools/, whose README names the tools and their versions.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-takes about 19 minutes on 8 threads on an idle machine (clean clone of commit 672d19c: 13 of 13 steps pass), most of it for the mutants. Every step
+takes about 19 minutes on 8 threads on an idle machine (clean clone of commit 672d19c: 13 of 13 steps pass; the steps are now 12, the reset and flush run having joined the bench), most of it for the mutants. Every step
 runs under a time limit, later steps still run after a failure, and the run
 fails if any step failed. Logs go to build/ci/logs.
 
@@ -121,7 +137,6 @@ fails if any step failed. Logs go to build/ci/logs.
 | cases | regenerates the test cases and compares them with tests/cases |
 | bench | `signoff run signoff/faaborg_bin.toml --only lock,design,bench,mutants` |
 | coverage | `signoff run signoff/faaborg_bin.toml --only lock,design,coverage` |
-| review-cases | the reset and flush cases in the simulator; open while listed in signoff/pending |
 | place-slice | the slice through global placement, scan flops swapped and chains stitched |
 | equivalence-slice | equivalence of the placed slice's netlist with its RTL, scan_en held at 0 |
 | check-slice, check-top | the placed levels and the flow settings against the floorplan and scan targets |
@@ -129,8 +144,9 @@ fails if any step failed. Logs go to build/ci/logs.
 | place-top | the slice's views from its placed layout, then top synthesis and placement |
 | xcheck | four-state simulation of the top through its minimum reset: control and scan outputs known, no AXI write |
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command on the
-slice and then the top, and runs the own checks (`make own-signoff`: scan
+`make signoff` rebuilds both levels to GDS, builds and reads back the
+hand-off views (`make views`), runs the sign-off command on the slice and
+then the top, and runs the own checks (`make own-signoff`: scan
 shift through every chain, flat timing with and without the reserved M6
 tracks filled, SLVT share, clock-pin slew, channels and flat utilization).
 
