@@ -204,10 +204,19 @@ leaves about 35 ps on the write path and needs no hold buffers).
        band register both ways) drops a slice that owns 1 and 3 blocks of
        alternate primitives to 25.6 bin tests a cycle.
      - serious
-     - Open. No band register is in the design, and the workload run reads
-       32.00 with four entries. The free point and latency are to be
-       stated and the 1/3 pattern tested.
-     - open
+     - An entry is freed in the cycle the walker loads it, and the next
+       packet can be taken six cycles later (credit register, broadcast
+       counter, beat 0 on the bus, input register, second beat, entry
+       written). With four entries a 1/3 pattern tolerates a seven-cycle
+       loop, so one cycle of slack is left. The workload run's one-slice
+       window (1 and 3 blocks alternating) reads 32.00 and fails under 32.
+       On scratch copies of the RTL a band register both ways read 29.14
+       (five entries restore 32). Runs of short primitives that average two
+       blocks still fall short with four entries (1,1,1,5 read 29.54 and
+       1,1,1,1,1,7 read 25.60 in scratch runs), which the specification's
+       fed-window condition does not yet bound; no run in the bench holds
+       them.
+     - holds for 1/3; open for longer runs
    * - A3
      - The 12 um broadcast band has about 218 usable tracks and needs 282 to
        314 wires.
