@@ -92,7 +92,7 @@ is left free for the shader cores' return buses. These are the tracks whose
 index on the platform's M6 grid (offset 0.016 um, pitch 0.064 um, from the
 macro origin) is divisible by 3. The LEF obstruction on M6 is open on exactly
 these tracks over the slice row's height. At the estimated outline that is
-about 710 tracks.
+810 tracks.
 
 The return buses must:
 

@@ -609,7 +609,7 @@ level  edge   pins                                                            la
 =====  =====  ==============================================================  =====
 top    west   prim_valid, prim_data, prim_ready (162)                         M4
 top    east   axi_* (208)                                                     M4
-top    north  apb_p* (81), clocks and resets (5), scan (209)                  M5
+top    north  apb_p* (81), clocks and resets (5), scan (337)                  M5
 slice  south  pkt_valid, pkt_first, pkt_data, pkt_credit, slice_id (270)      M5
 slice  north  lw_*, dq_*, da_* (224), core_clk, core_rst_n, flush_done,       M5
               perf_*, scan (27)
@@ -632,7 +632,7 @@ divisible by 3, is kept free of wires, vias and straps over every slice and
 across the whole width of the unit over the height of the slice row. The
 GPU top runs the shader cores' return buses on these tracks. Both flows place
 routing blockages on them, and the top's abstract leaves them open. Over a
-137 um slice row that is about 710 tracks for the GPU.
+155.52 um slice row that is 810 tracks for the GPU.
 
 The unit is signed off with those tracks empty, but the buses will switch
 beside every slice wire on M6. The flat timing run therefore also times a copy
@@ -796,16 +796,18 @@ the early macro clock also sit in these channels, about 100 um2 each.
 Pins against tracks
 -------------------
 
-We count pins against every second track of the pin layer.
+We count pins against every second track of the pin layer, on the
+outline that the flow carries (pin counts from the LEF views of runs 020
+and 028).
 
 ===========  ===========  ============  =========  ==========
 edge         length (um)  layer, pitch  pin slots  pins (use)
 ===========  ===========  ============  =========  ==========
-slice south  38           M5, 48 nm     395        270 (68%)
-slice north  38           M5, 48 nm     395        251 (64%)
-top west     187          M4, 48 nm     1,948      162 (8%)
-top east     187          M4, 48 nm     1,948      208 (11%)
-top north    375          M5, 48 nm     3,906      295 (8%)
+slice south  45.36        M5, 48 nm     472        274 (58%)
+slice north  45.36        M5, 48 nm     472        251 (53%)
+top west     231.12       M4, 48 nm     2,407      162 (7%)
+top east     231.12       M4, 48 nm     2,407      208 (9%)
+top north    436.32       M5, 48 nm     4,545      423 (9%)
 ===========  ===========  ============  =========  ==========
 
 The slice edges are the tight ones, and they still leave every third slot
