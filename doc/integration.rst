@@ -102,9 +102,11 @@ The return buses must:
 The unit's own M6 wires run on the two tracks between reserved ones, so every
 bus wire has unit wires as close neighbours. Inside the unit this coupling is
 covered: the flat timing run fills every reserved track with a wire and
-passes setup and hold with their coupling counted twice for setup and dropped
-for hold, so the buses may switch at any time and in any direction. The
-Liberty views are written from that filled extraction. In the other direction
+must pass setup and hold with their coupling counted twice for setup and
+dropped for hold, so that the buses may switch at any time and in any
+direction (on run 028 it missed by 7.5 ps setup and 14.3 ps hold, which is
+open). The Liberty views are written from the extraction with the reserved
+tracks empty. In the other direction
 the unit's wires couple into the buses. The GPU must time and check the noise
 of the return buses with the macro's M6 wiring as neighbours, from its GDS, or
 else by taking a switching neighbour on each side of every bus wire.
@@ -131,14 +133,15 @@ view     contents
 GDS      merged layout of the top, the eight slices, the SRAMs and the cells
 LEF      abstract with pins, M9 supply pins, and the M6 obstruction open on the
          reserved tracks
-Liberty  one view per corner (slow for setup, fast for hold), func mode
-netlist  Verilog of the top with the slice netlists
-SPEF     parasitics of the top and the slices, per corner
+Liberty  one view per mode (func, shift) and corner (SS, TT, FF)
+netlist  Verilog of the top, with bin_slice as a cell, with and without
+         physical cells
+SPEF     parasitics of the top; one extraction rule set serves every corner
 SDC      func and shift modes, with the port budgets above
 =======  ======================================================================
 
 Timing figures that rest on the SRAMs' typical-only models are estimates, and
-the views say so.
+the top's Liberty views say so in their comment field.
 
 
 Rebuilding the views
