@@ -1,4 +1,4 @@
-Top: the derived outline, runs 029 to 033
+Top: the derived outline, runs 029 to 035
 =========================================
 
 The RTL freeze derived a top die of about 447.9 x 225.0 um (100,800 um2,
@@ -82,6 +82,26 @@ left 1,607 violations around (278 to 282, 203 to 207) um. That is the same
 place as run 032's shorts, so the hold repair at global route in the packed
 band above the middle list macros is the first suspect, not the outline.
 
+Runs 034 and 035: the mended RTL
+--------------------------------
+
+Both took the present RTL (the mended AXI writer and the packed credit
+counters) through synthesis with the top's arrays named by row and bit, and
+were stopped at global route when the session ended.
+
+- Run 034, run 028's die with run 028's repair at global route and the new
+  post-route step: total overflow 6,588 (2.9% of the die over 100%), setup
+  -135.7 ps after the repair (u_axi.fetch_address_q), hold -97.3 ps by the
+  estimates at drain scan inputs.
+- Run 035, the flow of the main branch (436.32 x 233.28 um with the lower
+  capacity over the hotspot): total overflow 56,655, most of it the relief
+  area's own reduced count, 6.2% of the die over 100%, and setup -346.2 ps
+  after the repair (u_flush.clear_start), which took its own changes back.
+
+Neither reached detailed routing, so neither tells whether the relief closes
+run 032's shorts. Run 035's setup miss at global route is new and not yet
+read.
+
 Figures
 -------
 
@@ -95,6 +115,8 @@ run    die (um)              north     overflow    die over  detailed
 031    432.0 x 233.28        29.2      37,883      7.8%      not reached
 032    436.32 x 233.28       29.2      34,742      7.2%      93 left
 033    457.92 x 237.6        33.5      11,186      3.2%      1,607 left
+034    457.92 x 237.6        33.5      6,588       2.9%      not reached
+035    436.32 x 233.28       29.2      56,655      6.2%      not reached
 =====  ====================  ========  ==========  ========  =============
 
 Hold buffers of run 028 by class

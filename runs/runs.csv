@@ -35,3 +35,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 031,faaborg_bin,global route,,,,37883,,,,die 432.0 x 233.28 um; overflow at the AXI address registers; repair with ideal clocks; stopped
 032,faaborg_bin,detailed route,,,,34742,93,,,die 436.32 x 233.28 um; 93 router violations left (24 rect-only at the offset table); extraction refused the shorts
 033,faaborg_bin,detailed route,,,,11186,1607,,,run 028's die with run 032's flow changes; 2323 hold buffers at global route; 1607 router violations
+034,faaborg_bin,global route,-135.7,-21014.9,-97.3,6588,,,,mended RTL on run 028's die with run 028's global-route repair; stopped at the end of the session
+035,faaborg_bin,global route,-346.2,-86728.3,,56655,,,,mended RTL on 436.32 x 233.28 um with lower capacity over the hotspot; repair taken back; stopped at the end of the session
