@@ -48,7 +48,7 @@ checks were run on those two layouts.
 | walker_lost_cycles (workload, AXI always ready) | 0 | 0 | |
 | bin_tests_per_cycle (elapsed cycles, walkers fed) | at least 32 | 32.00 | |
 | axi_beats_per_cycle | printed | 0.66 | |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 20 of 20 (CI on commit 672d19c; not measured in sign-off run 028) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 29 of 30, 20 of 20 (CI on commit ea3dcc9, present RTL; survivor: bit 7 of u_flush.slices_done inverted; not measured in sign-off run 028) |
 | coverage | 90% lines and branches | 100%, 100% | 99.93% lines, 99.22% branches (CI on commit 672d19c; not measured in sign-off run 028) |
 
 Figures that rest on the fakeram models are estimates, since those macros
@@ -127,7 +127,7 @@ Python 3. Synthesis, layout, simulation and equivalence run through the make
 includes in tools/, whose README names the tools and their versions.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-takes about 19 minutes on 8 threads on an idle machine (clean clone of commit 672d19c: 13 of 13 steps pass; the steps are now 12, the reset and flush run having joined the bench), most of it for the mutants. Every step
+takes about 19 minutes on 8 threads on an idle machine (clean clone of commit ea3dcc9: 12 of 12 steps pass in 25 minutes on a loaded machine), most of it for the mutants. Every step
 runs under a time limit, later steps still run after a failure, and the run
 fails if any step failed. Logs go to build/ci/logs.
 
