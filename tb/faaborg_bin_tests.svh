@@ -1122,8 +1122,9 @@
   // Every case starts from its own power-up. fabric_reset_alone goes last because it can leave
   // the writer hung, and fabric_reset_valid ahead of it for the same reason.
   task automatic test_reset_and_flush_cases();
-    string names [5];
-    names = '{"flush_end", "flush_padding", "flush_slices", "fabric_reset_valid", "fabric_reset_alone"};
+    string names [6];
+    names = '{"flush_end", "flush_padding", "flush_slices", "flush_slice_behind", "fabric_reset_valid",
+              "fabric_reset_alone"};
     foreach (names[n]) begin
       int unsigned errors_before;
       int unsigned found;
@@ -1138,6 +1139,7 @@
         "flush_end":          case_flush_end();
         "flush_padding":      case_flush_padding();
         "flush_slices":       case_flush_slices();
+        "flush_slice_behind": case_flush_slice_behind();
         "fabric_reset_valid": case_fabric_reset_valid();
         "fabric_reset_alone": case_fabric_reset_alone();
       endcase
@@ -1342,6 +1344,153 @@
       start_pass();
       finish_pass({what, ", then an empty pass"});
       check_slice_lists({what, ", then an empty pass"});
+    end
+  endtask
+
+  // FLUSH WITH SLICE 7 FAR BEHIND
+  // With the drain held, slice 7 alone fills the lines of all its blocks, and then those of
+  // blocks 1 to 3 once more, so it has more lines to drain than any other slice. Two full-screen
+  // triangles and two that cover no bin follow. The other slices take all four and the flush
+  // marker, and request their flush lines, while slice 7 waits for its busy lines. After the drain
+  // is released, slice 7 still has most of three triangles to walk once its last full line is
+  // read, so its first flush line comes well after the last write of every other slice. The link
+  // opens as DONE is set, and by then every beat of the pass must be written and answered.
+  bit           watch_aw;                     // note the cycle of each AW
+  longint       aw_cycle [logic [39:0]];
+  logic [127:0] open_data [logic [39:0]];     // the fabric model as the link opened
+  int           open_count [logic [39:0]];
+  logic [127:0] open_memory [logic [39:0]];
+  int           open_unanswered;
+  longint       open_cycle;
+
+  always @(posedge core_clk)
+    if (watch_aw && axi_awvalid && axi_awready)
+      aw_cycle[axi_awaddr] = cycle;
+
+  // Notes the fabric model at the first falling edge with prim_ready high after the FLUSH write.
+  task automatic watch_link_open(input int limit);
+    int waited;
+    open_cycle = -1;
+    wait_flush_write();
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (prim_ready && waited < 100);
+    if (prim_ready) begin
+      fail("prim_ready still high 100 cycles after the FLUSH write");
+      return;
+    end
+    while (!prim_ready && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!prim_ready) begin
+      fail($sformatf("prim_ready still low %0d cycles after the FLUSH write", limit));
+      return;
+    end
+    open_cycle      = cycle;
+    open_data       = u_axi.pass_data;
+    open_count      = u_axi.pass_count;
+    open_memory     = u_axi.memory;
+    open_unanswered = u_axi.outstanding(0) + u_axi.outstanding(1);
+  endtask
+
+  task automatic check_image_at_open(input string what);
+    int    late [8];
+    int    total;
+    string counts;
+    if (open_cycle < 0)
+      return;
+    total  = 0;
+    counts = "";
+    foreach (late[s])
+      late[s] = 0;
+    foreach (expected_image[address])
+      if (!open_count.exists(address) || open_count[address] != 1 || open_data[address] !== expected_image[address] ||
+          !open_memory.exists(address) || open_memory[address] !== expected_image[address]) begin
+        late[slice_of(address)]++;
+        total++;
+      end
+    foreach (late[s])
+      counts = {counts, $sformatf(" %0d", late[s])};
+    if (open_unanswered != 0)
+      fail($sformatf("%s: %0d writes unanswered as the link opened at cycle %0d", what, open_unanswered, open_cycle));
+    if (total != 0)
+      fail($sformatf("%s: %0d of %0d beats not written and answered as the link opened at cycle %0d, per slice%s",
+                     what, total, expected_image.num(), open_cycle, counts));
+    else
+      $display("%s: all %0d beats written and answered as the link opened at cycle %0d", what, expected_image.num(),
+               open_cycle);
+  endtask
+
+  task automatic case_flush_slice_behind();
+    int     id;
+    string  what;
+    longint others_last;
+    longint behind_first;
+    id   = 1;
+    what = "flush with slice 7 behind";
+    configure(SCISSOR_RESET, 10, 40'h00_0B00_0000);
+    clear_counters();
+    clear_status();
+    start_pass();
+    aw_cycle.delete();
+    watch_aw = 1;
+
+    // slice 7's lines, block 0 last, then blocks 1 to 3 again
+    u_axi.hold_aw = 1;
+    u_axi.hold_w  = 1;
+    for (int entry = 0; entry < 4; entry++)
+      for (int lb = 1; lb < 32; lb++)
+        send(block_point(7, lb, id++));
+    for (int entry = 0; entry < 4; entry++)
+      send(block_point(7, 0, id++));
+    for (int lb = 1; lb < 4; lb++)
+      for (int entry = 0; entry < 4; entry++)
+        send(block_point(7, lb, id++));
+
+    // work that slice 7 meets after its busy lines
+    send(full_screen(id++));
+    send(full_screen(id++));
+    send(beyond_corner(100, id++));
+    send(beyond_corner(100, id++));
+    wait_link_idle();
+
+    fork
+      finish_pass(what);
+      watch_link_open(4000);
+      begin
+        wait_flush_write();
+        wait_core(300);
+        u_axi.hold_aw = 0;
+        u_axi.hold_w  = 0;
+      end
+    join
+    watch_aw = 0;
+    check_image_at_open(what);
+    check_slice_lists(what);
+
+    // slice 7's first flush line against the other slices' last write
+    others_last  = 0;
+    behind_first = -1;
+    foreach (expected_image[address])
+      if (aw_cycle.exists(address)) begin
+        if (slice_of(address) != 7) begin
+          if (aw_cycle[address] > others_last)
+            others_last = aw_cycle[address];
+        end else if (expected_image[address][127:96] == 32'h0) begin
+          if (behind_first < 0 || aw_cycle[address] < behind_first)
+            behind_first = aw_cycle[address];
+        end
+      end
+    if (behind_first < 0) begin
+      fail($sformatf("%s: no flush line of slice 7 was written where the pass expects one", what));
+    end else begin
+      $display("FIGURE flush_slice_behind_cycles %0d", behind_first - others_last);
+      if (behind_first - others_last < 64)
+        fail($sformatf("%s: slice 7's first flush line came %0d cycles after the other slices' last write, %s",
+                       what, behind_first - others_last, "so the case was not reached"));
     end
   endtask
 
