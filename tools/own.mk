@@ -20,7 +20,7 @@ TOP_PLACED    ?= $(TOP_BUILD)/placed.def
 SLEW_SDC_DIR   ?= constraints
 STEP_LOOP      := u_walker.value_q* u_walker.row_value_q*
 M6_RESERVE_TOP := $(shell sed -n 's/^export M6_RESERVE_AREA *= *//p' flow/faaborg_bin/config.mk)
-OWN_CHECKS     := scan-slice scan-top flat-timing-slice flat-timing slvt-mix clock-slew channels
+OWN_CHECKS     := scan-slice scan-top flat-timing-slice flat-timing slvt-mix clock-slew channels lost-cycles
 
 .PHONY: own-signoff $(OWN_CHECKS) clock-slew-slice clock-slew-top
 
@@ -142,3 +142,20 @@ channels:
 	  BLOCK_COUNT=8 CHANNEL_MAX=10 UTILIZATION_RANGE="49 55" \
 	  $(LAYOUT_SHELL) $(OWN_SCRIPTS)/channels.tcl > $(OWN_BUILD)/channels.log 2>&1; \
 	status=$$?; grep -v -E '^\[|^read |generated-by' $(OWN_BUILD)/channels.log; exit $$status
+
+# LOST CYCLES
+# The workload run of the bench list on its own in the simulator, on the RTL.
+# The bench's AXI model is always ready unless a test holds it, and the
+# workload holds it only in its two held-line passes, after the fed window.
+LOST_CYCLES_DIR  := $(OWN_BUILD)/loops
+LOST_CYCLES_SEED ?= 1
+
+lost-cycles:
+	mkdir -p $(LOST_CYCLES_DIR)
+	rm -f $(LOST_CYCLES_DIR)/workload.log $(LOST_CYCLES_DIR)/lost_cycles.rpt
+	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+	  print("\n".join(["--timescale " + b["timescale"]] + ["-I" + i for i in b["inc"]] + d["files"] + b["files"]))' \
+	  > $(LOST_CYCLES_DIR)/files.f
+	@poppy sim -f $(LOST_CYCLES_DIR)/files.f --top faaborg_bin_tb --threads $(THREADS) --seed $(LOST_CYCLES_SEED) \
+	  +test=workload +seed=$(LOST_CYCLES_SEED) > $(LOST_CYCLES_DIR)/workload.log 2>&1; \
+	python3 $(OWN_SCRIPTS)/lost_cycles.py $(LOST_CYCLES_DIR)/workload.log $$? $(LOST_CYCLES_DIR)/lost_cycles.rpt
