@@ -924,6 +924,16 @@ these:
   name differently, so 2,029 registers of the top found no partner by name.
   They are now one packed array, and synthesis names the top's other
   unpacked arrays by row and bit as the check does (see the tools' notes).
+- AXI writer's beat multiplexer, for the north band's congestion on runs 029
+  to 035. Written as one OR over eight selected drains, it was merged by
+  synthesis with the drains' own slot multiplexers into one network in which
+  single gates took slot registers of up to five drains. The placer then drew
+  the slot registers of all eight drains toward the middle of the band (those
+  of slice 0 stood 220 um east of its list macros), and global routing found
+  7,328 nets in a 50 x 37 um box there (run 036 at placement). The beat now
+  runs east through a chain of eight kept nets, one OR stage per slice, as
+  the floorplan intends, so each drain's slot registers and stage stay above
+  their slice. The function is unchanged.
 
 The outline is derived from the placed layouts of the frozen netlists (slice
 run 020, top run 025), with utilization counted as in the Area section.

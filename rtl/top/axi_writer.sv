@@ -437,13 +437,22 @@ module axi_writer (
       fetch_address_q <= beat_address;
   end
 
-  always_comb begin
-    fetch_word = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (select_q[s])
-        fetch_word = fetch_word | beat_data[128*s +: 128];
+  // The selected drain's beat joins a chain that runs east along the north
+  // band, one link per slice beside its drain (specification, Floorplan). Each
+  // link is a kept net, so that synthesis builds one stage per slice and does
+  // not fold the eight drains' slot registers into one tree, which the placer
+  // then gathered in the middle of the band.
+  (* keep *) logic [SLICES-1:0][127:0] beat_chain;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_chain
+    if (s == 0) begin : g_first
+      assign beat_chain[s] = {128{select_q[s]}} & beat_data[128*s +: 128];
+    end else begin : g_next
+      assign beat_chain[s] = beat_chain[s-1] | ({128{select_q[s]}} & beat_data[128*s +: 128]);
     end
   end
+
+  assign fetch_word = beat_chain[SLICES-1];
 
   // BEAT QUEUE
   always_ff @(posedge core_clk) begin
