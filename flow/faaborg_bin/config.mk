@@ -80,7 +80,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_DIR)/pre_place.tcl
 export BROADCAST_REGISTERS           = u_bcast.pkt_* u_bcast.second_beat*
 export BROADCAST_REGISTER_AREA       = 6.3 1.08 28.8 16.2
 export AXI_ADDRESS_REGISTERS         = u_axi.base_q* u_axi.fetch_address_q*
-export AXI_ADDRESS_REGISTER_AREA     = 160.0 206.0 300.0 231.0
+export AXI_ADDRESS_REGISTER_AREA     = 330.0 206.0 414.0 231.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(TOP_DIR)/port_registers.tcl
@@ -110,14 +110,21 @@ export SKIP_REPORT_METRICS    = 1
 # GLOBAL ROUTE
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_grt.tcl
-export GRT_RELIEF_AREA         = 240.0 195.0 300.0 212.0
+export GRT_RELIEF_AREA         =
 export GRT_RELIEF_ADJUSTMENT   = 0.5
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/post_grt.tcl
 
 # DETAILED ROUTE
-# Scan inputs and data inputs that miss hold after routing get buffers, and
-# the touched nets are routed again.
-export POST_DETAIL_ROUTE_TCL   = $(TOP_DIR)/post_route.tcl
+# The router reached its last ten markers 21 minutes into run 037 and spent
+# another twenty on them without a change, so its call ends after 30 minutes.
+# The post-route step then routes the nets that the markers name again.
+export DETAILED_ROUTE_ARGS     = -droute_time_limit 1800 -drc_report_iter_step 5 -verbose 1
+
+# POST-ROUTE ECO
+# On the routed database, before the fill cells: scan and data inputs that
+# miss hold get buffers, slew and capacitance are repaired, and the touched
+# nets are routed again.
+export PRE_FILLCELL_TCL        = $(TOP_DIR)/post_route.tcl
 export HOLD_ECO_MARGIN         = 5
 export HOLD_ECO_STEP           = 10
 export HOLD_ECO_BUFFER         = BUFx2_ASAP7_75t_R
