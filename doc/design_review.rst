@@ -287,3 +287,97 @@ leaves about 35 ps on the write path and needs no hold buffers).
      - minor
      - Open in the specification.
      - open
+
+
+Review of the outline and the beat chain
+========================================
+
+After the outline was derived again, the changes since the first review of
+the architecture changes (the four-entry packet buffer as built, the bands
+derived from track counts, the pin map and the M6 reservation on the new
+outline, and the beat chain) were reviewed once more from the requirements
+and the specification alone, by reading and recomputing the budgets. No flow
+or simulation was run for the review. It found B1 to B8 and held the
+broadcast band (about 49% of its tracks), the M6 grid alignment (810 tracks),
+the coupling rule of the filled-track timing, the top pin counts, the flat
+area and channel widths, the layer split, and the core reset at the credit
+counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The beat chain has no ready signal, so two drains that both drive it
+       in one cycle would merge their beats, and beats in flight while
+       WREADY is low need room in the beat queue.
+     - serious
+     - Holds as built. The writer takes one beat a cycle from the head
+       slice only, and its select register is one-hot by construction; a
+       beat is fetched only when the queue has room. Every bench run
+       compares each written beat with the model, including the workload's
+       passes with AXI held.
+     - every bench run, +test=workload
+   * - B2
+     - The chain from drain 0 to the beat queue above slices 6 and 7 runs
+       about 250 to 380 um through eight stages, which fits the cycle only
+       if each stage's select comes from a register.
+     - serious
+     - Holds as built. The select is a register (one bit a slice), so the
+       path starts at the drain's slot registers and the select register.
+     - top sign-off timing, run 037
+   * - B3
+     - The AXI output budget assumes about 100 um of wire from the
+       writer's flops to the pins, but the beat queue now stands above
+       slices 6 and 7.
+     - moderate
+     - Every axi_* output leaves from a port register within
+       PORT_REGISTER_REACH of its pin, and the AXI pins stand at the
+       north end of the east edge above the offset table.
+     - top sign-off timing of the AXI ports, run 037
+   * - B4
+     - With four packet entries the credit round trip leaves no margin.
+     - serious
+     - As A2.
+     - as A2
+   * - B5
+     - The north band's 29.2 um was scaled from a run made before the beat
+       chain, at full track use, and the height stack leaves 0.2 um.
+     - moderate
+     - The chain removes the demand that set the band: global routing of
+       run 037 on the 436.32 x 233.28 um outline ends with an overflow of
+       888 (34,742 on run 032), and no router marker stands in the north
+       band. The outline carried by the flow is the one in the die-area
+       goal.
+     - top global and detailed route, run 037
+   * - B6
+     - The pin channels were derived from a slice pitch of about 41 um; the
+       pitch is now 48.4 um, and the channels are full before routing.
+     - moderate
+     - The list macros are spaced from the present pitch (two pin channels
+       of 6 um and two equal gaps a pitch). The router left no marker in a
+       pin channel on run 037; its last markers stand at the slices' north
+       pins just below the channels (open, see the README).
+     - top detailed route, run 037
+   * - B7
+     - No signed-off check shows that a wire can sit on the reserved M6
+       tracks: the filled copy is used only for timing.
+     - moderate
+     - Open. The filled copy is timed (flat timing with the tracks
+       filled), and the abstract leaves the tracks open, but no DRC is run
+       on the filled copy and no trial route over the macro is made.
+     - open
+   * - B8
+     - The pin map's counts differ from the pin table, and slice origins
+       must also lie on the 0.432 um grid in x to keep the M5 pins on the
+       top's tracks.
+     - minor
+     - The slice origins are 30.24 um plus multiples of 48.384 um, all on
+       the 0.432 um grid. The pin map's counts are open in the
+       specification with A11.
+     - open (counts)

@@ -13,8 +13,8 @@ clocks and resets in the specification (*faaborg-bin specification*).
 The macro
 =========
 
-- Outline: about 375 x 187 um (estimate). The final size follows from the
-  frozen netlist and is given in the hand-off LEF.
+- Outline: 436.32 x 233.28 um (101,785 um2), as the hand-off LEF of run 037
+  gives it.
 - Orientation: R0 or MY, so that the M6 reservation stays on the GPU's M6
   tracks. The y origin must be a multiple of 8.64 um, which lies on both the
   0.27 um row grid and the 0.064 um M6 grid.
@@ -104,8 +104,9 @@ bus wire has unit wires as close neighbours. Inside the unit this coupling is
 covered: the flat timing run fills every reserved track with a wire and
 must pass setup and hold with their coupling counted twice for setup and
 dropped for hold, so that the buses may switch at any time and in any
-direction (on run 028 it missed by 7.5 ps setup and 14.3 ps hold, which is
-open). The Liberty views are written from the extraction with the reserved
+direction (on run 028 it missed by 7.5 ps setup and 14.3 ps hold; on run
+037 it passes hold at FF and was not reached for setup, because the flat run
+with the tracks empty already misses setup by 40.8 ps at SS; both are open). The Liberty views are written from the extraction with the reserved
 tracks empty. In the other direction
 the unit's wires couple into the buses. The GPU must time and check the noise
 of the return buses with the macro's M6 wiring as neighbours, from its GDS, or
@@ -201,8 +202,8 @@ netlist   the slice against its RTL by the project's equivalence check, the
           top against the flow's final netlist, register by register
 ========  ==================================================================
 
-On the present builds (top run 028, slice run 020) all checks pass. The
-largest gap between a view's arc and the layout was 0.81 ps (axi_wdata[5],
+On the present builds (top run 037, slice run 020) all checks pass. The
+largest gap between a view's arc and the layout was 0.68 ps (scan_out[5],
 clock to output at SS).
 
 View files

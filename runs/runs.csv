@@ -37,3 +37,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 033,faaborg_bin,detailed route,,,,11186,1607,,,run 028's die with run 032's flow changes; 2323 hold buffers at global route; 1607 router violations
 034,faaborg_bin,global route,-135.7,-21014.9,-97.3,6588,,,,mended RTL on run 028's die with run 028's global-route repair; stopped at the end of the session
 035,faaborg_bin,global route,-346.2,-86728.3,,56655,,,,mended RTL on 436.32 x 233.28 um with lower capacity over the hotspot; repair taken back; stopped at the end of the session
+036,faaborg_bin,place,,,,,,,,main's flow and RTL on 436.32 x 233.28 um; global route of the placed top found 7328 nets in a 50 x 37 um box of the north band; the drains' slot registers stood in the middle of the band
+037,faaborg_bin,final,-40.8,-1504.0,5.0,888,40,,51.4,beat chain and AXI address registers at the east end; global-route overflow 888; 40 router markers left (24 rect-only on VSS M5 at the offset table; 16 at the slices' north pins); flow figures at SS without derates after the threshold swap

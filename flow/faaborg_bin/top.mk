@@ -15,7 +15,7 @@ SLICE_VIEW_SLOW := $(SLICE_VIEWS)/bin_slice_slow.lib
 SLICE_VIEW_FAST := $(SLICE_VIEWS)/bin_slice_fast.lib
 TOP_LAYOUT_VARS := SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top congestion-top hold-top hold-classes-top ir-top picture-top picture-final-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top congestion-top hold-top hold-classes-top ir-top picture-top picture-final-top picture-floorplan-top early-top
 
 # TOP SYNTHESIS
 # The slice stays a black box. Setup's stages miss the clock by a few percent
@@ -133,6 +133,12 @@ TOP_PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 picture-final-top:
 	mkdir -p doc/images
 	LEFS="$(TOP_PICTURE_LEFS)" DEF=$(TOP_BUILD)/final.def RESOLUTION=0.7 LAYOUT_IMAGE=doc/images/faaborg_bin.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(TOP_FLOW)/picture.tcl
+
+# The floorplan picture shows the same layout with the wires left out.
+picture-floorplan-top:
+	mkdir -p doc/images
+	LEFS="$(TOP_PICTURE_LEFS)" DEF=$(TOP_BUILD)/final.def RESOLUTION=0.7 WIRES=off LAYOUT_IMAGE=doc/images/faaborg_bin_floorplan.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(TOP_FLOW)/picture.tcl
 
 picture-top:
