@@ -1,20 +1,31 @@
 include tools/check.mk
 
 # CONTINUOUS INTEGRATION
-# Each step runs as make ci-STEP under a time limit, and a step after the colon
-# must have passed first.
-CI_BUILD   := build/ci
-CI_LIMIT_S ?= 2400
-CI_STEPS   := model cases bench coverage \
-  place-slice equivalence-slice:place-slice check-slice:place-slice early-slice:place-slice \
-  place-top:place-slice check-top:place-top early-top:place-top \
-  xcheck
+# The steps run in two lanes side by side, each at half the threads: the
+# verification lane and the layout lane share no build folder. Within a lane
+# each step runs as make ci-STEP under a time limit, and a step after the
+# colon must have passed first.
+CI_BUILD        := build/ci
+CI_LIMIT_S      ?= 2400
+CI_LANE_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+CI_VERIFY_STEPS := model cases bench coverage xcheck
+CI_LAYOUT_STEPS := place-slice equivalence-slice:place-slice check-slice:place-slice early-slice:place-slice \
+  place-top:place-slice check-top:place-top early-top:place-top
 
 .PHONY: ci ci-model ci-cases ci-bench ci-coverage ci-place-slice ci-equivalence-slice ci-check-slice ci-early-slice \
   ci-place-top ci-check-top ci-early-top ci-xcheck
 
 ci:
-	MAKE="$(MAKE)" sh scripts/run_steps.sh $(CI_BUILD)/logs $(CI_LIMIT_S) $(CI_STEPS)
+	mkdir -p $(CI_BUILD)
+	start=$$(date +%s); \
+	MAKE="$(MAKE) THREADS=$(CI_LANE_THREADS)" sh scripts/run_steps.sh $(CI_BUILD)/logs/verification $(CI_LIMIT_S) \
+	  $(CI_VERIFY_STEPS) > $(CI_BUILD)/verification.out 2>&1 & lane=$$!; \
+	MAKE="$(MAKE) THREADS=$(CI_LANE_THREADS)" sh scripts/run_steps.sh $(CI_BUILD)/logs/layout $(CI_LIMIT_S) \
+	  $(CI_LAYOUT_STEPS) > $(CI_BUILD)/layout.out 2>&1; layout=$$?; \
+	wait $$lane; verification=$$?; \
+	cat $(CI_BUILD)/verification.out $(CI_BUILD)/layout.out; \
+	echo "=== both lanes, $$(( $$(date +%s) - start )) s"; \
+	[ $$verification -eq 0 ] && [ $$layout -eq 0 ]
 
 # MODEL AND TEST CASES
 ci-model:
