@@ -3,10 +3,13 @@ bin_slice,bench_axi_beats_per_cycle,0.66
 bin_slice,bench_bin_tests_per_active_cycle,32
 bin_slice,bench_bin_tests_per_cycle,32
 bin_slice,bench_bin_tests_per_cycle_measured,32
-bin_slice,bench_cycles,49400
+bin_slice,bench_cycles,60142
+bin_slice,bench_one_slice_bin_tests_per_cycle,32
+bin_slice,bench_one_slice_blocks_per_cycle,1
+bin_slice,bench_one_slice_stall_cycles,0
 bin_slice,bench_walker_lost_cycles,0
 bin_slice,bench_walker_stall_cycles,2
-bin_slice,bench_workload_end_ns,43899
+bin_slice,bench_workload_end_ns,53449
 bin_slice,bench_workload_start_ns,459
 bin_slice,cell_area_um2,4267.81
 bin_slice,core_area_um2,6625.15
@@ -15,7 +18,7 @@ bin_slice,excepted_endpoints,0
 bin_slice,exceptions,2
 bin_slice,hold_slack_ns,0.004356
 bin_slice,period_ns,0.8889
-bin_slice,power_mw,1.85412
+bin_slice,power_mw,1.83352
 bin_slice,setup_slack_ns,0.035665
 bin_slice,synth_cells,20434
 bin_slice,timed_endpoints,24986
@@ -24,21 +27,31 @@ faaborg_bin,bench_axi_beats_per_cycle,0.66
 faaborg_bin,bench_bin_tests_per_active_cycle,32
 faaborg_bin,bench_bin_tests_per_cycle,32
 faaborg_bin,bench_bin_tests_per_cycle_measured,32
-faaborg_bin,bench_cycles,49400
+faaborg_bin,bench_cycles,60142
+faaborg_bin,bench_fabric_alone_outstanding,10
+faaborg_bin,bench_fabric_alone_stale_b_count,10
+faaborg_bin,bench_fabric_reset_valid_edges,2
+faaborg_bin,bench_flush_end_last_write_slices,8
+faaborg_bin,bench_flush_slice_behind_cycles,114
+faaborg_bin,bench_list_read_beside_write_in_flush,256
+faaborg_bin,bench_list_row_collisions,0
+faaborg_bin,bench_one_slice_bin_tests_per_cycle,32
+faaborg_bin,bench_one_slice_blocks_per_cycle,1
+faaborg_bin,bench_one_slice_stall_cycles,0
 faaborg_bin,bench_walker_lost_cycles,0
 faaborg_bin,bench_walker_stall_cycles,2
-faaborg_bin,bench_workload_end_ns,43899
+faaborg_bin,bench_workload_end_ns,53449
 faaborg_bin,bench_workload_start_ns,459
-faaborg_bin,cell_area_um2,11718.7
-faaborg_bin,core_area_um2,107304
-faaborg_bin,die_area_um2,108802
+faaborg_bin,cell_area_um2,11902.2
+faaborg_bin,core_area_um2,100343
+faaborg_bin,die_area_um2,101785
 faaborg_bin,excepted_endpoints,340
 faaborg_bin,exceptions,13
-faaborg_bin,hold_slack_ns,-0.001243
+faaborg_bin,hold_slack_ns,0.003338
 faaborg_bin,max_delays_ns,10.8889
 faaborg_bin,period_ns,0.8889
-faaborg_bin,power_mw,379.388
-faaborg_bin,setup_slack_ns,0.010057
-faaborg_bin,synth_cells,48037
-faaborg_bin,timed_endpoints,69802
-faaborg_bin,wire_length_um,1.15883e+06
+faaborg_bin,power_mw,379.475
+faaborg_bin,setup_slack_ns,-0.030257
+faaborg_bin,synth_cells,50278
+faaborg_bin,timed_endpoints,69828
+faaborg_bin,wire_length_um,1.06175e+06
