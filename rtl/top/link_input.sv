@@ -22,11 +22,12 @@ module link_input
 
   logic capture_clk;
   logic ready_next;
+  logic ready_q;
 
   // PIN REGISTERS
   clock_gate u_capture_gate (
     .clk_in      (clk),
-    .enable      (prim_ready),
+    .enable      (ready_q),
     .test_enable (scan_en),
     .clk_out     (capture_clk)
   );
@@ -44,14 +45,19 @@ module link_input
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prim_ready    <= 1'b0;
+      ready_q       <= 1'b0;
       prim_accepted <= 1'b0;
     end else begin
-      prim_ready    <= ready_next;
-      prim_accepted <= prim_valid && prim_ready;
+      ready_q       <= ready_next;
+      prim_accepted <= prim_valid && ready_q;
     end
   end
 
-  assign link_idle = !prim_ready && !prim_accepted;
+  // The ready flop sees the synchronized reset one edge late, so the port is
+  // also gated by that reset. No word is then taken at an edge at which the
+  // link is in reset.
+  assign prim_ready = ready_q && rst_n;
+
+  assign link_idle = !ready_q && !prim_accepted;
 
 endmodule
