@@ -103,7 +103,7 @@ export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 # Input ports read hold up to 13 ps worse at sign-off than in the flow (run
-# 028): their repair at global route aims this much further.
+# 028): the post-route hold step aims this much further on their paths.
 export PORT_HOLD_MARGIN       = 25
 export SKIP_REPORT_METRICS    = 1
 
@@ -128,6 +128,12 @@ export PRE_FILLCELL_TCL        = $(TOP_DIR)/post_route.tcl
 export HOLD_ECO_MARGIN         = 5
 export HOLD_ECO_STEP           = 10
 export HOLD_ECO_BUFFER         = BUFx2_ASAP7_75t_R
+# Then setup, hold, slew and capacitance are repaired on extracted wires in
+# rounds that route the changed nets again, within one time limit in seconds.
+export ROUTED_REPAIR_ROUNDS      = 3
+export ROUTED_SETUP_MARGIN       = 5
+export ROUTED_HOLD_MARGIN        = 5
+export ROUTED_REPAIR_ROUTE_LIMIT = 2400
 
 # FINISH
 # Sign-off's extraction reads about 25 ps worse than the flow's, so the

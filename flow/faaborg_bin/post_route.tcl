@@ -121,6 +121,18 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_hold.spef
 read_spef $::env(RESULTS_DIR)/5_2_hold.spef
+utl::info FLW 972 [format "after the hold eco: hold WNS %.1f ps, setup WNS %.1f ps" [worst_slack -min] [worst_slack -max]]
+
+# ROUTED REPAIR
+# Setup, hold, slew and capacitance on extracted wires, with the changed nets
+# routed again; the layout tool's include names the script.
+if {$::env(ROUTED_REPAIR_TCL) eq ""} {
+  utl::error FLW 973 "ROUTED_REPAIR_TCL is not set"
+}
+source $::env(ROUTED_REPAIR_TCL)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_hold.spef
+read_spef $::env(RESULTS_DIR)/5_2_hold.spef
 utl::info FLW 971 [format "eco: %d hold buffers on %d inputs, %d cells new or resized, %d nets routed again; hold WNS %.1f ps, setup WNS %.1f ps" \
   $inserted [dict size $needs] [llength $changed] [llength $touched] [worst_slack -min] [worst_slack -max]]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
