@@ -47,7 +47,7 @@ define layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	  FLOW_VARIANT=base NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) \
-	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl \
 	  -o $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil \
 	  $(addprefix $(CURDIR)/,$(2))
 endef
