@@ -273,20 +273,41 @@ leaves about 35 ps on the write path and needs no hold buffers).
      - The specification gives two different points at which prim_ready
        rises after a core reset.
      - minor
-     - Open in the specification.
-     - open
+     - Fixed. The specification gives one point, as built: counted from
+       the first core_clk edge that samples core_rst_n high, the core domain
+       leaves reset at edge 3, the offset-table clear writes at edges 5 to
+       260, and prim_ready rises at edge 262, so the first word is taken at
+       edge 263. Settling it also showed prim_ready high at edge 4 after
+       core_rst_n fell, one edge into the link's reset, and a word taken
+       there was lost. prim_ready is now gated by the link's reset (RTL
+       freeze and outline).
+     - The link checker of every run (among them +test=power_up and
+       +test=resets) fails prim_ready high at any of the first 256 edges
+       after the rise. Edge 262 itself is checked by nothing in the bench.
    * - A10
      - No width is given for the box limits, and a line near the edge of
        the range with the largest w wraps in 21 bits.
      - minor
-     - Open in the specification.
-     - open
+     - Holds as built. The limits are 22-bit signed in units and 8-bit
+       signed in bins, and a line's minor-axis limits, the widest, stay
+       within 2^20 + 2^17 units of zero (bins -72 to 71) for every input
+       that the size check lets through. The specification now gives the
+       widths and this range.
+     - +test=degenerate (case degenerate: a line from (-2^20, 2^20 - 1) to
+       (2^20 - 1, -2^20) with w = 2^16 - 1, against the model's exact
+       integers)
    * - A11
      - Several pin counts in the specification are stale, though all still
        fit.
      - minor
-     - Open in the specification.
-     - open
+     - The slice's pin table put flush_done and perf_* on the north edge
+       with 224 list pins. As built, the south edge has 274 pins with
+       those four, and the north edge 251, of which 216 are list pins. The
+       pin table and the pin channels (48.384 um pitch, 6.0 um channels,
+       1.472 um gaps) now follow the RTL, the LEF views and the floorplan
+       script. The top's counts (162, 208 and 423) were right.
+     - LEF views of slice run 020 and top run 037, and the floorplan
+       check's pin sides in CI
 
 
 Review of the outline and the beat chain

@@ -57,16 +57,130 @@ Clocks and resets
 =================
 
 core_clk runs at 1.125 GHz and apb_clk at 100 MHz, asynchronous to each
-other. In shift mode both run at 10 ns. The macro's clock pins are on the
-north edge, and the insertion delay to its registers is given in the Liberty
-views, so the GPU's tree can be balanced to it.
+other. In shift mode both run at 10 ns. Both clock pins are on the north edge.
 
-The three resets are asynchronous at the pins and synchronized inside. Each
-must be asserted for the minimum length given in the specification, with both
-clocks running. The sequence is:
+Clock pins
+----------
+
+The port budgets count from the macro's mean clock arrival, and the SDC view
+gives them against a reference register at that mean
+(``u_list_4.u_drain.g_slot[1].row0_q[28]`` for core_clk,
+``u_bridge.cmd_rdata[30]`` for apb_clk). That mean is the insertion delay
+that the GPU balances against. The GPU's flops on the link, AXI and APB paths
+should see their clock edge when the macro's registers do, so the GPU's tree
+reaches the macro's clock pin earlier by this delay.
+
+The figures are from the clocks check of the sign-off on the top layout of
+run 037. Shift mode gave the same figures. The last two columns are the
+min_clock_tree_path and max_clock_tree_path arcs of the func Liberty views of
+the same build, at 20 ps input transition, taking the earlier and the later of
+rise and fall. They give the earliest and latest arrival at any clock pin
+inside the macro, so they are not the point to balance against.
+
+========  ======  ============  =================  ==========  ==========
+clock     corner  mean arrival  largest offset of  Liberty     Liberty
+                  (ps)          a port register    earliest    latest
+                                (ps)               (ps)        (ps)
+========  ======  ============  =================  ==========  ==========
+core_clk  SS      449.5         45.5               380.2       566.4
+core_clk  TT      322.2         41.0               269.9       424.6
+core_clk  FF      250.0         38.4               207.0       337.7
+apb_clk   SS      149.8         1.2                135.6       152.9
+apb_clk   TT      108.4         1.1                100.2       112.0
+apb_clk   FF      84.7          1.4                79.2        88.8
+========  ======  ============  =================  ==========  ==========
+
+The GPU balances to 449.5 ps and 149.8 ps at SS, where setup is closed, and
+checks hold at FF with the FF figures. Sign-off counts 398 port registers on
+core_clk and 82 on apb_clk. At SS one of them (``u_setup.s5_box[19]``, 495 ps)
+lies 45.5 ps from the mean, 1.1 ps over the sign-off's limit. This is listed
+as open.
+
+Each slice has its own tree below its clock pin, 247.1 ps to its port
+registers at SS, 177.4 ps at TT and 138.6 ps at FF (sign-off of slice run
+020). The top's tree reaches the slice pins that much earlier. In the flat
+timing of run 037 the slices' registers have a mean late arrival of 474 to
+506 ps at SS, against 491 ps for the top's own registers. None of this shows
+at the pins.
+
+Resets
+------
+
+The three reset pins are asynchronous and active low. Each passes a two-flop
+synchronizer in the domain that it resets. The core domain, slices included,
+enters and leaves reset three core_clk edges after core_rst_n changes. The AXI
+writer takes fabric_rst_n from its synchronizer two edges after the pin.
+
+Every reset must be asserted for at least 64 core_clk cycles and 8 apb_clk
+cycles, with both clocks running. That is 80 ns at the functional clocks and
+640 ns in shift mode. The testbench applies each reset at this length, alone
+and together, in traffic.
+
+Edges below are rising edges of core_clk, counted from the pin's change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 32 32 21
+
+   * - reset
+     - during
+     - after
+     - testbench
+   * - core_rst_n alone
+     - prim_ready is low from edge 4. A word taken before that is lost, as
+       are all accepted primitives. A pair already on AW/W stays valid with
+       its address and data until the fabric takes each half, and no other
+       pair starts. BREADY is low from edge 5. An APB access completes with
+       PSLVERR = 1 and read data 0, unless the core served it before it
+       entered reset.
+     - BREADY is high from edge 5. prim_ready stays low through the
+       offset-table clear (STATUS.INIT), about 260 cycles in all. No pair
+       starts until every write from before the reset is answered, and those
+       answers count in STALE_B_COUNT. AWID has toggled. An APB access that
+       starts within two apb_clk cycles of the release fails with
+       PSLVERR = 1, and one that starts 40 ns or more after it is served.
+     - ``+test=resets``, ``+test=axi_errors_and_core_reset``
+   * - apb_rst_n alone
+     - PREADY, PSLVERR and PRDATA are low. The link and AXI ports run on.
+     - An access whose PSEL is high in the first cycle after the release is
+       served. A write that was in flight took effect whole or not at all.
+     - ``+test=resets``
+   * - core_rst_n and apb_rst_n
+     - As for each alone.
+     - An access in the first cycle after the release fails with
+       PSLVERR = 1. The bridge is idle.
+     - ``+test=resets``
+   * - core_rst_n and fabric_rst_n
+     - AWVALID and WVALID can be high at edges 1 and 2 and are low from
+       edge 3. The pair is dropped, and the epoch and the count of
+       outstanding writes restart at 0. BREADY is low from edge 4.
+     - The link and APB as after a core reset. AWID is 0, no write waits
+       for older ones, and none appears until a primitive or a FLUSH causes
+       one.
+     - ``fabric_reset_valid`` in ``+test=reset_and_flush_cases``
+   * - all three (power-up)
+     - All of the above.
+     - All of the above.
+     - ``+test=resets``, ``+test=power_up``
+   * - fabric_rst_n alone
+     - Outside normal use. The core runs on and the link stays open.
+       AWVALID and WVALID are low from edge 3, and BREADY from edge 4. A pair
+       not yet taken is held.
+     - AWVALID and WVALID are low at edges 1 and 2, and BREADY at edges 1 to
+       3. The held pair is offered with AWID 0. Writes from before the reset
+       are forgotten, and answers to them count as stale.
+     - ``fabric_reset_alone`` in ``+test=reset_and_flush_cases``
+
+The interface document (*faaborg-bin interface*, Where requests meet) gives
+each case in full. The link and AXI checkers of every testbench run also check
+that prim_ready and BREADY are low in reset and that prim_ready stays low for
+the 256 cycles of the clear. The power-up at the start of every run holds the
+resets for twice the minimum length.
+
+The sequence is:
 
 1. Power-up: start both clocks, then assert core_rst_n, apb_rst_n and
-   fabric_rst_n together.
+   fabric_rst_n together for at least the minimum length.
 2. Release apb_rst_n and core_rst_n in either order. Release fabric_rst_n
    with core_rst_n or before it.
 3. Wait until STATUS.INIT reads 0 (the offset-table clear, about 256 core
@@ -91,8 +205,8 @@ Every third M6 track over the slice row, across the whole width of the macro,
 is left free for the shader cores' return buses. These are the tracks whose
 index on the platform's M6 grid (offset 0.016 um, pitch 0.064 um, from the
 macro origin) is divisible by 3. The LEF obstruction on M6 is open on exactly
-these tracks over the slice row's height. At the estimated outline that is
-810 tracks.
+these tracks over the slice row's height. The hand-off LEF of run 037 has
+810 such openings, and its read-back found them on the reserved tracks.
 
 The return buses must:
 
@@ -101,16 +215,29 @@ The return buses must:
 
 The unit's own M6 wires run on the two tracks between reserved ones, so every
 bus wire has unit wires as close neighbours. Inside the unit this coupling is
-covered: the flat timing run fills every reserved track with a wire and
+covered by a flat timing run that fills every reserved track with a wire. It
 must pass setup and hold with their coupling counted twice for setup and
 dropped for hold, so that the buses may switch at any time and in any
-direction (on run 028 it missed by 7.5 ps setup and 14.3 ps hold; on run
-037 it passes hold at FF and was not reached for setup, because the flat run
-with the tracks empty already misses setup by 40.8 ps at SS; both are open). The Liberty views are written from the extraction with the reserved
-tracks empty. In the other direction
-the unit's wires couple into the buses. The GPU must time and check the noise
-of the return buses with the macro's M6 wiring as neighbours, from its GDS, or
-else by taking a switching neighbour on each side of every bus wire.
+direction. On run 037 setup is still open:
+
+========================  =================  =================
+flat run, tracks filled   setup at SS        hold at FF
+========================  =================  =================
+top run 028               -7.5 ps            -14.3 ps
+top run 037               -54.5 ps           +2.1 ps
+slice run 020, alone      +18.1 ps           +3.4 ps
+========================  =================  =================
+
+On run 037 the filled run misses on the path in the setup unit
+(``u_setup.s4_ptype[1]`` to ``u_setup.s5_c[129]``) that already misses by
+40.8 ps with the tracks empty. The step loop meets setup in all eight
+instances with the tracks filled (+39.7 ps).
+
+The Liberty views are written from the extraction with the reserved tracks
+empty. In the other direction the unit's wires couple into the buses. The GPU
+must time and check the noise of the return buses with the macro's M6 wiring
+as neighbours, from its GDS, or else by taking a switching neighbour on each
+side of every bus wire.
 
 
 Supply
@@ -119,8 +246,66 @@ Supply
 VDD and VSS are M9 straps over the whole macro. The GPU grid connects to them
 on M9, or from the pad layer above. The static IR drop budget of the unit is
 3% per rail, measured from its M9 pins, and the drop of the GPU grid up to
-those pins is outside it. The figures behind the budget count each of the 35
-SRAMs at 4 mW.
+those pins is outside it.
+
+The drops of the two levels add along the path into a slice, so the budget is
+shared out. The top's grid takes 2%, from the M9 pins down to its cells, the
+SRAMs and the slices' pins. Each slice takes 1%, from its own M6 pins down to
+its cells. The figures are from the IR check of the sign-off on the top
+layout of run 037 and on slice run 020:
+
+================  =====  ================  ================
+level             share  VDD               VSS
+================  =====  ================  ================
+top, run 037      2%     1.70% (11.9 mV)   1.46% (10.3 mV)
+slice, run 020    1%     0.24% (1.70 mV)   0.28% (1.99 mV)
+sum               3%     1.94%             1.75%
+================  =====  ================  ================
+
+The sum is a bound, because the two worst points lie on different paths. The
+top's worst point is the list macro ``u_list_5.u_ram_1`` at (289.9, 188.9) um,
+above the slice row. The slice's is a clock leaf buffer in its north-east
+corner.
+
+Both analyses are static, at TT (0.70 V), with the activity of the sustained
+workload. The top draws 379.5 mW and counts each slice as 1.83 mW. Each SRAM
+counts at the power of its model plus 4 mW, 10.2 mW for a list macro and
+7.2 mW for each of the three others. That is more than the 4 mW per SRAM that
+the target counts, but it rests on the kit's abstract SRAM models, so these
+figures are estimates.
+
+
+Scan
+====
+
+The macro has full scan. scan_en is held at 0 in func mode and at 1 to shift,
+with both clocks at 10 ns. The 168 chains enter on scan_in[167:0] and leave on
+scan_out[167:0] with the same index, all on the north edge. No chain crosses a
+clock domain or a partition. The only flops off the chains are the first
+stages of the seven synchronizers.
+
+==================  ==========  ========  ======  =====  ========
+scan_in, scan_out   partition   clock     chains  flops  polarity
+==================  ==========  ========  ======  =====  ========
+0                   top         apb_clk   1       124    true
+1 to 38             top         core_clk  38      346    true
+39                  top         core_clk  1       322    true
+40+16s to 54+16s    u_slice_s   core_clk  15      383    inverted
+55+16s              u_slice_s   core_clk  1       381    inverted
+==================  ==========  ========  ======  =====  ========
+
+The top has 40 chains and each slice 16 (TOP_SCAN_CHAINS and
+SLICE_SCAN_CHAINS in the package), s runs from 0 to 7, and there are 62,602
+scan flops in all. A slice chain gives out the complement of what was shifted
+in. The longest chain holds 383 flops, so a load takes 383 shift cycles. The
+flows stitch at most 450 flops a chain, under the specification's 500.
+
+scan_in[0] and scan_out[0] are timed against apb_clk, and scan_en and the
+other scan ports against core_clk. Their budgets are under Port budgets.
+
+The figures are from the project's own chain check and scan shift simulation
+(``make scan-top`` and ``make scan-slice``) on the netlists of top run 037 and
+slice run 020. Every chain shifted through with no wrong bit.
 
 
 Hand-off views
@@ -168,7 +353,7 @@ into ``readback/`` below each of them.
   the integrator puts in the real memories.
 - The LEF is the router's abstract of the final layout. Every used layer is
   closed, except that M6 is open on each reserved track over the slice row
-  (810 tracks at the final outline, between y = 17.28 and 172.8 um at the top).
+  (810 tracks on run 037, between y = 17.28 and 172.8 um at the top).
   An opening is 0.096 um high, the gap between the unit's wires on the
   neighbouring tracks.
 - Each Liberty view is written in a session with one corner loaded, from the

@@ -22,7 +22,7 @@ fabric_rst_n  in   1      async     clears the AXI state that a core reset
                                     keeps, active low
 prim_valid    in   1      core_clk  a link word is offered
 prim_data     in   160    core_clk  link word
-prim_ready    out  1      core_clk  registered, the word is taken at this edge
+prim_ready    out  1      core_clk  registered, gated by the link's reset
 axi_awvalid   out  1      core_clk  write address valid
 axi_awready   in   1      core_clk  write address ready
 axi_awaddr    out  40     core_clk  beat address, bits 3:0 zero
@@ -53,9 +53,10 @@ scan_in       in   168    (shift)   chain inputs, 40 top chains then 16 per
 scan_out      out  168    (shift)   chain outputs, in the same order
 ============  ===  =====  ========  ==========================================
 
-Every AXI output and prim_ready comes straight from a flop, except AWVALID
-and WVALID, which each pass one AND gate with the synchronized fabric reset
-(Fabric reset below).
+Every AXI output comes straight from a flop, except AWVALID and WVALID,
+which each pass one AND gate with the synchronized fabric reset (Fabric reset
+below). prim_ready passes one AND gate with the link's synchronized core
+reset, so that it is low from the edge at which the link enters reset.
 
 
 Primitive link
@@ -352,8 +353,8 @@ Where requests meet
      - The link drops prim_ready, accepted primitives and unwritten lines are
        lost, and every register returns to its reset value. A held AW/W pair
        stays valid until taken. After the reset, STATUS.INIT is set for the
-       offset-table clear, the old writes are answered, and then the unit
-       accepts primitives again.
+       offset-table clear, and then the unit accepts primitives again. New
+       AW/W pairs wait until the old writes are answered.
    * - apb_rst_n alone, in traffic
      - Core state and traffic are not touched. PREADY is low during the
        reset. A write in flight takes effect whole or not at all.

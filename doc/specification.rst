@@ -130,6 +130,17 @@ Each limit is shifted right by 14 and clipped to [0, 31] and to the scissor,
 which is held in bin units with inclusive limits. A primitive whose clipped
 box is empty is dropped and counted in DROP_COUNT.
 
+The limits are held as 22-bit signed values in units, one bit wider than a
+coordinate, and as 8-bit signed bin indices after the shift. The clipped box
+is four 5-bit bin indices. The widest limits are those of a line's minor axis.
+With vertices in [-2^20, 2^20) and w in [0, 2^16), they lie between
+-(2^20 + 2^17 - 2) and 2^20 + 2^17 - 3 units, which is bins -72 to 71, so no
+limit wraps. A 21-bit limit would wrap, for example on the minor axis of a
+line from (-2^20, 2^20 - 1) to (2^20 - 1, -2^20) with w = 2^16 - 1. The 22 bits
+hold any w up to 2^19, so the size check, not the width, bounds w. A
+primitive dropped for its size can have wrapped limits, but its box is never
+used.
+
 E0, the value sent to the slices, is E at the lower corner of the box's first
 block: X = (bx_min >> 1) << 15 and Y = (by_min >> 1) << 15.
 
@@ -475,8 +486,9 @@ What each reset does
        flush sequencer. The epoch bit toggles once.
      - The AW/W pair that was valid stays valid until accepted, and the
        outstanding count is kept. After release the offset table is cleared
-       (STATUS.INIT, 256 cycles) with prim_ready low. No new pair is issued
-       until every write from before the reset has its response.
+       (STATUS.INIT, 256 cycles) with the link held, and prim_ready rises
+       at the edge given under Minimum length. No new pair is issued until
+       every write from before the reset has its response.
    * - apb_rst_n alone
      - APB slave and the APB side of the bridge. The core side of the bridge
        returns to idle.
@@ -535,8 +547,17 @@ held.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- prim_ready is low from the cycle in which the core domain enters reset
-  until the offset-table clear after it has ended.
+- prim_ready. Here the rising edges of core_clk are counted from the first
+  at which the synchronizer samples the pin's new level (edge 1). After
+  core_rst_n falls, the link can take a word at edge 3 at the latest. The
+  link is in reset from edge 3, and prim_ready, gated by that reset, is low
+  from then on. After core_rst_n rises, the core domain
+  leaves reset at edge 3, the offset-table clear writes rows 0 to 255 at
+  edges 5 to 260, STATUS.INIT and the link hold fall at edge 261, and
+  prim_ready rises at edge 262 in a FIFO write slot. The first word can
+  therefore be taken at edge 263. A FLUSH written during the clear keeps the
+  link closed until DONE. prim_ready does not wait for the responses to
+  writes from before the reset.
 - BREADY is low while the core domain or the fabric state is in reset.
 - During a core reset, an APB access completes with PSLVERR and has no
   effect. During an APB reset, PREADY is low.
@@ -610,12 +631,13 @@ level  edge   pins                                                            la
 top    west   prim_valid, prim_data, prim_ready (162)                         M4
 top    east   axi_* (208)                                                     M4
 top    north  apb_p* (81), clocks and resets (5), scan (337)                  M5
-slice  south  pkt_valid, pkt_first, pkt_data, pkt_credit, slice_id (270)      M5
-slice  north  lw_*, dq_*, da_* (224), core_clk, core_rst_n, flush_done,       M5
-              perf_*, scan (27)
+slice  south  pkt_valid, pkt_first, pkt_data, pkt_credit, slice_id (270),     M5
+              flush_done, perf_* (4)
+slice  north  lw_*, dq_*, da_* (216), core_clk, core_rst_n (2), scan (33)     M5
 =====  =====  ==============================================================  =====
 
-No pin of either level is on M6.
+The top has 793 signal pins (423 north) and the slice 525 (274 south, 251
+north). No pin of either level is on M6.
 
 Layers
 ------
@@ -721,29 +743,73 @@ Sizes and margins
 Cells
 -----
 
-The cell counts, areas and flop counts below are estimates that the plan
-started from. They are
-to be replaced by the counts of the first synthesis at SS, and the outline is
-derived again from those. The locked limits plan 52,000 cells for the slice
-and 36,000 for the top's own logic as the reference of the size check.
+The counts below are measured at SS on the slice's run 020 and the top's
+run 037, the layouts in use. Synthesis keeps the hierarchical names of
+registers and clock gates, so these are counted by unit, while the
+combinational cells are flat and are counted in total only. The final layout
+adds the clock trees and the repair and hold buffers, and its counts leave out
+fill and tap cells. The top's own figures leave out the slices and the 35
+SRAM macros.
 
-================================  ==========  ===========  =======
-level                             cells       cell area    flops
-================================  ==========  ===========  =======
-slice                             26,000      3,000 um2    4,000
-top, own logic                    18,000      2,080 um2    7,000
-top, flat (eight slices and top)  226,000     26,080 um2   39,000
-================================  ==========  ===========  =======
+================================  =========  =======  =========  ======  ============
+level                             stage      cells    registers  clock   cell area
+                                                                 gates   (um2)
+================================  =========  =======  =========  ======  ============
+slice                             synthesis  20,434   6,126      28      3,269.9
+slice                             final      26,755   6,126      28      4,267.8
+top, own logic                    synthesis  50,278   13,601     95      7,736.2
+top, own logic                    final      80,342   13,601     95      11,902.2
+top, flat (eight slices and top)  synthesis  213,750  62,609     319     33,895.2
+top, flat (eight slices and top)  final      294,382  62,609     319     46,044.8
+================================  =========  =======  =========  ======  ============
 
-The cell area takes about 0.115 um2 a cell with scan, the mean of the mix
-expected in the slice.
+The synthesis figures come from each level's synthesis log and cell report,
+the top's own area being its total less the slices and macros that the report
+lists. The final figures are the sums of the cell classes in the flow's final
+report of each run. The flat rows add eight slices to the top.
+The combinational cells of the synthesized netlists are 14,280 in the slice
+and 36,582 in the top.
+
+Registers and clock gates by unit, counted by name in the synthesized
+netlists of runs 020 and 037:
+
+=====================================  =========  ===========
+unit                                   registers  clock gates
+=====================================  =========  ===========
+slice: ``u_packet_in``                 3,347      6
+slice: ``u_walker``                    1,055      3
+slice: ``u_list_write``                993        16
+slice: ``u_classify``                  731        3
+top: ``u_setup``                       3,327      9
+top: ``u_list_0`` to ``u_list_7``      916 each   8 each
+top: ``u_axi``                         1,367      4
+top: ``u_regs``                        579        16
+top: ``u_bcast``                       290        1
+top: ``u_perf``                        264        0
+top: ``u_link``                        162        1
+top: ``u_bridge``                      123        0
+top: ``u_apb``                         82         0
+top: ``u_flush``                       31         0
+top: ``u_fifo``                        27         0
+top: ``u_reset``                       21         0
+=====================================  =========  ===========
+
+The layouts keep every register. The mean cell of the final layouts is
+0.16 um2 in the slice and 0.15 um2 in the top, against the 0.115 um2 that
+the plan assumed. The locked limits plan 52,000 cells for the slice and 36,000
+for the top's own logic as the reference of the size check, which allows 1.5
+times that in synthesis. The slice's synthesis is at 0.39 times its plan and
+the top's at 1.40.
 
 Area
 ----
 
 Utilization of the slice is standard-cell area over core area. Utilization of
 the top is all standard cells of the block, flat, plus the macro area, over
-the top's core. Taps, fill and decap are not counted.
+the top's core. Taps, fill and decap are not counted. The plan sized the
+outline from its estimates (3,000 um2 a slice and 2,080 um2 of the top's own
+logic), as below. The outline that the flow carries was derived again from
+the placed netlists (RTL freeze and outline).
 
 - Slice: 3,000 um2 at 58% gives 5,170 um2, about 38 x 137 um.
 - Macros: 32 x 234.1 um2 (list) + 1,404.5 + 351.1 (FIFO) + 702.2 (offsets)
@@ -786,19 +852,23 @@ core height                              187
 Pin channels
 ------------
 
-Each slice pitch of about 41 um holds four list macros of 8.36 um (33.4 um),
-which leaves about 7.5 um for the two pin channels of about 3.7 um. Each
-channel serves two facing macro edges of 208 pins on 28 um, which has 583 M4
-tracks per edge. The slice's list pins on M5 run up over the macros, since M5
-is free there, and drop into the channels. The hold buffers that remain after
-the early macro clock also sit in these channels, about 100 um2 each.
+Each slice pitch of 48.384 um (a 45.36 um slice and a 3.024 um channel)
+holds four list macros of 8.36 um (33.44 um), two pin channels of 6.0 um and
+two gaps of 1.472 um, one between the pairs and one between neighbouring
+groups. Each group of four is centred on its slice. Each channel serves two
+facing macro edges of 208 pins on 28 um, which has 583 M4 tracks per edge.
+The slice's list pins on M5 meet M4 in the 2.16 um gap between the row and
+the list macros, since the macros' own M5 straps (every 0.54 um) take most of
+M5 over them. The hold buffers that remain after the early
+macro clock also sit in these channels, which have 168 um2 each
+(6.0 x 28 um).
 
 Pins against tracks
 -------------------
 
 We count pins against every second track of the pin layer, on the
 outline that the flow carries (pin counts from the LEF views of runs 020
-and 028).
+and 037).
 
 ===========  ===========  ============  =========  ==========
 edge         length (um)  layer, pitch  pin slots  pins (use)
@@ -934,6 +1004,13 @@ these:
   runs east through a chain of eight kept nets, one OR stage per slice, as
   the floorplan intends, so each drain's slot registers and stage stay above
   their slice. The function is unchanged.
+- Link input's ready, for a finding in the specification's review (A9) and
+  the rule that no port accepts a transfer while the logic behind it is in
+  reset. The ready flop sees the synchronized core reset one edge late, so
+  prim_ready could be high at the fourth edge after core_rst_n fell, while
+  the link was in reset, and a word taken there was lost. The port is now
+  the flop gated by the link's reset, and is low from the edge at which the
+  link enters reset.
 
 The outline is derived from the placed layouts of the frozen netlists (slice
 run 020, top run 025), with utilization counted as in the Area section.
