@@ -29,6 +29,79 @@ proc eco_path_cells {path} {
 utl::info FLW 960 [format "eco: before, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
+# SLEW
+# Synthesis leaves cells of the weakest sizes, and where their wires went round
+# the packed setup column they drove pins at up to 784 ps (run 037). An xp33
+# or xp67 cell that drives a pin over its slew limit takes the largest size of
+# the same flavour whose footprint is the same and whose pins cover its own,
+# so the routed wires stand. Other drivers are only reported.
+proc eco_pins_cover {weak strong} {
+  foreach mterm [$weak getMTerms] {
+    set other [$strong findMTerm [$mterm getName]]
+    if {$other eq "NULL"} { return 0 }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set inside 0
+        foreach opin [$other getMPins] {
+          foreach obox [$opin getGeometry] {
+            if {[$obox getTechLayer] ne [$box getTechLayer]} continue
+            if {[$obox xMin] <= [$box xMin] && [$obox yMin] <= [$box yMin] &&
+                [$obox xMax] >= [$box xMax] && [$obox yMax] >= [$box yMax]} {
+              set inside 1
+            }
+          }
+        }
+        if {!$inside} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+
+proc eco_stronger {master} {
+  set name [$master getName]
+  if {![regexp {^(.*)xp(33|67)(_ASAP7_75t_(R|L|SL))$} $name -> stem size flavour]} { return "" }
+  set sizes [expr {$size eq "33" ? {x1 xp67} : {x1}}]
+  foreach next $sizes {
+    set strong [$::eco_db findMaster $stem$next$flavour]
+    if {$strong eq "NULL" || [$strong getWidth] != [$master getWidth]} continue
+    if {[eco_pins_cover $master $strong]} { return $strong }
+  }
+  return ""
+}
+
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/eco_slew_before.rpt
+set slew_report [open $::env(REPORTS_DIR)/eco_slew_before.rpt]
+set slew_pins {}
+foreach line [split [read $slew_report] \n] {
+  if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend slew_pins $name
+  }
+}
+close $slew_report
+set slew_pins [lsort -unique $slew_pins]
+set strengthened [dict create]
+set left {}
+foreach name $slew_pins {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set driver [expr {[llength $pin] ? [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] : {}}]
+  set inst [expr {[llength $driver] == 1 ? [$::eco_block findInst [get_full_name [get_cells -of_objects $driver]]] : "NULL"}]
+  if {$inst eq "NULL"} {
+    lappend left $name
+    continue
+  }
+  if {[dict exists $strengthened [$inst getName]]} continue
+  set strong [eco_stronger [$inst getMaster]]
+  if {$strong eq ""} {
+    lappend left $name
+    continue
+  }
+  dict set strengthened [$inst getName] [[$inst getMaster] getName]
+  $inst swapMaster $strong
+}
+utl::info FLW 965 [format "eco: %d pins over their slew limit, %d drivers a size up; left: %s" \
+  [llength $slew_pins] [dict size $strengthened] $left]
+
 # SETUP
 set swapped [dict create]
 for {set round 1} {$round <= 8} {incr round} {
