@@ -281,9 +281,12 @@ leaves about 35 ps on the write path and needs no hold buffers).
        core_rst_n fell, one edge into the link's reset, and a word taken
        there was lost. prim_ready is now gated by the link's reset (RTL
        freeze and outline).
-     - The link checker of every run (among them +test=power_up and
-       +test=resets) fails prim_ready high at any of the first 256 edges
-       after the rise. Edge 262 itself is checked by nothing in the bench.
+     - The link checker of every run fails prim_ready high at edge 4 or
+       later of a core reset, and at any of the first 256 edges after the
+       rise. On the RTL before the change, +test=resets, power_up,
+       axi_errors_and_core_reset and reset_and_flush_cases failed at edge
+       4, and a word was taken there in axi_errors_and_core_reset. Edge 262
+       itself is checked by nothing in the bench.
    * - A10
      - No width is given for the box limits, and a line near the edge of
        the range with the largest w wraps in 21 bits.

@@ -38,9 +38,11 @@ module link_checker (
         report("prim_valid dropped before prim_ready");
       if (valid_q && !ready_q && prim_valid && prim_data != data_q)
         report("prim_data changed while waiting for prim_ready");
-      // the synchronized reset reaches the ready flop within a few cycles
-      if (reset_cycles > 4 && prim_ready)
-        report("prim_ready high while core_rst_n is asserted");
+      // Two synchronizer flops and the registered copy put the link in reset
+      // at edge 3, so edge 3 is the last that may take a word. A word taken
+      // at a later edge would be lost.
+      if (reset_cycles >= 4 && prim_ready)
+        report($sformatf("prim_ready high at edge %0d of core_rst_n, with the link in reset", reset_cycles));
       // the offset-table clear takes 256 cycles after the reset
       if (up_cycles > 0 && up_cycles <= 256 && prim_ready)
         report($sformatf("prim_ready high %0d cycles after core_rst_n rose, during the offset-table clear", up_cycles));
