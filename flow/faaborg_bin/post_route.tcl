@@ -118,6 +118,48 @@ global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/5_route_drc_hold_eco.rpt -verbose 0
 
+# SHORTS
+# Every call of the router works the knots at the slices' north pins again,
+# and on run 039 the call above left a short there, which stops extraction.
+# The nets of a short lose their wires and are routed again, three times at
+# most.
+proc shorted_nets {report} {
+  set nets {}
+  set file [open $report]
+  set short 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {violation type: (\S+)} $line -> type]} {
+      set short [expr {$type eq "Short"}]
+    } elseif {$short && [regexp {srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc_hold_eco.rpt
+for {set try 1} {$try <= 3} {incr try} {
+  set shorted [shorted_nets $drc_report]
+  if {![llength $shorted]} break
+  utl::info FLW 975 "eco: short on [join $shorted {, }]; routing them again ($try)"
+  global_route -start_incremental
+  foreach name $shorted {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $drc_report -verbose 0
+}
+if {[llength [shorted_nets $drc_report]]} {
+  utl::error FLW 976 "eco: shorts left on [join [shorted_nets $drc_report] {, }]"
+}
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_hold.spef
 read_spef $::env(RESULTS_DIR)/5_2_hold.spef
