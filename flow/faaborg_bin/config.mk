@@ -127,6 +127,7 @@ export DETAILED_ROUTE_ARGS     = -droute_time_limit 1800 -drc_report_iter_step 5
 export PRE_FILLCELL_TCL        = $(TOP_DIR)/post_route.tcl
 export HOLD_ECO_MARGIN         = 5
 export HOLD_ECO_STEP           = 10
+export HOLD_ECO_REACH          = 10.0
 export HOLD_ECO_BUFFER         = BUFx2_ASAP7_75t_R
 # Then setup, hold, slew and capacitance are repaired on extracted wires in
 # rounds that route the changed nets again, within one time limit in seconds.

@@ -97,6 +97,56 @@ dict for {name entry} $before {
   }
 }
 
+# FAR BUFFERS
+# Where the rows are full, the legalizer puts a hold buffer wherever a site is
+# free: on run 039 it moved 299 of them over 12 rows, one by 425 um, and setup
+# fell to -812 ps. A buffer that stands further than HOLD_ECO_REACH from the
+# pin it serves is taken out again, and its loads go back to its input net.
+set reach [expr {$::env(HOLD_ECO_REACH) * $units}]
+set removed 0
+set changed_names [lmap inst $changed { $inst getName }]
+set again 1
+while {$again} {
+  set again 0
+  foreach name $changed_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match hold_eco* $name]} continue
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    set box [$inst getBBox]
+    set far 0
+    foreach load [$output getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [$load getAvgXY] found x y
+      if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > $reach} { set far 1 }
+    }
+    if {!$far} continue
+    foreach load [$output getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set again 1
+  }
+}
+set changed {}
+foreach name $changed_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend changed $inst
+  }
+}
+utl::info FLW 977 [format "eco: %d hold buffers further than %.1f um from their pins taken out" \
+  $removed $::env(HOLD_ECO_REACH)]
+
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
