@@ -225,7 +225,7 @@ source $::env(ROUTED_REPAIR_TCL)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_hold.spef
 read_spef $::env(RESULTS_DIR)/5_2_hold.spef
-utl::info FLW 971 [format "eco: %d hold buffers on %d inputs, %d cells new or resized, %d nets routed again; hold WNS %.1f ps, setup WNS %.1f ps" \
+utl::info FLW 971 [format "eco: %d hold buffers inserted on %d inputs and %d kept, %d nets routed again; after the routed repair, hold WNS %.1f ps, setup WNS %.1f ps" \
   $inserted [dict size $needs] [llength $changed] [llength $touched] [worst_slack -min] [worst_slack -max]]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
   > $::env(REPORTS_DIR)/5_route_hold_eco.rpt
