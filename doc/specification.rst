@@ -1046,8 +1046,8 @@ routed globally (record of runs 029 to 033):
   29.2 um of core (FIFO macros and setup) and the east column 21.0 um (offset
   table and AXI writer). The flow carries this outline. Its first detailed
   route left 93 violations where the north band meets the list band above
-  slices 4 and 5 (run 032), so it is not yet signed off, and the signed-off
-  layout is still run 028's.
+  slices 4 and 5 (run 032). The beat chain cleared that (run 037), and the
+  present layout on this outline is run 039.
 
 
 Verification

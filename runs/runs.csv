@@ -39,3 +39,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 035,faaborg_bin,global route,-346.2,-86728.3,,56655,,,,mended RTL on 436.32 x 233.28 um with lower capacity over the hotspot; repair taken back; stopped at the end of the session
 036,faaborg_bin,place,,,,,,,,main's flow and RTL on 436.32 x 233.28 um; global route of the placed top found 7328 nets in a 50 x 37 um box of the north band; the drains' slot registers stood in the middle of the band
 037,faaborg_bin,final,-40.8,-1504.0,5.0,888,40,,51.4,beat chain and AXI address registers at the east end; global-route overflow 888; 40 router markers left (24 rect-only on VSS M5 at the offset table; 16 at the slices' north pins); flow figures at SS without derates after the threshold swap
+038,faaborg_bin,post-route,-29.4,-2240.1,5.2,888,40,,,run 037's routed database through the new post-route step: hold buffers on 8 inputs then the router's repair on extracted wires; round 2 kept -29.4 ps; round 1's routing cut short by the shared time limit and round 3 (slew) undone; 48 minutes; not finished to GDS
+039,faaborg_bin,final,-21.2,-78.5,5.0,2170,40,,51.5,prim_ready gated by the link's reset; no port-hold pass at global route; routed -33.5 ps; hold step legalized 299 buffers up to 425 um away (-812 ps) and left a short until far buffers were taken out and shorted nets routed again; routed repair to -21.4 ps; threshold swap 1074 cells; flow figures at SS
