@@ -71,7 +71,7 @@ should see their clock edge when the macro's registers do, so the GPU's tree
 reaches the macro's clock pin earlier by this delay.
 
 The figures are from the clocks check of the sign-off on the top layout of
-run 037. Shift mode gave the same figures. The last two columns are the
+run 039. Shift mode gave the same figures. The last two columns are the
 min_clock_tree_path and max_clock_tree_path arcs of the func Liberty views of
 the same build, at 20 ps input transition, taking the earlier and the later of
 rise and fall. They give the earliest and latest arrival at any clock pin
@@ -82,25 +82,27 @@ clock     corner  mean arrival  largest offset of  Liberty     Liberty
                   (ps)          a port register    earliest    latest
                                 (ps)               (ps)        (ps)
 ========  ======  ============  =================  ==========  ==========
-core_clk  SS      449.5         45.5               380.2       566.4
-core_clk  TT      322.2         41.0               269.9       424.6
-core_clk  FF      250.0         38.4               207.0       337.7
-apb_clk   SS      149.8         1.2                135.6       152.9
-apb_clk   TT      108.4         1.1                100.2       112.0
-apb_clk   FF      84.7          1.4                79.2        88.8
+core_clk  SS      506.6         47.7               425.3       582.3
+core_clk  TT      366.3         46.0               304.4       435.9
+core_clk  FF      286.1         43.5               233.0       354.8
+apb_clk   SS      203.1         1.3                171.4       195.4
+apb_clk   TT      146.9         1.0                127.2       142.4
+apb_clk   FF      114.6         1.0                101.2       112.3
 ========  ======  ============  =================  ==========  ==========
 
-The GPU balances to 449.5 ps and 149.8 ps at SS, where setup is closed, and
-checks hold at FF with the FF figures. Sign-off counts 398 port registers on
-core_clk and 82 on apb_clk. At SS one of them (``u_setup.s5_box[19]``, 495 ps)
-lies 45.5 ps from the mean, 1.1 ps over the sign-off's limit. This is listed
-as open.
+The GPU balances to 506.6 ps and 203.1 ps at SS, and checks hold at FF with
+the FF figures. The mean arrivals are the sign-off's, with its 5% late derate
+on the clock paths. Sign-off counts 402 port registers on core_clk and 81 on
+apb_clk. At SS one of them (``u_setup.s1_ptype[0]``, 554.2 ps) lies 47.7 ps
+from the mean, 3.2 ps over the sign-off's limit, and 1.5 ps over at TT. This
+is listed as open. The figures of run 037 were 449.5 ps and 149.8 ps at
+SS.
 
 Each slice has its own tree below its clock pin, 247.1 ps to its port
 registers at SS, 177.4 ps at TT and 138.6 ps at FF (sign-off of slice run
 020). The top's tree reaches the slice pins that much earlier. In the flat
-timing of run 037 the slices' registers have a mean late arrival of 474 to
-506 ps at SS, against 491 ps for the top's own registers. None of this shows
+timing of run 039 the slices' registers have a mean late arrival of 496 to
+540 ps at SS, against 547 ps for the top's own registers. None of this shows
 at the pins.
 
 Resets
@@ -218,20 +220,21 @@ bus wire has unit wires as close neighbours. Inside the unit this coupling is
 covered by a flat timing run that fills every reserved track with a wire. It
 must pass setup and hold with their coupling counted twice for setup and
 dropped for hold, so that the buses may switch at any time and in any
-direction. On run 037 setup is still open:
+direction. On run 039 setup and hold are still open:
 
 ========================  =================  =================
 flat run, tracks filled   setup at SS        hold at FF
 ========================  =================  =================
 top run 028               -7.5 ps            -14.3 ps
 top run 037               -54.5 ps           +2.1 ps
+top run 039               -20.7 ps           -20.4 ps
 slice run 020, alone      +18.1 ps           +3.4 ps
 ========================  =================  =================
 
-On run 037 the filled run misses on the path in the setup unit
-(``u_setup.s4_ptype[1]`` to ``u_setup.s5_c[129]``) that already misses by
-40.8 ps with the tracks empty. The step loop meets setup in all eight
-instances with the tracks filled (+39.7 ps).
+On run 039 the filled run misses setup in the setup unit, where the run with
+the tracks empty already misses by 14.1 ps, and hold on the link's inputs,
+which miss by 13.5 ps with the tracks empty. The step loop meets setup in all
+eight instances with the tracks filled (+39.7 ps).
 
 The Liberty views are written from the extraction with the reserved tracks
 empty. In the other direction the unit's wires couple into the buses. The GPU
@@ -252,12 +255,12 @@ The drops of the two levels add along the path into a slice, so the budget is
 shared out. The top's grid takes 2%, from the M9 pins down to its cells, the
 SRAMs and the slices' pins. Each slice takes 1%, from its own M6 pins down to
 its cells. The figures are from the IR check of the sign-off on the top
-layout of run 037 and on slice run 020:
+layout of run 039 (run 037 gave the same) and on slice run 020:
 
 ================  =====  ================  ================
 level             share  VDD               VSS
 ================  =====  ================  ================
-top, run 037      2%     1.70% (11.9 mV)   1.46% (10.3 mV)
+top, run 039      2%     1.70% (11.9 mV)   1.46% (10.3 mV)
 slice, run 020    1%     0.24% (1.70 mV)   0.28% (1.99 mV)
 sum               3%     1.94%             1.75%
 ================  =====  ================  ================
@@ -387,9 +390,12 @@ netlist   the slice against its RTL by the project's equivalence check, the
           top against the flow's final netlist, register by register
 ========  ==================================================================
 
-On the present builds (top run 037, slice run 020) all checks pass. The
-largest gap between a view's arc and the layout was 0.68 ps (scan_out[5],
-clock to output at SS).
+On top run 037 and slice run 020 all checks passed, the largest gap between
+a view's arc and the layout being 0.68 ps (scan_out[5], clock to output at
+SS). On top run 039 the LEF, the func views at SS and FF and the view
+netlist pass, but the shift view at SS reads axi_bvalid 33.8 ps (setup) and
+41.2 ps (hold) worse than the layout. That view is pessimistic on this port
+and is listed as open; the shift view at FF was not read back.
 
 View files
 ----------
