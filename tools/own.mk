@@ -66,12 +66,22 @@ scan-top: $(OWN_BUILD)/cells/cells.v
 
 # FLAT TIMING
 # $(call flat_timing,LEVEL,REPORTS,CORNER,LIBERTY,NETLISTS,SPEF,BLOCK_SPEF,LEFS,SDC)
+# Each run leaves its exit status beside its log, and the target fails at the
+# end if any run failed, so that a failing corner does not stop the others.
 define flat_timing
 	mkdir -p $(2)
-	@REPORTS=$(2) CORNER=$(3) LIBERTY="$(4)" NETLISTS="$(5)" SPEF=$(6) BLOCK_SPEF="$(7)" LEFS="$(8)" \
+	@rm -f $(2)/$(3).status; \
+	REPORTS=$(2) CORNER=$(3) LIBERTY="$(4)" NETLISTS="$(5)" SPEF=$(6) BLOCK_SPEF="$(7)" LEFS="$(8)" \
 	  TOP=$(1) MODE_SDC=$(9) BLOCKS='u_slice_*' STEP_LOOP="$(STEP_LOOP)" STEP_LOOP_MIN_SLACK=0 \
 	  $(LAYOUT_SHELL) $(OWN_SCRIPTS)/flat_timing.tcl > $(2)/$(3).log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|FLAT|clock |core_clk|apb_clk)' $(2)/$(3).log || tail -5 $(2)/$(3).log; exit $$status
+	echo $$? > $(2)/$(3).status; grep -E '^(PASS|FAIL|FLAT|clock |core_clk|apb_clk)' $(2)/$(3).log || tail -5 $(2)/$(3).log
+endef
+
+# $(call flat_verdict,FOLDER/CORNER ...)
+define flat_verdict
+	@failed=0; for run in $(1); do \
+	  if [ "$$(cat $$run.status 2>/dev/null)" != 0 ]; then echo "FLAT TIMING FAIL: $$run"; failed=1; fi; \
+	done; exit $$failed
 endef
 
 # The copy with the reserved M6 tracks filled is timed with its couplings to the
@@ -96,6 +106,7 @@ flat-timing-slice:
 	$(call m6_fill,$(SLICE_DEF),$(OWN_CELL_LEFS),,$(SLICE_TIMING)/m6/filled)
 	$(call flat_timing,bin_slice,$(SLICE_TIMING)/m6,slow,$(SYNTH_CELL_LIBS),$(SLICE_NETLIST),$(SLICE_TIMING)/m6/filled_setup.spef,,$(OWN_CELL_LEFS),constraints/bin_slice_func.sdc)
 	$(call flat_timing,bin_slice,$(SLICE_TIMING)/m6,fast,$(FAST_CELL_LIBS),$(SLICE_NETLIST),$(SLICE_TIMING)/m6/filled_hold.spef,,$(OWN_CELL_LEFS),constraints/bin_slice_func.sdc)
+	$(call flat_verdict,$(SLICE_TIMING)/slow $(SLICE_TIMING)/fast $(SLICE_TIMING)/m6/slow $(SLICE_TIMING)/m6/fast)
 
 flat-timing:
 	$(call flat_timing,faaborg_bin,$(TOP_TIMING),slow,$(OWN_TOP_SLOW),$(TOP_NETLIST) $(SLICE_NETLIST),$(TOP_SPEF),$(SLICE_SPEF),$(OWN_TOP_LEFS),constraints/faaborg_bin_func.sdc)
@@ -104,6 +115,7 @@ flat-timing:
 	$(call m6_fill,$(TOP_DEF),$(OWN_TOP_LEFS) $(SLICE_VIEW_LEF),$(M6_RESERVE_TOP),$(TOP_TIMING)/m6/top)
 	$(call flat_timing,faaborg_bin,$(TOP_TIMING)/m6,slow,$(OWN_TOP_SLOW),$(TOP_NETLIST) $(SLICE_NETLIST),$(TOP_TIMING)/m6/top_setup.spef,$(TOP_TIMING)/m6/slice_setup.spef,$(OWN_TOP_LEFS),constraints/faaborg_bin_func.sdc)
 	$(call flat_timing,faaborg_bin,$(TOP_TIMING)/m6,fast,$(OWN_TOP_FAST),$(TOP_NETLIST) $(SLICE_NETLIST),$(TOP_TIMING)/m6/top_hold.spef,$(TOP_TIMING)/m6/slice_hold.spef,$(OWN_TOP_LEFS),constraints/faaborg_bin_func.sdc)
+	$(call flat_verdict,$(TOP_TIMING)/slow $(TOP_TIMING)/fast $(TOP_TIMING)/m6/slow $(TOP_TIMING)/m6/fast)
 
 # SLVT SHARE
 slvt-mix:
