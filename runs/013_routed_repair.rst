@@ -101,7 +101,10 @@ What failed or was left unchecked
 
 - The levels check failed because the slice's recorded sign-off (run 020)
   is older than the change to rtl/top/link_input.sv, a file that the slice's
-  configuration also lists. The slice layout does not contain it.
+  configuration also lists. The slice layout does not contain it. The
+  slice's whole sign-off was run again with --record on commit c59b193
+  (SIGNOFF PASS), after which the top's levels check alone passes; the top's
+  whole run was not repeated.
 - Setup misses by 0.6 ps on an input-port path. Its capture register's clock
   ends about 90 ps before the reference register from which the port budget
   counts, and the count of unanswered writes steps through a ripple of eight
