@@ -25,11 +25,17 @@ set row_top [expr {$row_y + [[[ord::get_db] findMaster bin_slice] getHeight] / d
 set m6_pitch 5.4
 set m6_pair 0.864
 set m6_below [expr {int(($row_y - $core_bottom - 1.0 - $m6_pair) / $m6_pitch) + 1}]
+# They start over the list macros' bottom edge, not at the row's top: M5
+# straps begin at their lowest M6 strap, and on run 039 a strap that began
+# 0.2 um above the row stood over slice list pins in the pin channels, so
+# the router dropped those pins to M4 on neighbouring tracks at one height
+# (20 end-of-line and minimum-area markers in six slices).
 set list_height [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getHeight] / double($units)}]
-set list_top [expr {round(($row_top + 2.16) / 2.16) * 2.16 + $list_height}]
+set list_bottom [expr {round(($row_top + 2.16) / 2.16) * 2.16}]
+set list_top [expr {$list_bottom + $list_height}]
 set list_m6_width $::env(LIST_M6_WIDTH)
 set list_m6_pair [expr {3 * $list_m6_width}]
-set m6_above [expr {int(($list_top - $row_top - 1.0 - $list_m6_pair) / $m6_pitch) + 1}]
+set m6_above [expr {int(($list_top - $list_bottom - 1.0 - $list_m6_pair) / $m6_pitch) + 1}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -38,7 +44,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $m6_pitch \
   -offset 0.5 -number_of_straps $m6_below
 add_pdn_stripe -grid top -layer M6 -width $list_m6_width -spacing $list_m6_width -pitch $m6_pitch \
-  -offset [expr {$row_top - $core_bottom + 0.5}] -number_of_straps $m6_above
+  -offset [expr {$list_bottom - $core_bottom + 0.5}] -number_of_straps $m6_above
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 # M8 and M9 carry power only, so their straps stand at half the first pitch.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
