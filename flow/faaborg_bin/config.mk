@@ -70,6 +70,10 @@ export SCAN_MAX_LENGTH    = 450
 
 # PLACEMENT
 export PLACE_DENSITY                 = 0.70
+# The placed repair aims 10% under each slew limit: on run 039 the routed wire
+# from slice 1's perf_stall pin to its first buffer, 56 um away, reached 321.7
+# ps at SS against 320 ps.
+export SLEW_MARGIN                   = 10
 export GPL_TIMING_DRIVEN             = 1
 # Buffers that the timing-driven placer keeps from its own repairs stood as
 # chains of up to 20 in one spot (run 022, on list macro write masks): its
