@@ -59,17 +59,27 @@ if {[info exists ::port_hold_margin]} {
   set input_min 0
 }
 
+# Synthesis sees no clock tree. On the routed top the 5% derates over about
+# 500 ps of tree cost a port path some 50 ps against the mean arrival (run 039:
+# axi_wready into u_axi.outstanding_q[7], -0.6 ps at SS), so synthesis adds
+# port_setup_margin to the core clock's -max port delays. Unset, it is 0.
+if {[info exists ::port_setup_margin]} {
+  set port_margin $::port_setup_margin
+} else {
+  set port_margin 0
+}
+
 # PRIMITIVE LINK
-set_input_delay {*}$core_ref -max 320 [get_ports {prim_valid prim_data*}]
+set_input_delay {*}$core_ref -max [expr {320 + $port_margin}] [get_ports {prim_valid prim_data*}]
 set_input_delay {*}$core_ref -min $input_min [get_ports {prim_valid prim_data*}]
-set_output_delay {*}$core_ref -max 320 [get_ports prim_ready]
+set_output_delay {*}$core_ref -max [expr {320 + $port_margin}] [get_ports prim_ready]
 set_output_delay {*}$core_ref -min 0 [get_ports prim_ready]
 
 # AXI4 WRITE MASTER
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid axi_bresp*}]
-set_input_delay {*}$core_ref -max 400 $axi_inputs
+set_input_delay {*}$core_ref -max [expr {400 + $port_margin}] $axi_inputs
 set_input_delay {*}$core_ref -min $input_min $axi_inputs
-set_output_delay {*}$core_ref -max 445 $axi_outputs
+set_output_delay {*}$core_ref -max [expr {445 + $port_margin}] $axi_outputs
 set_output_delay {*}$core_ref -min 0 $axi_outputs
 
 # APB SLAVE

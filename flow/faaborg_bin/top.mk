@@ -19,10 +19,12 @@ TOP_LAYOUT_VARS := SLICE_VIEWS=$(SLICE_VIEWS)
 
 # TOP SYNTHESIS
 # The slice stays a black box. Setup's stages miss the clock by a few percent
-# at the default effort.
+# at the default effort. Its port paths get 60 ps more (port_setup_margin in
+# the SDC), for the clock tree's derates.
 synth-top: $(TOP_BUILD)/synth/faaborg_bin.v
 
 $(TOP_BUILD)/synth/faaborg_bin.v: SYNTH_EFFORT = high
+$(TOP_BUILD)/synth/faaborg_bin.v: SYNTH_PORT_MARGIN = 60
 
 $(TOP_BUILD)/synth/faaborg_bin.v: $(TOP_FILES) constraints/faaborg_bin.sdc tools/synth.tcl $(SLICE_VIEW_SLOW)
 	$(call synthesize,faaborg_bin,$(TOP_FILES),constraints/faaborg_bin.sdc,$@,bin_slice,$(TOP_MACRO_LIBS) $(SLICE_VIEW_SLOW))
