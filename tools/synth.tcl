@@ -41,6 +41,10 @@ if {[info exists ::env(SYNTH_FIGURES)] && $::env(SYNTH_FIGURES) ne ""} {
 }
 
 # CONSTRAINTS
+# The top's SDC widens its port delays by this much for synthesis alone.
+if {[info exists ::env(SYNTH_PORT_MARGIN)] && $::env(SYNTH_PORT_MARGIN) ne ""} {
+  set ::port_setup_margin $::env(SYNTH_PORT_MARGIN)
+}
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_SDC)
 
 # BUILD

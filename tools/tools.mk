@@ -19,6 +19,7 @@ SYNTH_LEFS      := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SYNTH_EFFORT    ?= medium
 SYNTH_FIGURES   ?=
+SYNTH_PORT_MARGIN ?=
 
 # Sign-off reads the RTL with Yosys and pairs registers by name, so the top's
 # unpacked arrays take Yosys's names (row and bit, or a count over the whole
@@ -31,7 +32,7 @@ define synthesize
 	mkdir -p $(dir $(4))
 	SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 	SYNTH_BLACKBOX="$(5)" SYNTH_LIBERTY="$(SYNTH_CELL_LIBS) $(6)" SYNTH_LEF="$(SYNTH_LEFS)" \
-	SYNTH_INCLUDE="" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FIGURES="$(SYNTH_FIGURES)" \
+	SYNTH_INCLUDE="" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_PORT_MARGIN=$(SYNTH_PORT_MARGIN) \
 	SYNTH_ARRAYS=$(if $(filter $(1),$(SYNTH_YOSYS_ARRAYS)),bits,words) \
 	$(GATESYN) tools/synth.tcl > $(basename $(4)).log 2>&1 || (tail -20 $(basename $(4)).log; exit 1)
 	scripts/vt_mix.sh $(4)
