@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] load_flat.tcl]
 set label "$::env(MODE) $::env(CORNER)"
 
 if {![llength $limits]} {
-  puts "CLOCK SLEW PASS ($label): [file tail $::env(MODE_SDC)] sets no slew limit on clock paths, so nothing is measured"
+  puts "CLOCK SLEW N/A ($label): [file tail $::env(MODE_SDC)] sets no slew limit on clock paths, so nothing is measured here; the sign-off's clocks check measures clock-pin slew"
   exit 0
 }
 
