@@ -34,14 +34,18 @@ set figures [open $::env(FIGURES) w]
 foreach delay {max min} {
   foreach port $::env(READBACK_INPUTS) {
     set path [find_timing_paths -from [get_ports $port] -path_delay $delay]
-    if {$path eq ""} continue
+    if {$path eq ""} {
+      error "read-back: no $delay path from $port, so its arc can't be compared"
+    }
     set start [lindex [get_property $path points] 0]
     puts $figures [list input $port [get_name [get_property $path startpoint_clock]] $delay \
       [get_property $start arrival] [get_property $path slack]]
   }
   foreach port $::env(READBACK_OUTPUTS) {
     set path [find_timing_paths -to [get_ports $port] -path_delay $delay]
-    if {$path eq ""} continue
+    if {$path eq ""} {
+      error "read-back: no $delay path to $port, so its arc can't be compared"
+    }
     puts $figures [list output $port [get_name [get_property $path endpoint_clock]] $delay \
       [get_property $path arrival] [get_property $path slack]]
   }
