@@ -146,3 +146,6 @@ export ROUTED_REPAIR_ROUTE_LIMIT = 2400
 export PRE_FINAL_REPORT_TCL    = $(TOP_DIR)/pre_final_report.tcl
 export ECO_SETUP_MARGIN        = 40
 export ECO_HOLD_MARGIN         = 5
+# Then hold buffers come out of paths that miss setup, and endpoints under
+# this much hold get buffers, each where the other check allows.
+export ECO_LAST_MARGIN         = 5
