@@ -42,16 +42,16 @@ faaborg_bin,bench_walker_lost_cycles,0
 faaborg_bin,bench_walker_stall_cycles,2
 faaborg_bin,bench_workload_end_ns,53449
 faaborg_bin,bench_workload_start_ns,459
-faaborg_bin,cell_area_um2,12209.5
+faaborg_bin,cell_area_um2,11807.8
 faaborg_bin,core_area_um2,100343
 faaborg_bin,die_area_um2,101785
 faaborg_bin,excepted_endpoints,340
 faaborg_bin,exceptions,13
-faaborg_bin,hold_slack_ns,0.000622
+faaborg_bin,hold_slack_ns,-0.004729
 faaborg_bin,max_delays_ns,10.8889
 faaborg_bin,period_ns,0.8889
-faaborg_bin,power_mw,379.151
-faaborg_bin,setup_slack_ns,-0.000592
-faaborg_bin,synth_cells,50548
+faaborg_bin,power_mw,378.799
+faaborg_bin,setup_slack_ns,-0.010465
+faaborg_bin,synth_cells,52297
 faaborg_bin,timed_endpoints,69828
-faaborg_bin,wire_length_um,1.1456e+06
+faaborg_bin,wire_length_um,1.02024e+06
