@@ -29,6 +29,12 @@ package bench_pkg;
   localparam int STATUS_AXI_ERROR  = 4;
   localparam int STATUS_INIT       = 5;
 
+  // CLOCK GATE EVENTS
+  bit          gates_armed;    // set by the testbench once reset has acted
+  bit          gates_report;   // set at the end of a run, when open gates report themselves
+  int unsigned gates_seen;
+  int unsigned gates_closed;   // seen with the enable low at a rising edge
+
   localparam int  NUM_BINS = 1024;
   localparam longint BIN   = 64'sd16384;  // bin edge in units
   localparam longint BLOCK = 64'sd32768;

@@ -174,7 +174,8 @@ module faaborg_bin_tb;
 
   function automatic int unsigned error_total();
     return errors + u_link_check.errors + u_apb_check.errors + u_axi_check.errors + u_apb.timeouts +
-           fakeregfile_64x64_events::same_row;
+           fakeregfile_64x64_events::same_row + fakeregfile_64x64_events::write_pin_changes +
+           (bench_pkg::gates_seen - bench_pkg::gates_closed);
   endfunction
 
   // WATCHDOG
@@ -231,6 +232,18 @@ module faaborg_bin_tb;
     end
     core_was_low = !core_rst_n;
   end
+
+  // LIST MACRO WRITE PINS
+  always @(core_rst_n or checks_on)
+    fakeregfile_64x64_events::core_running = checks_on === 1'b1 && core_rst_n === 1'b1;
+
+  // LINK HANDSHAKE TIMES
+  bit      log_handshakes;
+  realtime handshake_time [int];   // per primitive ID
+
+  always @(posedge core_clk)
+    if (log_handshakes && prim_valid && prim_ready)
+      handshake_time[int'(prim_data[153:126])] = $realtime;
 
   // RESET DRIVERS
   // Asserts for ns nanoseconds, starting from the current time.
@@ -581,10 +594,12 @@ module faaborg_bin_tb;
     checks_on    = 0;
     writes_allowed = 0;
     fakeregfile_64x64_events::armed = 0;
+    bench_pkg::gates_armed = 0;
     #(2.0 * minimum_reset_ns());
     @(negedge core_clk);
     checks_on = 1;
     fakeregfile_64x64_events::armed = 1;
+    bench_pkg::gates_armed = 1;
     core_rst_n   = 1;
     apb_rst_n    = 1;
     fabric_rst_n = 1;
@@ -869,6 +884,7 @@ module faaborg_bin_tb;
     held_aw        = 0;
     check_awid     = 0;
     fabric_alone   = 0;
+    log_handshakes = 0;
     core_was_low   = 1;
     case_pass      = 0;
     case_switch    = 0;
@@ -898,7 +914,12 @@ module faaborg_bin_tb;
       default:                     fail($sformatf("unknown test %s", test_name));
     endcase
 
+    bench_pkg::gates_report = 1;
     wait_core(20);
+    $display("FIGURE clock_gates_seen %0d", bench_pkg::gates_seen);
+    $display("FIGURE clock_gates_closed %0d", bench_pkg::gates_closed);
+    if (bench_pkg::gates_seen == 0)
+      $display("clock gates: none seen, so the gate model is not the bench's and their closing is not checked");
     errors = error_total();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)

@@ -116,7 +116,54 @@
     workload_held_lines(id);
     workload_flush_held(id);
     workload_one_slice(id);
+    workload_lone_points(id);
     $display("FIGURE workload_end_ns %0d", $time);
+  endtask
+
+  // LONE POINTS
+  // One point at a time on an idle unit, each on all four bins of one block of one slice, so its
+  // block meets an empty list writer. No line fills. The first entry of each point must be
+  // written at most LONE_POINT_CYCLES after the link took it, the present design's figure.
+  localparam int LONE_POINT_CYCLES = 19;
+
+  task automatic workload_lone_points(inout int id);
+    int first_id, latency, longest;
+    realtime written;
+    configure(SCISSOR_RESET, 10, 40'h00_0B00_0000);
+    clear_counters();
+    clear_status();
+    start_pass();
+    fakeregfile_64x64_events::first_write.delete();
+    handshake_time.delete();
+    fakeregfile_64x64_events::log_writes = 1;
+    log_handshakes = 1;
+    first_id = id;
+    for (int n = 0; n < 16; n++) begin
+      wait_link_idle();
+      wait_core(100);
+      send(block_point(n % 8, 5 * n % 32, id++));
+    end
+    wait_link_idle();
+    wait_core(100);
+    fakeregfile_64x64_events::log_writes = 0;
+    log_handshakes = 0;
+
+    longest = 0;
+    for (int i = first_id; i < id; i++) begin
+      if (!handshake_time.exists(i) || !fakeregfile_64x64_events::first_write.exists(i)) begin
+        fail($sformatf("lone point %0d: no handshake or no entry written", i));
+        continue;
+      end
+      written = fakeregfile_64x64_events::first_write[i];
+      latency = int'((written - handshake_time[i]) / core_period_ns);
+      if (latency > longest)
+        longest = latency;
+      if (latency > LONE_POINT_CYCLES)
+        fail($sformatf("lone point %0d: first entry written %0d cycles after the link took it, at most %0d",
+                       i, latency, LONE_POINT_CYCLES));
+    end
+    $display("FIGURE lone_point_cycles %0d", longest);
+    finish_pass("lone points");
   endtask
 
   // ONE SLICE FED ALONE
