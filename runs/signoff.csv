@@ -3,13 +3,16 @@ bin_slice,bench_axi_beats_per_cycle,0.66
 bin_slice,bench_bin_tests_per_active_cycle,32
 bin_slice,bench_bin_tests_per_cycle,32
 bin_slice,bench_bin_tests_per_cycle_measured,32
-bin_slice,bench_cycles,60142
+bin_slice,bench_clock_gates_closed,319
+bin_slice,bench_clock_gates_seen,319
+bin_slice,bench_cycles,65024
+bin_slice,bench_lone_point_cycles,19
 bin_slice,bench_one_slice_bin_tests_per_cycle,32
 bin_slice,bench_one_slice_blocks_per_cycle,1
 bin_slice,bench_one_slice_stall_cycles,0
 bin_slice,bench_walker_lost_cycles,0
 bin_slice,bench_walker_stall_cycles,2
-bin_slice,bench_workload_end_ns,53449
+bin_slice,bench_workload_end_ns,57789
 bin_slice,bench_workload_start_ns,459
 bin_slice,cell_area_um2,4267.81
 bin_slice,core_area_um2,6625.15
@@ -18,7 +21,7 @@ bin_slice,excepted_endpoints,0
 bin_slice,exceptions,2
 bin_slice,hold_slack_ns,0.004356
 bin_slice,period_ns,0.8889
-bin_slice,power_mw,1.83352
+bin_slice,power_mw,1.78917
 bin_slice,setup_slack_ns,0.035665
 bin_slice,synth_cells,20434
 bin_slice,timed_endpoints,24986
