@@ -41,3 +41,8 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 037,faaborg_bin,final,-40.8,-1504.0,5.0,888,40,,51.4,beat chain and AXI address registers at the east end; global-route overflow 888; 40 router markers left (24 rect-only on VSS M5 at the offset table; 16 at the slices' north pins); flow figures at SS without derates after the threshold swap
 038,faaborg_bin,post-route,-29.4,-2240.1,5.2,888,40,,,run 037's routed database through the new post-route step: hold buffers on 8 inputs then the router's repair on extracted wires; round 2 kept -29.4 ps; round 1's routing cut short by the shared time limit and round 3 (slew) undone; 48 minutes; not finished to GDS
 039,faaborg_bin,final,-21.2,-78.5,5.0,2170,40,,51.5,prim_ready gated by the link's reset; no port-hold pass at global route; routed -33.5 ps; hold step legalized 299 buffers up to 425 um away (-812 ps) and left a short until far buffers were taken out and shorted nets routed again; routed repair to -21.4 ps; threshold swap 1074 cells; flow figures at SS
+040,faaborg_bin,cts,-70.5,-7201.9,,,,,,list band M6 pairs start over the list macros; synthesis with 60 ps port margin; placed repair 10% slew margin; clock tree bounded at 40 ps skew reached the clock gates 326 ps before their registers; stopped after the tree's repair; the bound was not kept
+041,faaborg_bin,final,-6.6,-27.8,-4.5,1002,24,,51.5,run 040's changes without the skew bound; the 20 M4 markers gone (24 rect-only at the offset table left); routed -60.3 ps; post-route repair round 2 kept -12.0 ps; threshold swap 1937 cells; flow figures at SS and FF; sign-off -10.5 ps setup and -4.7 ps hold
+042,faaborg_bin,grt,-123.1,-11591.8,-30.6,,,,,run 041's placement with repair prices (1% of period at 10% of area) and close-reachable repair; the tree's repair reached -17.5 ps; at global route the setup repair grew area 24.1% and was taken back; stopped; not kept
+043,faaborg_bin,final,-19.8,-112.7,-0.2,1002,24,,51.5,run 041's routed database with five rounds of routed repair aiming at 10 ps; rounds 1 2 and 5 undone; worse than run 041 on setup; not kept and not signed off
+044,faaborg_bin,final,-6.6,-26.0,5.0,1002,24,,51.5,run 041's finish step with the last-violations ECO: one hold buffer out of the axi_wready path and 11 endpoints padded for hold; sign-off -4.1 ps setup on three setup-unit endpoints and hold met
