@@ -30,7 +30,9 @@ faaborg_bin,bench_axi_beats_per_cycle,0.66
 faaborg_bin,bench_bin_tests_per_active_cycle,32
 faaborg_bin,bench_bin_tests_per_cycle,32
 faaborg_bin,bench_bin_tests_per_cycle_measured,32
-faaborg_bin,bench_cycles,60142
+faaborg_bin,bench_clock_gates_closed,319
+faaborg_bin,bench_clock_gates_seen,319
+faaborg_bin,bench_cycles,65024
 faaborg_bin,bench_fabric_alone_outstanding,10
 faaborg_bin,bench_fabric_alone_stale_b_count,10
 faaborg_bin,bench_fabric_reset_valid_edges,2
@@ -38,23 +40,24 @@ faaborg_bin,bench_flush_end_last_write_slices,8
 faaborg_bin,bench_flush_slice_behind_cycles,114
 faaborg_bin,bench_list_read_beside_write_in_flush,256
 faaborg_bin,bench_list_row_collisions,0
+faaborg_bin,bench_lone_point_cycles,19
 faaborg_bin,bench_one_slice_bin_tests_per_cycle,32
 faaborg_bin,bench_one_slice_blocks_per_cycle,1
 faaborg_bin,bench_one_slice_stall_cycles,0
 faaborg_bin,bench_walker_lost_cycles,0
 faaborg_bin,bench_walker_stall_cycles,2
-faaborg_bin,bench_workload_end_ns,53449
+faaborg_bin,bench_workload_end_ns,57789
 faaborg_bin,bench_workload_start_ns,459
-faaborg_bin,cell_area_um2,11807.8
+faaborg_bin,cell_area_um2,11808.5
 faaborg_bin,core_area_um2,100343
 faaborg_bin,die_area_um2,101785
 faaborg_bin,excepted_endpoints,340
 faaborg_bin,exceptions,13
-faaborg_bin,hold_slack_ns,-0.004729
+faaborg_bin,hold_slack_ns,0.002778
 faaborg_bin,max_delays_ns,10.8889
 faaborg_bin,period_ns,0.8889
-faaborg_bin,power_mw,378.799
-faaborg_bin,setup_slack_ns,-0.010465
+faaborg_bin,power_mw,378.267
+faaborg_bin,setup_slack_ns,-0.004053
 faaborg_bin,synth_cells,52297
 faaborg_bin,timed_endpoints,69828
-faaborg_bin,wire_length_um,1.02024e+06
+faaborg_bin,wire_length_um,1.02038e+06
