@@ -64,14 +64,14 @@ Clock pins
 
 The port budgets count from the macro's mean clock arrival, and the SDC view
 gives them against a reference register at that mean
-(``u_list_4.u_drain.g_slot[1].row0_q[28]`` for core_clk,
-``u_bridge.cmd_rdata[30]`` for apb_clk). That mean is the insertion delay
+(``u_regs.gen_pattern[10].pattern_value[18]`` for core_clk,
+``u_bridge.cmd_rdata[8]`` for apb_clk). That mean is the insertion delay
 that the GPU balances against. The GPU's flops on the link, AXI and APB paths
 should see their clock edge when the macro's registers do, so the GPU's tree
 reaches the macro's clock pin earlier by this delay.
 
 The figures are from the clocks check of the sign-off on the top layout of
-run 039. Shift mode gave the same figures. The last two columns are the
+run 044. Shift mode gave the same figures. The last two columns are the
 min_clock_tree_path and max_clock_tree_path arcs of the func Liberty views of
 the same build, at 20 ps input transition, taking the earlier and the later of
 rise and fall. They give the earliest and latest arrival at any clock pin
@@ -82,27 +82,25 @@ clock     corner  mean arrival  largest offset of  Liberty     Liberty
                   (ps)          a port register    earliest    latest
                                 (ps)               (ps)        (ps)
 ========  ======  ============  =================  ==========  ==========
-core_clk  SS      506.6         47.7               425.3       582.3
-core_clk  TT      366.3         46.0               304.4       435.9
-core_clk  FF      286.1         43.5               233.0       354.8
-apb_clk   SS      203.1         1.3                171.4       195.4
-apb_clk   TT      146.9         1.0                127.2       142.4
-apb_clk   FF      114.6         1.0                101.2       112.3
+core_clk  SS      515.6         30.0               441.4       625.2
+core_clk  TT      377.9         30.2               320.3       460.8
+core_clk  FF      298.3         30.6               245.1       363.8
+apb_clk   SS      183.2         1.2                160.8       183.4
+apb_clk   TT      135.6         1.4                120.3       135.1
+apb_clk   FF      107.4         1.7                95.3        106.9
 ========  ======  ============  =================  ==========  ==========
 
-The GPU balances to 506.6 ps and 203.1 ps at SS, and checks hold at FF with
+The GPU balances to 515.6 ps and 183.2 ps at SS, and checks hold at FF with
 the FF figures. The mean arrivals are the sign-off's, with its 5% late derate
-on the clock paths. Sign-off counts 402 port registers on core_clk and 81 on
-apb_clk. At SS one of them (``u_setup.s1_ptype[0]``, 554.2 ps) lies 47.7 ps
-from the mean, 3.2 ps over the sign-off's limit, and 1.5 ps over at TT. This
-is listed as open. The figures of run 037 were 449.5 ps and 149.8 ps at
-SS.
+on the clock paths. Sign-off counts 399 port registers on core_clk and 82 on
+apb_clk, all within its limit of 44.4 ps from the mean (on run 039 one lay
+47.7 ps off). The figures of run 039 were 506.6 ps and 203.1 ps at SS.
 
 Each slice has its own tree below its clock pin, 247.1 ps to its port
 registers at SS, 177.4 ps at TT and 138.6 ps at FF (sign-off of slice run
 020). The top's tree reaches the slice pins that much earlier. In the flat
-timing of run 039 the slices' registers have a mean late arrival of 496 to
-540 ps at SS, against 547 ps for the top's own registers. None of this shows
+timing of run 044 the slices' registers have a mean late arrival of 527 to
+562 ps at SS, against 564 ps for the top's own registers. None of this shows
 at the pins.
 
 Resets
@@ -220,7 +218,7 @@ bus wire has unit wires as close neighbours. Inside the unit this coupling is
 covered by a flat timing run that fills every reserved track with a wire. It
 must pass setup and hold with their coupling counted twice for setup and
 dropped for hold, so that the buses may switch at any time and in any
-direction. On run 039 setup and hold are still open:
+direction. On run 044 setup is still open:
 
 ========================  =================  =================
 flat run, tracks filled   setup at SS        hold at FF
@@ -228,13 +226,15 @@ flat run, tracks filled   setup at SS        hold at FF
 top run 028               -7.5 ps            -14.3 ps
 top run 037               -54.5 ps           +2.1 ps
 top run 039               -20.7 ps           -20.4 ps
+top run 044               -31.1 ps           +1.1 ps
 slice run 020, alone      +18.1 ps           +3.4 ps
 ========================  =================  =================
 
-On run 039 the filled run misses setup in the setup unit, where the run with
-the tracks empty already misses by 14.1 ps, and hold on the link's inputs,
-which miss by 13.5 ps with the tracks empty. The step loop meets setup in all
-eight instances with the tracks filled (+39.7 ps).
+On run 044 the filled run misses setup in the setup unit, on the paths from
+u_setup.s4_ptype[0] into u_setup.s5_c that miss by 6.6 ps with the tracks
+empty, and hold meets. The link's inputs, which missed hold by 13.5 ps on run
+039, meet on run 044. The step loop meets setup in all eight instances with
+the tracks filled (+39.7 ps).
 
 The Liberty views are written from the extraction with the reserved tracks
 empty. In the other direction the unit's wires couple into the buses. The GPU
@@ -255,19 +255,20 @@ The drops of the two levels add along the path into a slice, so the budget is
 shared out. The top's grid takes 2%, from the M9 pins down to its cells, the
 SRAMs and the slices' pins. Each slice takes 1%, from its own M6 pins down to
 its cells. The figures are from the IR check of the sign-off on the top
-layout of run 039 (run 037 gave the same) and on slice run 020:
+layout of run 044 and on slice run 020:
 
 ================  =====  ================  ================
 level             share  VDD               VSS
 ================  =====  ================  ================
-top, run 039      2%     1.70% (11.9 mV)   1.46% (10.3 mV)
+top, run 044      2%     1.73% (12.1 mV)   1.71% (12.0 mV)
 slice, run 020    1%     0.24% (1.70 mV)   0.28% (1.99 mV)
-sum               3%     1.94%             1.75%
+sum               3%     1.97%             1.99%
 ================  =====  ================  ================
 
 The sum is a bound, because the two worst points lie on different paths. The
-top's worst point is the list macro ``u_list_5.u_ram_1`` at (289.9, 188.9) um,
-above the slice row. The slice's is a clock leaf buffer in its north-east
+top's worst points are the list macros ``u_list_1.u_ram_1`` (VDD, at 96.4,
+188.9 um) and ``u_list_5.u_ram_1`` (VSS, at 289.9, 188.9 um), above the slice
+row. The slice's is a clock leaf buffer in its north-east
 corner.
 
 Both analyses are static, at TT (0.70 V), with the activity of the sustained
@@ -307,8 +308,8 @@ scan_in[0] and scan_out[0] are timed against apb_clk, and scan_en and the
 other scan ports against core_clk. Their budgets are under Port budgets.
 
 The figures are from the project's own chain check and scan shift simulation
-(``make scan-top`` and ``make scan-slice``) on the netlists of top run 037 and
-slice run 020. Every chain shifted through with no wrong bit.
+(``make scan-top`` and ``make scan-slice``) on the netlists of top runs 037
+and 044 and slice run 020. Every chain shifted through with no wrong bit.
 
 
 Hand-off views
@@ -392,10 +393,12 @@ netlist   the slice against its RTL by the project's equivalence check, the
 
 On top run 037 and slice run 020 all checks passed, the largest gap between
 a view's arc and the layout being 0.68 ps (scan_out[5], clock to output at
-SS). On top run 039 the LEF, the func views at SS and FF and the view
-netlist pass, but the shift view at SS reads axi_bvalid 33.8 ps (setup) and
-41.2 ps (hold) worse than the layout. That view is pessimistic on this port
-and is listed as open; the shift view at FF was not read back.
+SS). On top run 039 the shift view at SS read axi_bvalid 33.8 ps (setup) and
+41.2 ps (hold) worse than the layout, on paths through the write counter's
+adder chain. On top run 044, with the counter built anew by synthesis, every
+read-back passes, the largest gap being 0.64 ps (lw_en[0] of the slice and
+axi_wdata[5] of the top, clock to output at SS). The shift views at TT and FF
+are not read back.
 
 View files
 ----------

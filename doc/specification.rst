@@ -1047,7 +1047,13 @@ routed globally (record of runs 029 to 033):
   table and AXI writer). The flow carries this outline. Its first detailed
   route left 93 violations where the north band meets the list band above
   slices 4 and 5 (run 032). The beat chain cleared that (run 037), and the
-  present layout on this outline is run 039.
+  present layout on this outline is run 044.
+- The list band's M6 straps start 0.5 um above the list macros' bottom edge,
+  not at the slice row's top. The top's M5 straps begin at their lowest M6
+  strap, and where one stood over a slice's list pins in a pin channel the
+  router dropped neighbouring pins to M4 at one height (20 markers in six
+  slices on run 039, none from run 041 on). The same five pairs stand over
+  the macros.
 
 
 Verification
