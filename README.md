@@ -16,15 +16,16 @@ above them, the FIFO macros at the west and the offset table at the
 south-east. The routed layout of the same run is doc/images/faaborg_bin.png.
 
 **The design is not signed off.** The top's whole sign-off on run 044
-(record runs/014_pins_and_port_margin.rst) gives SIGNOFF OPEN: 28 checks pass and slack is open. Setup misses by
-4.1 ps at SS on three endpoints of the setup unit, which is listed in
-signoff/pending with its cause; every other sign-off check passes, hold
-included. The slice's whole sign-off, repeated on the bench that now
-catches all thirty of its mutants, gives SIGNOFF PASS (slice layout run 020).
-The own checks fail on flat timing (setup, with the reserved M6 tracks empty
-and filled); `make views` builds and reads back every view. The RTL
-was frozen at commit 2e3ac20 and has changed since for four listed reasons
-(specification, RTL freeze and outline).
+(record runs/014_pins_and_port_margin.rst) gives SIGNOFF OPEN: 28 checks
+pass and slack is open. Setup misses by 4.1 ps at SS on three endpoints of
+the setup unit, which is listed in signoff/pending with its cause; every
+other sign-off check passes, hold included. The slice's whole sign-off,
+repeated on the bench that now catches all thirty of its mutants, gives
+SIGNOFF PASS (slice layout run 020). Of the own checks, flat timing fails on
+setup, with the reserved M6 tracks empty and filled. `make views` builds
+every view and passes its read-backs, which cover shift mode at SS only. The
+RTL was frozen at commit 2e3ac20 and has changed since for four listed
+reasons (specification, RTL freeze and outline).
 
 ## Targets and results
 
