@@ -54,7 +54,8 @@ equivalence-slice: $(SLICE_EQ_NETLIST) $(SLICE_BUILD)/synth/bin_slice.v
 # FOUR-STATE RESET CHECK OF THE TOP
 XCHECK_DIR   := build/xcheck
 XCHECK_SEED  ?= 1
-XCHECK_FILES := $(TOP_FILES) tb/models/*.sv tests/xcheck/xcheck_tb.sv
+# The clock-gate model counts its closings in the bench's package.
+XCHECK_FILES := $(TOP_FILES) tb/bench_pkg.sv tb/models/*.sv tests/xcheck/xcheck_tb.sv
 
 xcheck:
 	rm -rf $(XCHECK_DIR)
