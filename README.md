@@ -145,7 +145,10 @@ steps run in two lanes side by side at half the threads each: the
 verification lane (model, cases, bench, coverage, xcheck) and the layout lane
 (both levels through placement and their checks). On a clean clone of commit
 3807d3a both lanes passed in 1,056 s on 8 threads, with a whole sign-off
-running beside them, and CI passed on commit 296b701 in 1,149 s. Every step runs under a time limit, later steps still
+running beside them, and CI passed on commit 296b701 in 1,149 s. A clean
+clone of commit 1b52ae5 ran both lanes in 1,074 s, with xcheck failing to
+compile after the bench's clock-gate model began to count into the bench's
+package; the next commit mended its file list, and xcheck passes. Every step runs under a time limit, later steps still
 run after a failure, and the run fails if any step failed. Logs go to
 build/ci/logs.
 
