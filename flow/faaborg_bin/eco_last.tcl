@@ -48,6 +48,137 @@ proc eco_last_slack {pin delay} {
 utl::info FLW 980 [format "eco last: before, setup WNS %.1f ps, hold WNS %.1f ps" \
   [worst_slack -max] [worst_slack -min]]
 
+# CLOCK LEAVES OF LATE LAUNCH REGISTERS
+# The tree builder balances gated branches coarsely. On run 044 two leaf
+# buffers behind stage clock gate 4, each 30 um of wire from its driver, put
+# their registers' clock at 617 ps at SS against 585 to 590 ps for the rest of
+# that gate's branch, and the paths that they launch into the branch of gate 5
+# missed setup by 4.1 ps. A leaf buffer that launches a path under
+# clock_margin takes its LVT or SLVT twin, which has the same footprint and
+# pins, so no wire moves. Of the leaf's flavours, the one kept is that with the
+# largest least setup slack over the paths into and out of the leaf's
+# registers, counted up to 10 ps over clock_margin, if it is better by 1 ps
+# than the slower ones. Paths out of the registers may not fall under
+# ECO_LAST_MARGIN of hold (or under their least hold slack, if that was less),
+# except at up to scan_budget scan inputs in all, which the padding below
+# mends. The setup column is packed: on a trial that left 45 endpoints to pad,
+# 48 new buffers were placed up to 153 um from their pins, and functional
+# paths that they padded missed setup by up to 133.5 ps.
+set clock_margin 20.0
+set cap $clock_margin
+set scan_budget 10
+
+proc eco_leaf_sinks {inst} {
+  set sinks {}
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
+    lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $sinks
+}
+
+# Least setup slack into and out of the leaf's registers, and the hold
+# endpoints under floor that paths out of them reach: scan inputs apart from
+# the others.
+proc eco_leaf_state {sinks floor} {
+  set into 1e9
+  set out 1e9
+  set scan {}
+  set other {}
+  foreach clock $sinks {
+    set cell [get_cells -of_objects $clock]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} continue
+      set into [expr {min($into, [eco_last_slack $pin max])}]
+    }
+    foreach path [find_timing_paths -from $clock -path_delay max] {
+      set out [expr {min($out, [get_property $path slack])}]
+    }
+    foreach path [find_timing_paths -from $clock -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max [expr {$floor - 0.1}]] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[string match */SI $end]} { lappend scan $end } else { lappend other $end }
+    }
+  }
+  return [list [expr {min($into, $out)}] [lsort -unique $scan] [lsort -unique $other]]
+}
+
+# Each round takes the leaves of the paths left under the margin, each leaf
+# once, until a round finds no new one. Only leaves later than the mean clock
+# arrival at the registers are made faster, so that none moves away from it.
+set arrivals 0.0
+set count 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  set arrivals [expr {$arrivals + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set mean_arrival [expr {$arrivals / max(1, $count)}]
+utl::info FLW 987 [format "eco last: mean clock arrival %.1f ps over %d register clock pins" $mean_arrival $count]
+set leaves [dict create]
+set swapped_leaves {}
+for {set round 1} {$round <= 4} {incr round} {
+  set fresh {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $clock_margin] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    foreach clock [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"] {
+      set driver [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {[string match clkbuf_leaf* $name] && ![dict exists $leaves $name]} {
+        dict set leaves $name 1
+        lappend fresh [list $name [get_property $path slack]]
+      }
+    }
+  }
+  if {![llength $fresh]} break
+  # The leaf of the worst path first, as the scan budget is shared.
+  foreach entry [lsort -real -index 1 $fresh] {
+    set name [lindex $entry 0]
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavour]} continue
+    if {[get_property [get_pins $name/Y] arrival_max_rise] <= $mean_arrival} continue
+    set sinks [eco_leaf_sinks $inst]
+    # The hold floor is ECO_LAST_MARGIN, or the leaf's least hold slack out of
+    # its registers if that is less.
+    set hold_floor $margin
+    foreach path [find_timing_paths -from $sinks -path_delay min] {
+      set hold_floor [expr {min($hold_floor, [get_property $path slack])}]
+    }
+    lassign [eco_leaf_state $sinks $hold_floor] best scan_before other_before
+    set start $best
+    set choice $master
+    foreach twin_flavour [expr {$flavour eq "R" ? {L SL} : {SL}}] {
+      set twin [[ord::get_db] findMaster $stem$twin_flavour]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      lassign [eco_leaf_state $sinks $hold_floor] least scan other
+      set new_scan [llength $scan]
+      if {![llength $other] && $new_scan <= $scan_budget &&
+          min($least, $cap) > min($best, $cap) + 1.0} {
+        set best $least
+        set choice $twin
+        set pads $new_scan
+      }
+    }
+    $inst swapMaster $choice
+    if {$choice ne $master} {
+      set scan_budget [expr {$scan_budget - $pads}]
+      lappend swapped_leaves "$name [$master getName] [$choice getName]"
+      utl::info FLW 985 [format "eco last: round %d, clock leaf %s to %s, %d registers, least setup slack %.1f ps to %.1f ps" \
+        $round $name [$choice getName] [llength $sinks] $start $best]
+    }
+  }
+}
+utl::info FLW 986 [format "eco last: %d of %d clock leaves of paths under %.1f ps to a faster flavour; setup WNS %.1f ps, hold WNS %.1f ps" \
+  [llength $swapped_leaves] [dict size $leaves] $clock_margin [worst_slack -max] [worst_slack -min]]
+set report [open $::env(REPORTS_DIR)/eco_clock_leaves.txt w]
+foreach line $swapped_leaves { puts $report $line }
+close $report
+
 # HOLD BUFFERS ON SETUP PATHS
 set removals {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
