@@ -108,7 +108,8 @@ include flow/views.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, then the sign-off command on each
-# level, slice first, and the own checks. Every part runs, and the target fails
+# level, slice first, with --record so that runs/signoff.csv takes the clean
+# build's figures, and the own checks. Every part runs, and the target fails
 # if any part failed. It takes hours and runs outside CI.
 .PHONY: signoff
 signoff:
@@ -116,7 +117,7 @@ signoff:
 	$(MAKE) finish-top
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/bin_slice.toml -j $(THREADS) || status=1; \
-	signoff run signoff/faaborg_bin.toml -j $(THREADS) || status=1; \
+	signoff run signoff/bin_slice.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/faaborg_bin.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) own-signoff || status=1; \
 	exit $$status
