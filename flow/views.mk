@@ -104,13 +104,15 @@ $(TOP_HANDOFF)/faaborg_bin_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/faab
 
 # READ-BACK
 # Each view is read once more, and every check exits non-zero on a mismatch.
+# The func and shift Liberty views are read back at all three corners.
 # Model and layout agree to within the rounding of the model's tables.
 READBACK_TOLERANCE := 1.0
 
 # $(call readback_lef,VIEW,M6_RESERVE_AREA,BLOCK=GDS)
 define readback_lef
 	$(PYTHON_EXE) flow/common/readback_lef.py $(1).lef $(1).gds "$(2)" $(3) > $(dir $(1))readback/lef.log 2>&1; \
-	  status=$$?; cat $(dir $(1))readback/lef.log; exit $$status
+	  status=$$?; cat $(dir $(1))readback/lef.log; \
+	  if [ $$status != 0 ]; then echo "lef" >> $(dir $(1))readback/failed; fi
 endef
 
 # $(call readback_liberty,LEVEL,VIEWS,MODE,CORNER)
@@ -119,7 +121,14 @@ define readback_liberty
 	  TOLERANCE=$(READBACK_TOLERANCE) $(LAYOUT_SHELL) flow/common/readback_liberty.tcl \
 	  > $(2)/readback/liberty_$(3)_$(4).log 2>&1; \
 	  status=$$?; grep -E '^(input|output|LIBERTY)' $(2)/readback/liberty_$(3)_$(4).log \
-	  || tail -5 $(2)/readback/liberty_$(3)_$(4).log; exit $$status
+	  || tail -5 $(2)/readback/liberty_$(3)_$(4).log; \
+	  if [ $$status != 0 ]; then echo "liberty $(3) $(4)" >> $(2)/readback/failed; fi
+endef
+
+# Every read-back runs; the target fails at the end if any of them failed.
+# $(call readback_verdict,VIEWS)
+define readback_verdict
+	@if [ -s $(1)/readback/failed ]; then echo "READ-BACK FAIL:" $$(cat $(1)/readback/failed); exit 1; fi
 endef
 
 # The slice's view netlist is proved against the RTL by the project's own
@@ -130,19 +139,29 @@ $(SLICE_HANDOFF)/readback/bin_slice_no_scan.v: $(SLICE_HANDOFF)/bin_slice.v
 	grep -q '^ wire \[[0-9:]*\] scan_out;' $@
 
 readback-slice: $(SLICE_VIEW_FILES) $(SLICE_HANDOFF)/readback/bin_slice_no_scan.v
+	rm -f $(SLICE_HANDOFF)/readback/failed
 	$(call readback_lef,$(SLICE_HANDOFF)/bin_slice,)
 	$(call readback_liberty,bin_slice,$(SLICE_HANDOFF),func,ss)
 	$(call readback_liberty,bin_slice,$(SLICE_HANDOFF),func,ff)
+	$(call readback_liberty,bin_slice,$(SLICE_HANDOFF),func,tt)
 	$(call readback_liberty,bin_slice,$(SLICE_HANDOFF),shift,ss)
+	$(call readback_liberty,bin_slice,$(SLICE_HANDOFF),shift,tt)
+	$(call readback_liberty,bin_slice,$(SLICE_HANDOFF),shift,ff)
 	$(MAKE) --no-print-directory -o $(SLICE_BUILD)/synth/bin_slice.v equivalence-slice \
 	  SLICE_EQ_NETLIST=$(SLICE_HANDOFF)/readback/bin_slice_no_scan.v SLICE_EQ_DIR=$(SLICE_HANDOFF)/readback/equivalence
+	$(call readback_verdict,$(SLICE_HANDOFF))
 
 # Proving the whole top against its RTL is left to sign-off. The view netlist
 # is proved against the flow's final netlist instead.
 readback-top: $(TOP_VIEW_FILES)
+	rm -f $(TOP_HANDOFF)/readback/failed
 	$(call readback_lef,$(TOP_HANDOFF)/faaborg_bin,$(M6_RESERVE_TOP),bin_slice=$(SLICE_HANDOFF)/bin_slice.gds)
 	$(call readback_liberty,faaborg_bin,$(TOP_HANDOFF),func,ss)
 	$(call readback_liberty,faaborg_bin,$(TOP_HANDOFF),func,ff)
+	$(call readback_liberty,faaborg_bin,$(TOP_HANDOFF),func,tt)
 	$(call readback_liberty,faaborg_bin,$(TOP_HANDOFF),shift,ss)
+	$(call readback_liberty,faaborg_bin,$(TOP_HANDOFF),shift,tt)
+	$(call readback_liberty,faaborg_bin,$(TOP_HANDOFF),shift,ff)
 	$(call views_netlist_final,$(TOP_HANDOFF)/faaborg_bin.v,$(TOP_RESULTS)/6_final.v,faaborg_bin,\
 	  $(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(SLICE_HANDOFF)/bin_slice_func_ss.lib,$(TOP_HANDOFF)/readback/equivalence)
+	$(call readback_verdict,$(TOP_HANDOFF))
