@@ -5,7 +5,7 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 
 proc is_hold_buffer {inst} {
-  regexp {^hold(_eco)?[0-9]*$} [$inst getName]
+  regexp {^hold(_eco|_last)?[0-9]*$} [$inst getName]
 }
 
 proc chain_source {inst} {
