@@ -74,7 +74,9 @@ finish-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/cts
 	$(call layout,bin_slice,$(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v)
 
 # The top takes the slice's views from its final layout once it exists, and
-# from the placed database before that.
+# from the placed database before that. The choice is made when make reads
+# this file, so a build from scratch makes the slice's views in a make of
+# their own once its final layout exists (see the sign-off target).
 SLICE_ABSTRACT_STAGE := $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,3_place)
 
 abstract-slice: $(SLICE_BUILD)/abstract/bin_slice.lef
@@ -113,7 +115,8 @@ include flow/views.mk
 # if any part failed. It takes hours and runs outside CI.
 .PHONY: signoff
 signoff:
-	$(MAKE) finish-slice abstract-slice
+	$(MAKE) finish-slice
+	$(MAKE) abstract-slice
 	$(MAKE) finish-top
 	status=0; \
 	$(MAKE) views || status=1; \
