@@ -64,14 +64,18 @@ Clock pins
 
 The port budgets count from the macro's mean clock arrival, and the SDC view
 gives them against a reference register at that mean
-(``u_regs.gen_pattern[10].pattern_value[18]`` for core_clk,
-``u_bridge.cmd_rdata[8]`` for apb_clk). That mean is the insertion delay
+(``u_axi.awaddr_q[10]`` for core_clk on run 047, where run 044 had
+``u_regs.gen_pattern[10].pattern_value[18]``, and ``u_bridge.cmd_rdata[8]``
+for apb_clk). The register nearest the mean changes with any change to the
+tree, and with it the common clock path that a port path shares with it. That mean is the insertion delay
 that the GPU balances against. The GPU's flops on the link, AXI and APB paths
 should see their clock edge when the macro's registers do, so the GPU's tree
 reaches the macro's clock pin earlier by this delay.
 
 The figures are from the clocks check of the sign-off on the top layout of
-run 044. Shift mode gave the same figures. The last two columns are the
+run 047, and the Liberty columns from the func views of the clean build of
+commit 08a9bcc, whose top layout is run 047. Shift mode gave the same
+figures. The last two columns are the
 min_clock_tree_path and max_clock_tree_path arcs of the func Liberty views of
 the same build, at 20 ps input transition, taking the earlier and the later of
 rise and fall. They give the earliest and latest arrival at any clock pin
@@ -82,19 +86,20 @@ clock     corner  mean arrival  largest offset of  Liberty     Liberty
                   (ps)          a port register    earliest    latest
                                 (ps)               (ps)        (ps)
 ========  ======  ============  =================  ==========  ==========
-core_clk  SS      515.6         30.0               441.4       625.2
-core_clk  TT      377.9         30.2               320.3       460.8
-core_clk  FF      298.3         30.6               245.1       363.8
+core_clk  SS      515.4         30.2               441.4       625.3
+core_clk  TT      377.8         30.3               320.3       460.8
+core_clk  FF      298.2         30.7               245.1       363.8
 apb_clk   SS      183.2         1.2                160.8       183.4
 apb_clk   TT      135.6         1.4                120.3       135.1
 apb_clk   FF      107.4         1.7                95.3        106.9
 ========  ======  ============  =================  ==========  ==========
 
-The GPU balances to 515.6 ps and 183.2 ps at SS, and checks hold at FF with
+The GPU balances to 515.4 ps and 183.2 ps at SS, and checks hold at FF with
 the FF figures. The mean arrivals are the sign-off's, with its 5% late derate
 on the clock paths. Sign-off counts 399 port registers on core_clk and 82 on
 apb_clk, all within its limit of 44.4 ps from the mean (on run 039 one lay
-47.7 ps off). The figures of run 039 were 506.6 ps and 203.1 ps at SS.
+47.7 ps off). The figures of run 044 were 515.6 ps and 183.2 ps at SS, and
+those of run 039 506.6 ps and 203.1 ps.
 
 Each slice has its own tree below its clock pin, 247.1 ps to its port
 registers at SS, 177.4 ps at TT and 138.6 ps at FF (sign-off of slice run
@@ -218,7 +223,7 @@ bus wire has unit wires as close neighbours. Inside the unit this coupling is
 covered by a flat timing run that fills every reserved track with a wire. It
 must pass setup and hold with their coupling counted twice for setup and
 dropped for hold, so that the buses may switch at any time and in any
-direction. On run 044 setup is still open:
+direction. On run 047 setup is still open:
 
 ========================  =================  =================
 flat run, tracks filled   setup at SS        hold at FF
@@ -227,14 +232,23 @@ top run 028               -7.5 ps            -14.3 ps
 top run 037               -54.5 ps           +2.1 ps
 top run 039               -20.7 ps           -20.4 ps
 top run 044               -31.1 ps           +1.1 ps
+top run 047               -31.8 ps           +0.1 ps
 slice run 020, alone      +18.1 ps           +3.4 ps
 ========================  =================  =================
 
-On run 044 the filled run misses setup in the setup unit, on the paths from
-u_setup.s4_ptype[0] into u_setup.s5_c that miss by 6.6 ps with the tracks
-empty, and hold meets. The link's inputs, which missed hold by 13.5 ps on run
-039, meet on run 044. The step loop meets setup in all eight instances with
-the tracks filled (+39.7 ps).
+On run 047 the filled run misses setup on the output port prim_ready
+(-31.8 ps) and by 13.9 ps on setup-unit paths from stage 4 into
+u_setup.s5_c (-31.1 ps on run 044), and hold meets. With the tracks empty
+the setup-unit paths meet, and prim_ready misses by 22.6 ps: its gate sits
+in the north band and the reset register near the middle of the die, 478
+ps of path from the register's clock to the west-edge pin, and the flat run
+takes the port budget against the register nearest the mean clock arrival,
+which shares 14.2 ps of clock path with the launch register on run 047 and
+42.9 ps on run 044 (+15.2 ps there). The GPU should give prim_ready's
+capture the 320 ps that the interface states, counted from the mean arrival
+above; the top's own sign-off meets it. The link's inputs, which missed hold
+by 13.5 ps on run 039, meet. The step loop meets setup in all eight
+instances with the tracks filled (+39.7 ps on run 044).
 
 The Liberty views are written from the extraction with the reserved tracks
 empty. In the other direction the unit's wires couple into the buses. The GPU
@@ -255,12 +269,12 @@ The drops of the two levels add along the path into a slice, so the budget is
 shared out. The top's grid takes 2%, from the M9 pins down to its cells, the
 SRAMs and the slices' pins. Each slice takes 1%, from its own M6 pins down to
 its cells. The figures are from the IR check of the sign-off on the top
-layout of run 044 and on slice run 020:
+layout of run 047 and on slice run 020:
 
 ================  =====  ================  ================
 level             share  VDD               VSS
 ================  =====  ================  ================
-top, run 044      2%     1.73% (12.1 mV)   1.71% (12.0 mV)
+top, run 047      2%     1.73% (12.1 mV)   1.71% (12.0 mV)
 slice, run 020    1%     0.24% (1.70 mV)   0.28% (1.99 mV)
 sum               3%     1.97%             1.99%
 ================  =====  ================  ================
@@ -308,8 +322,8 @@ scan_in[0] and scan_out[0] are timed against apb_clk, and scan_en and the
 other scan ports against core_clk. Their budgets are under Port budgets.
 
 The figures are from the project's own chain check and scan shift simulation
-(``make scan-top`` and ``make scan-slice``) on the netlists of top runs 037
-and 044 and slice run 020. Every chain shifted through with no wrong bit.
+(``make scan-top`` and ``make scan-slice``) on the netlists of top runs 037,
+044 and 047 and slice run 020. Every chain shifted through with no wrong bit.
 
 
 Hand-off views
@@ -386,7 +400,7 @@ LEF, GDS  outline, every signal pin by name, layer and edge, and the supply
           under a slice in the top's GDS against the slice's own GDS.
 Liberty   a wrapper around the view, timed with the clocks, loads and derates
           of the SDC view, against the layout's own timing on four inputs and
-          four outputs (func at SS and FF, shift at SS), within 1 ps
+          four outputs (func and shift, at SS, TT and FF), within 1 ps
 netlist   the slice against its RTL by the project's equivalence check, the
           top against the flow's final netlist, register by register
 ========  ==================================================================
@@ -396,9 +410,10 @@ a view's arc and the layout being 0.68 ps (scan_out[5], clock to output at
 SS). On top run 039 the shift view at SS read axi_bvalid 33.8 ps (setup) and
 41.2 ps (hold) worse than the layout, on paths through the write counter's
 adder chain. On top run 044, with the counter built anew by synthesis, every
-read-back passes, the largest gap being 0.64 ps (lw_en[0] of the slice and
-axi_wdata[5] of the top, clock to output at SS). The shift views at TT and FF
-are not read back.
+read-back passes. In the clean build of commit 08a9bcc (top run 047, slice
+run 020) the func and shift views are read back at SS, TT and FF, and all
+twelve pass, the largest gap being 0.64 ps (lw_en[0] of the slice) and 0.63
+ps (axi_wdata[5] of the top), clock to output at SS.
 
 View files
 ----------

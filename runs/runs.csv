@@ -46,3 +46,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 042,faaborg_bin,grt,-123.1,-11591.8,-30.6,,,,,run 041's placement with repair prices (1% of period at 10% of area) and close-reachable repair; the tree's repair reached -17.5 ps; at global route the setup repair grew area 24.1% and was taken back; stopped; not kept
 043,faaborg_bin,final,-19.8,-112.7,-0.2,1002,24,,51.5,run 041's routed database with five rounds of routed repair aiming at 10 ps; rounds 1 2 and 5 undone; worse than run 041 on setup; not kept and not signed off
 044,faaborg_bin,final,-6.6,-26.0,5.0,1002,24,,51.5,run 041's finish step with the last-violations ECO: one hold buffer out of the axi_wready path and 11 endpoints padded for hold; sign-off -4.1 ps setup on three setup-unit endpoints and hold met
+045,faaborg_bin,final,-133.5,-2074.1,5.1,1002,24,,51.5,run 041's finish step with clock leaves of late launch registers to LVT or SLVT (14 leaves) where hold misses could be padded; 45 endpoints padded and 48 buffers placed up to 153 um away in the packed setup column; not kept and not signed off
+046,faaborg_bin,final,1.2,0.0,5.0,1002,24,,51.5,as run 045 but a swap may leave hold misses only at up to 10 scan inputs in all and its gain counts up to 30 ps; 17 endpoints padded up to 21.3 um away; not kept and not signed off
+047,faaborg_bin,final,8.8,0.0,5.0,1002,24,11808.9,51.5,as run 046 with the gain counted up to 20 ps; 8 leaves swapped (6 LVT and 2 SLVT); 15 endpoints padded up to 17.7 um away; sign-off +1.0 ps setup (axi_wready) and +2.8 ps hold; a clean clone of commit 08a9bcc rebuilt the same database bit for bit
