@@ -46,6 +46,12 @@ $(SLICE_BUILD)/stamps/cts: $(SLICE_BUILD)/stamps/place flow/common/post_cts.tcl
 
 SLICE_INPUTS := $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 
+# The placed DEF, which the early sign-off and the channel check read, also
+# comes straight from the placed database, as in a build that started at a
+# later stage.
+$(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb
+	DB=$< DEF=$@ $(LAYOUT_SHELL) flow/common/export_def.tcl
+
 floorplan-slice: $(SLICE_INPUTS) $(SLICE_BUILD)/stamps/floorplan
 	$(call layout,bin_slice,$(SLICE_RESULTS)/2_floorplan.odb)
 

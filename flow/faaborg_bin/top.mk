@@ -63,6 +63,9 @@ $(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/stamps/cts $(TOP_FLOW)/pre_final_report
 
 TOP_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 
+$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb
+	DB=$< DEF=$@ $(LAYOUT_SHELL) flow/common/export_def.tcl
+
 floorplan-top: $(TOP_INPUTS) $(TOP_BUILD)/stamps/floorplan
 	$(call layout,faaborg_bin,$(TOP_RESULTS)/2_floorplan.odb) $(TOP_LAYOUT_VARS)
 
