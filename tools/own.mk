@@ -148,7 +148,7 @@ clock-slew-top:
 
 # CHANNELS AND FLAT UTILIZATION
 # Both at placement, where the starting utilization is defined.
-channels:
+channels: $(TOP_PLACED) $(SLICE_PLACED)
 	mkdir -p $(OWN_BUILD)
 	@DEF=$(TOP_PLACED) BLOCK_DEF=$(SLICE_PLACED) LEFS="$(OWN_TOP_LEFS) $(SLICE_VIEW_LEF)" BLOCK_MASTER=bin_slice \
 	  BLOCK_COUNT=8 CHANNEL_MAX=10 UTILIZATION_RANGE="49 55" \
