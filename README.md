@@ -8,42 +8,43 @@ memory over AXI4. It is hardened on ASAP7 at 1.125 GHz as one top,
 `faaborg_bin`, with eight instances of a hardened slice, `bin_slice`, and
 35 SRAM macros, and is handed to chip integration as a hard macro.
 
-![Floorplan of the top, run 044](doc/images/faaborg_bin_floorplan.png)
+![Floorplan of the top, run 047](doc/images/faaborg_bin_floorplan.png)
 
-The picture is the final layout of run 044 (436.32 x 233.28 um) with the
+The picture is the final layout of run 047 (436.32 x 233.28 um) with the
 wires left out: the eight slices in one row, their 32 list macros in the band
 above them, the FIFO macros at the west and the offset table at the
 south-east. The routed layout of the same run is doc/images/faaborg_bin.png.
 
-**The design is not signed off.** The top's whole sign-off on run 044
-(record runs/014_pins_and_port_margin.rst) gives SIGNOFF OPEN: 28 checks
-pass and slack is open. Setup misses by 4.1 ps at SS on three endpoints of
-the setup unit, which is listed in signoff/pending with its cause; every
-other sign-off check passes, hold included. The slice's whole sign-off,
-repeated on the bench that now catches all thirty of its mutants, gives
-SIGNOFF PASS (slice layout run 020). Of the own checks, flat timing fails on
-setup, with the reserved M6 tracks empty and filled. `make views` builds
-every view and passes its read-backs, which cover shift mode at SS only. The
-RTL was frozen at commit 2e3ac20 and has changed since for four listed
-reasons (specification, RTL freeze and outline).
+**Release 1.0: both levels are signed off.** `make signoff` on a clean
+clone of commit 08a9bcc rebuilt the slice (run 020) and the top (run 047)
+bit for bit from their sources, and the sign-off command gives SIGNOFF PASS
+on both, with --record there and again with --release in main's build (28
+and 30 checks pass; record runs/016_release_1.0.rst). Every hand-off view is
+built and read back at SS, TT and FF. Of the own checks, flat timing of top
+and slices fails on setup: -22.6 ps on the output port prim_ready, and with
+the reserved M6 tracks filled -31.8 ps there and -13.9 ps in the setup unit.
+Both misses are listed in signoff/pending with their causes; every other own
+check passes. The RTL was frozen at commit 2e3ac20 and has changed since for
+four listed reasons (specification, RTL freeze and outline).
 
 ## Targets and results
 
-Slice figures are from run 020, top figures from run 044; the flat and own
-checks were run on those two layouts. Run 044 is run 041's routed layout
-through a finish step with the last-violations ECO; its layout was built from
-the files of commit 070cfa2 and signed off on commit 20d64f0.
+Slice figures are from run 020, top figures from run 047, as rebuilt by
+`make signoff` on a clean clone of commit 08a9bcc, which gave both layouts
+bit for bit; the flat and own checks ran on them there. Run 047 is run
+041's routed layout through the finish step of commit 0cba3e3, whose
+last-violations ECO now also gives faster flavours to late clock leaves.
 
-| target | limit | slice (run 020) | top (run 044) |
+| target | limit | slice (run 020) | top (run 047) |
 |---|---|---|---|
-| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +35.7 ps | -4.1 ps on 3 endpoints, u_setup.s4_ptype[0] to u_setup.s5_c[107] (open); +126.7 ps at TT |
-| hold | 8 ps uncertainty | +4.4 ps | +4.6 ps SS, +4.6 ps TT, +2.8 ps FF |
-| max transition | 320 ps | passes | passes |
-| clock slew | 60 ps | passes | passes, 30.1 ps at TT |
-| port register skew | 44.4 ps | passes | passes, 30.6 ps at worst (FF) |
-| step loop, flat, each of the eight instances | meets setup and hold | +41.7 ps setup, +8.9 ps hold alone | +41.7 ps setup, +8.9 ps hold in every instance |
-| flat timing of top and slices | meets setup and hold | +27.5 ps, +3.3 ps | -6.6 ps setup (setup unit) (open), +5.0 ps hold |
-| flat timing with the reserved M6 tracks filled | meets setup and hold | +18.1 ps, +3.4 ps | -31.1 ps setup (setup unit) (open), +1.1 ps hold |
+| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +35.7 ps | +1.0 ps (axi_wready to u_axi.outstanding_q[6]); +130.1 ps at TT |
+| hold | 8 ps uncertainty | +4.4 ps | +8.4 ps SS, +6.9 ps TT, +2.8 ps FF |
+| max transition | 320 ps | passes | passes, 298 ps at worst (SS) |
+| clock slew | 60 ps | passes | passes, 29.5 ps at TT |
+| port register skew | 44.4 ps | passes | passes, 30.7 ps at worst (FF) |
+| step loop, flat, each of the eight instances | meets setup and hold | +41.7 ps setup, +8.9 ps hold alone | +41.7 ps setup, +8.9 ps hold in every instance (+39.7 ps, +8.5 ps filled) |
+| flat timing of top and slices | meets setup and hold | +27.5 ps, +3.3 ps | -22.6 ps setup on prim_ready (open), +5.0 ps hold |
+| flat timing with the reserved M6 tracks filled | meets setup and hold | +18.1 ps, +3.4 ps | -31.8 ps setup on prim_ready, -13.9 ps in the setup unit (open), +0.1 ps hold |
 | die area | 99,800 to 101,800 um2 | 7,054 um2 | 101,785 um2 |
 | starting utilization | slice 58%, top 52% flat | 58.1% | 51.5% |
 | channels between slices | at most 10 um | | 3.0 um |
@@ -57,7 +58,8 @@ the files of commit 070cfa2 and signed off on commit 20d64f0.
 | axi_beats_per_cycle | printed | 0.66 | 0.66 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | coverage | 90% lines and branches | 100%, 100% | 99.9% lines, 99.2% branches |
-| hold buffers | | | 4,858 (2,935 scan shift, 1,321 register to register, 373 logic, 100 SRAM pin, 99 mixed, 23 input port, 7 output port) |
+| hand-off views | built and read back | LEF, Liberty (func and shift at SS, TT, FF) and netlist pass | the same, pass |
+| hold buffers | | | 4,874 (2,954 scan shift, 1,323 register to register, 368 logic, 100 SRAM pin, 99 mixed, 23 input port, 7 output port) |
 
 Figures that rest on the fakeram models are estimates, since those macros
 have only one timing view.
@@ -68,58 +70,74 @@ Closed:
 
 - Specification, interface and integration notes, review table with reviews
   of the architecture changes (doc/). The specification items A9 to A11 and
-  the measured cells by unit are in.
+  the measured cells by unit (run 047) are in.
 - Bit-exact model with its self-test, generated test cases, and the
   self-checking testbench. Its twelve sign-off runs pass on the present RTL.
-  The bench's clock-gate and list-macro models and a new window of the
-  workload run catch the three slice mutants that had survived (each seen
-  failing on its mutant); the slice's mutation run catches 30 of 30 and 20
-  of 20.
-- Slice: SIGNOFF PASS (run 020, recorded again on the new bench).
-- The 20 M4 router markers above the slices' north pins: the list band's M6
-  straps, and with them the top's M5 straps, now start over the list macros,
-  so no strap stands over a list pin at the slice row's top (run 041 on).
-- The slew pins, the port register skew and hold: all pass on run 044.
-  The axi_wready path of runs 039 and 041 meets, after synthesis timed the
-  port paths 60 ps tighter and the finish step's last-violations ECO took a
-  hold buffer out of it.
-- Flat hold on the link's inputs (-13.5 ps on run 039) meets (+5.0 ps).
-- Top: routed, GDS, LVS, DRC, hold, IR drop, clock slew, port skew,
-  electrical, equivalence, the rtl check, bench, coverage and mutants pass in
-  the whole sign-off of run 044.
-- Hand-off views (`make views`) on run 044: LEF, the func Liberty views at
-  SS and FF and the shift view at SS read back within 1 ps, and the view
-  netlist is equivalent to the final netlist.
-- Own checks on run 044: scan shift through all 168 chains, SLVT share,
-  channels, flat utilization, the step loop in all eight instances, and the
-  lost-cycle report. The clock-pin slew check reports N/A, since no SDC
-  limits slew on clock paths; the sign-off's clocks check measures it.
+  The slice's mutation run catches 30 of 30 and 20 of 20, the top's too.
+- Slice: SIGNOFF PASS (run 020), in the clean build and with --release.
+- Top setup at SS: the finish step's last-violations ECO gives the clock
+  leaf buffers of late launch registers their LVT or SLVT twin, where the
+  paths into and out of their registers allow it (record
+  runs/015_clock_leaves.rst). On run 047 eight leaves changed flavour, and
+  the setup unit's paths, which missed by 4.1 ps on run 044, meet.
+- Top: SIGNOFF PASS on run 047, in the clean build (28 checks) and with
+  --release (30 checks, lock and record included): routed, GDS, LVS, DRC,
+  setup and hold at every corner and mode, IR drop, slew, clock slew, port
+  skew, equivalence, the rtl check, bench, coverage and mutants.
+- `make signoff` from a clean clone (commit 08a9bcc) rebuilt both layouts
+  bit for bit, built and read back every hand-off view, and ran both
+  sign-offs with --record and the own checks (runs/015_signoff_excerpts.txt).
+  A first attempt on commit 727f4f2 found a build-order fault, mended in
+  08a9bcc: the slice's timing views were taken from its placed database,
+  since make chose the stage before the final layout existed, and the
+  top's synthesis then differed.
+- Hand-off views: LEF, the func and shift Liberty views at SS, TT and FF,
+  and the netlist all read back and pass (largest gap 0.64 ps).
+- Own checks in the clean build: scan shift through all 168 chains of the
+  top and 16 of the slice, SLVT share, the step loop in all eight instances
+  (with the tracks empty and filled), the lost-cycle report, and the slice's
+  flat timing. The channel and flat-utilization check failed there on a
+  missing placed DEF, which only the place targets wrote; with a rule for
+  it (commit 21794da) the own checks were run again in the same build at
+  commit 8afcb29, and there every own check passes but the top's flat
+  timing. The clock-pin slew check reports N/A, since no SDC limits slew on
+  clock paths; the sign-off's clocks check measures it.
 
-Open, listed in signoff/pending with their figures and causes (run 044):
+Open, listed in signoff/pending with their figures and causes (run 047):
 
-- setup -4.1 ps at SS on three endpoints from u_setup.s4_ptype[0] into
-  u_setup.s5_c, across the setup unit's stage clock gates 4 and 5;
-- flat timing -6.6 ps setup on the same paths, and -31.1 ps with the
-  reserved M6 tracks filled.
+- flat timing: setup -22.6 ps at SS on the output port prim_ready, whose
+  gate and the link's ready register sit in the north band and whose reset
+  register sits at x 243 um, 478 ps of path from that register's clock to
+  the west-edge pin. The flat run takes the port budget against the register
+  nearest the mean clock arrival, which on run 047 shares 14.2 ps of clock
+  path with the launch register (42.9 ps and +15.2 ps on run 044). The
+  top's own sign-off meets this budget. The setup-unit paths meet.
+- flat timing with the reserved M6 tracks filled: -31.8 ps on prim_ready and
+  -13.9 ps on setup-unit paths from stage 4 into u_setup.s5_c (-31.1 ps on
+  run 044), whose wires run about 100 um up and down the west column.
 
 Other open items:
 
-- The shift-mode Liberty views are read back at SS only. On run 039 the
-  layout tool's timing-model writer made the shift arcs of three AXI inputs
-  20 to 41 ps pessimistic at every corner, on paths through the write
-  counter's full-adder chain, while its own timer and OpenSTA's timed those
-  paths alike in func and shift mode (tools/README.rst). On run 044 the shift
-  read-back at SS passes; the TT and FF shift views are not read back.
 - The router's 24 rect-only markers on VSS M5 at the offset table's top
   edge remain; the sign-off routing check does not list them.
 - Review finding B7 (no DRC on the filled M6 tracks, no trial route over
   the macro).
 - The lone-point latency bound of the bench (19 cycles) is the present
   design's measured figure, which the specification does not state.
-- `make signoff` was not run from one clean build: run 044 was built in a
-  second working tree from run 041's routed database, and the slice is
-  run 020.
-- Release 1.0 is not made: the top is not signed off.
+- Setup at SS has 1.0 ps to spare, on a port path whose budget counts from
+  the register nearest the mean clock arrival; which register that is
+  changes with any change to the clock tree.
+
+## Release 1.0
+
+Release 1.0 is the design, flow and sign-off files of commit 8afcb29. Its
+layouts are slice run 020 and top run 047, as the clean build of commit
+08a9bcc made them; the two commits after it add only the rules for the
+placed DEF. Both levels give SIGNOFF PASS with --release. What stays open is
+listed above: flat timing on prim_ready and with the reserved M6 tracks
+filled, the router's 24 markers that the sign-off does not list, review
+finding B7, and the 1.0 ps of setup margin on a port path. The release record
+is runs/016_release_1.0.rst.
 
 ## Documents
 
@@ -171,8 +189,9 @@ then the top, and runs the own checks (`make own-signoff`: scan
 shift through every chain, flat timing with and without the reserved M6
 tracks filled and the step loop in every instance, SLVT share, clock-pin
 slew, channels and flat utilization, and the lost-cycle report from the
-workload run). Excerpts of both loop reports and of the top's sign-off on
-run 044 are in runs/014_signoff_excerpts.txt.
+workload run). Excerpts of both sign-offs, the view read-backs and both
+loop reports from the clean build of commit 08a9bcc are in
+runs/015_signoff_excerpts.txt.
 
 ## Layout of the repository
 
