@@ -166,7 +166,9 @@ verification lane (model, cases, bench, coverage, xcheck) and the layout lane
 running beside them, and CI passed on commit 296b701 in 1,149 s. A clean
 clone of commit 1b52ae5 ran both lanes in 1,074 s, with xcheck failing to
 compile after the bench's clock-gate model began to count into the bench's
-package; the next commit mended its file list, and xcheck passes. Every step runs under a time limit, later steps still
+package; the next commit mended its file list, and xcheck passes. A clean
+clone of commit 307aa58 (release 1.0) ran both lanes in 1,088 s with every
+step passing. Every step runs under a time limit, later steps still
 run after a failure, and the run fails if any step failed. Logs go to
 build/ci/logs.
 
