@@ -1013,6 +1013,16 @@ these:
   the link was in reset, and a word taken there was lost. The port is now
   the flop gated by the link's reset, and is low from the edge at which the
   link enters reset.
+- Link input's ready port, for the flat timing run of the top on run 047
+  (setup -22.6 ps at SS on prim_ready, -31.8 ps with the reserved M6 tracks
+  filled). The port's path began at the core reset register, in the north
+  band at x 243 um, ran through that reset's buffer tree to the AND gate of
+  the last change and on to the pin at the west edge, and was 478 ps long
+  from the register's clock. prim_ready now comes from a register of its own
+  that takes ready_next, the link's reset and the core synchronizer's second
+  stage (the reset's value at the next edge), so it holds the same value as
+  before at every edge, and the layout fixes it beside its pin like the other
+  port registers. The function at the ports is unchanged.
 
 The outline is derived from the placed layouts of the frozen netlists (slice
 run 020, top run 025), with utilization counted as in the Area section.

@@ -51,6 +51,7 @@ module faaborg_bin
 
   // RESETS
   logic                  core_reset_n;
+  logic                  core_reset_next_n;
   logic [NUM_SLICES-1:0] slice_reset_n;
   logic                  fabric_reset_n;
   logic                  apb_reset_n;
@@ -152,23 +153,25 @@ module faaborg_bin
 
   // RESET SYNCHRONIZERS
   reset_sync u_reset (
-    .core_clk         (core_clk),
-    .apb_clk          (apb_clk),
-    .core_rst_n       (core_rst_n),
-    .apb_rst_n        (apb_rst_n),
-    .fabric_rst_n     (fabric_rst_n),
-    .core_reset_n     (core_reset_n),
-    .slice_reset_n    (slice_reset_n),
-    .fabric_reset_n   (fabric_reset_n),
-    .apb_reset_n      (apb_reset_n),
-    .apb_reset_core_n (apb_reset_core_n),
-    .core_reset_apb_n (core_reset_apb_n)
+    .core_clk          (core_clk),
+    .apb_clk           (apb_clk),
+    .core_rst_n        (core_rst_n),
+    .apb_rst_n         (apb_rst_n),
+    .fabric_rst_n      (fabric_rst_n),
+    .core_reset_n      (core_reset_n),
+    .core_reset_next_n (core_reset_next_n),
+    .slice_reset_n     (slice_reset_n),
+    .fabric_reset_n    (fabric_reset_n),
+    .apb_reset_n       (apb_reset_n),
+    .apb_reset_core_n  (apb_reset_core_n),
+    .core_reset_apb_n  (core_reset_apb_n)
   );
 
   // LINK INPUT AND FIFO
   link_input u_link (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .rst_next_n    (core_reset_next_n),
     .scan_en       (scan_en),
     .prim_valid    (prim_valid),
     .prim_data     (prim_data),

@@ -4,6 +4,7 @@ module link_input
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_next_n,   // the value rst_n takes at the next edge
   input  logic              scan_en,
 
   input  logic              prim_valid,
@@ -23,6 +24,7 @@ module link_input
   logic capture_clk;
   logic ready_next;
   logic ready_q;
+  logic ready_port_q;
 
   // PIN REGISTERS
   clock_gate u_capture_gate (
@@ -54,9 +56,17 @@ module link_input
   end
 
   // The ready flop sees the synchronized reset one edge late, so the port is
-  // also gated by that reset. No word is then taken at an edge at which the
-  // link is in reset.
-  assign prim_ready = ready_q && rst_n;
+  // also gated by that reset: no word is taken at an edge at which the link is
+  // in reset. The port comes straight from a flop of its own, which holds
+  // ready_q && rst_n one edge early: ready_q takes ready_next && rst_n, and
+  // rst_n takes rst_next_n, at the same edge. The port register then stands
+  // beside the pin, and the reset's wire across the die ends at its D input
+  // instead of in the port's path.
+  always_ff @(posedge clk) begin
+    ready_port_q <= ready_next && rst_n && rst_next_n;
+  end
+
+  assign prim_ready = ready_port_q;
 
   assign link_idle = !ready_q && !prim_accepted;
 

@@ -9,6 +9,7 @@ module reset_sync
   input  logic                  fabric_rst_n,       // asynchronous pin
 
   output logic                  core_reset_n,       // core_clk, top units
+  output logic                  core_reset_next_n,  // core_clk, the value core_reset_n takes at the next edge
   output logic [NUM_SLICES-1:0] slice_reset_n,      // core_clk, one copy per slice
   output logic                  fabric_reset_n,     // core_clk, AXI state kept over a core reset
   output logic                  apb_reset_n,        // apb_clk
@@ -26,6 +27,8 @@ module reset_sync
     .d   (core_rst_n),
     .q   (core_sync_n)
   );
+
+  assign core_reset_next_n = core_sync_n;
 
   // Top units and slices leave reset in the same cycle
   always_ff @(posedge core_clk) begin
