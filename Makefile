@@ -115,6 +115,15 @@ include scripts/ci.mk
 include flow/views.mk
 
 # SIGN-OFF
+# PORT REGISTER PROOF
+# prim_ready from its own register equals the earlier AND of the ready flop and
+# the link's reset at every edge after the first, from any start state.
+.PHONY: proof-port-ready
+proof-port-ready:
+	rm -rf build/proofs/port_ready
+	mkdir -p build/proofs
+	cd tests/port_ready && sby -f port_ready.sby -d $(CURDIR)/build/proofs/port_ready
+
 # Both levels from their sources to GDS, then the sign-off command on each
 # level, slice first, with --record so that runs/signoff.csv takes the clean
 # build's figures, and the own checks. Every part runs, and the target fails

@@ -22,7 +22,7 @@ fabric_rst_n  in   1      async     clears the AXI state that a core reset
                                     keeps, active low
 prim_valid    in   1      core_clk  a link word is offered
 prim_data     in   160    core_clk  link word
-prim_ready    out  1      core_clk  registered, gated by the link's reset
+prim_ready    out  1      core_clk  registered, low in the link's reset
 axi_awvalid   out  1      core_clk  write address valid
 axi_awready   in   1      core_clk  write address ready
 axi_awaddr    out  40     core_clk  beat address, bits 3:0 zero
@@ -55,8 +55,9 @@ scan_out      out  168    (shift)   chain outputs, in the same order
 
 Every AXI output comes straight from a flop, except AWVALID and WVALID,
 which each pass one AND gate with the synchronized fabric reset (Fabric reset
-below). prim_ready passes one AND gate with the link's synchronized core
-reset, so that it is low from the edge at which the link enters reset.
+below). prim_ready also comes straight from a flop, which takes the link's
+synchronized core reset one edge ahead, so that the port is low from the
+edge at which the link enters reset.
 
 
 Primitive link
