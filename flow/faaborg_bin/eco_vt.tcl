@@ -129,19 +129,47 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 
 # HOLD
+# A swapped cell on a path under ECO_HOLD_MARGIN of hold returns to its flavour,
+# unless that takes the design's setup WNS, or the setup slack of a path
+# through the cell, under zero and lower than before. On run 048 the restores
+# took setup from +1.6 to -6.8 ps on the beat chain: the restored cells were
+# loads of its nets, not cells of it. A hold path left so is mended by the hold
+# steps below.
+proc eco_setup_through {name} {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set path [find_timing_paths -path_delay max -through $pins -group_path_count 1]
+  if {$path eq ""} { return 1e9 }
+  return [get_property [lindex $path 0] slack]
+}
+
+proc eco_setup_lost {before after} {
+  expr {$after < 0 && $after < $before - 0.05}
+}
+
 set restored 0
+set kept 0
 set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $::env(ECO_HOLD_MARGIN)]
 foreach path $paths {
   foreach name [eco_path_cells $path] {
     if {![dict exists $swapped $name]} continue
-    [$::eco_block findInst $name] swapMaster [$::eco_db findMaster [dict get $swapped $name]]
+    set inst [$::eco_block findInst $name]
+    set fast [$inst getMaster]
+    set before [eco_setup_through $name]
+    set wns_before [worst_slack -max]
+    $inst swapMaster [$::eco_db findMaster [dict get $swapped $name]]
+    set after [eco_setup_through $name]
+    if {[eco_setup_lost $before $after] || [eco_setup_lost $wns_before [worst_slack -max]]} {
+      $inst swapMaster $fast
+      incr kept
+      continue
+    }
     dict unset swapped $name
     incr restored
   }
 }
-utl::info FLW 962 [format "eco: %d cells to SLVT, %d restored for hold; setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-  [dict size $swapped] $restored [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+utl::info FLW 962 [format "eco: %d cells to SLVT, %d restored for hold, %d kept for setup; setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [dict size $swapped] $restored $kept [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # HOLD MISSES
 # Cells on a path under ECO_HOLD_MARGIN of hold, mostly scan shift paths
