@@ -175,8 +175,108 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 utl::info FLW 986 [format "eco last: %d of %d clock leaves of paths under %.1f ps to a faster flavour; setup WNS %.1f ps, hold WNS %.1f ps" \
   [llength $swapped_leaves] [dict size $leaves] $clock_margin [worst_slack -max] [worst_slack -min]]
+
+# CLOCK LEAVES OF EARLY CAPTURE REGISTERS
+# With the reserved M6 tracks filled, the beat chain from the first drains into
+# the writer's queues lost 8.2 ps at SS on run 050 and missed by 6.8 ps, while
+# the flow read +1.4 ps; its cells are SLVT already. The queues' registers are
+# clocked earlier than the mean arrival. A leaf buffer that clocks the capture
+# register of a path under clock_margin, and ends earlier than the mean, takes
+# its slower twin (SLVT to LVT to RVT, same footprint and pins) where the
+# least setup slack into and out of its registers gains 1 ps, counted up to
+# cap, and no functional hold path into or out of its registers falls under
+# the hold floor (ECO_LAST_MARGIN, or the least slack there before, if that
+# was less). Scan inputs that fall under ECO_LAST_MARGIN count against the
+# same scan_budget as above, and the padding below mends them.
+
+# Least hold slack into and out of the leaf's registers on functional
+# endpoints, and the scan inputs under floor among the rest.
+proc eco_leaf_hold {sinks floor} {
+  set least 1e9
+  set scan {}
+  foreach clock $sinks {
+    set cell [get_cells -of_objects $clock]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} continue
+      set slack [eco_last_slack $pin min]
+      if {[string match */SI [get_full_name $pin]]} {
+        if {$slack < $floor} { lappend scan [get_full_name $pin] }
+      } else {
+        set least [expr {min($least, $slack)}]
+      }
+    }
+    foreach path [find_timing_paths -from $clock -path_delay min -group_path_count 50 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {[string match */SI $end]} {
+        if {$slack < $floor} { lappend scan $end }
+      } else {
+        set least [expr {min($least, $slack)}]
+      }
+    }
+  }
+  return [list $least [lsort -unique $scan]]
+}
+
+set slowed_leaves {}
+set seen [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set fresh {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $clock_margin] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    foreach clock [get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock == 1"] {
+      set driver [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {[string match clkbuf_leaf* $name] && ![dict exists $seen $name] && ![dict exists $leaves $name]} {
+        dict set seen $name 1
+        lappend fresh [list $name [get_property $path slack]]
+      }
+    }
+  }
+  if {![llength $fresh]} break
+  foreach entry [lsort -real -index 1 $fresh] {
+    set name [lindex $entry 0]
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} continue
+    if {[get_property [get_pins $name/Y] arrival_max_rise] >= $mean_arrival} continue
+    set sinks [eco_leaf_sinks $inst]
+    lassign [eco_leaf_hold $sinks $margin] least_hold scan_before
+    set hold_floor [expr {min($margin, $least_hold)}]
+    set best [lindex [eco_leaf_state $sinks $hold_floor] 0]
+    set start $best
+    set choice $master
+    foreach twin_flavour [expr {$flavour eq "SL" ? {L R} : {R}}] {
+      set twin [[ord::get_db] findMaster $stem$twin_flavour]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      set least [lindex [eco_leaf_state $sinks $hold_floor] 0]
+      lassign [eco_leaf_hold $sinks $margin] hold scan
+      set new_scan [llength [lmap end $scan { expr {$end in $scan_before ? [continue] : $end} }]]
+      if {$hold >= $hold_floor && $new_scan <= $scan_budget && min($least, $cap) > min($best, $cap) + 1.0} {
+        set best $least
+        set choice $twin
+        set pads $new_scan
+      }
+    }
+    $inst swapMaster $choice
+    if {$choice ne $master} {
+      set scan_budget [expr {$scan_budget - $pads}]
+      lappend slowed_leaves "$name [$master getName] [$choice getName]"
+      utl::info FLW 988 [format "eco last: round %d, capture leaf %s to %s, %d registers, least setup slack %.1f ps to %.1f ps" \
+        $round $name [$choice getName] [llength $sinks] $start $best]
+    }
+  }
+}
+utl::info FLW 989 [format "eco last: %d of %d capture leaves of paths under %.1f ps to a slower flavour; setup WNS %.1f ps, hold WNS %.1f ps" \
+  [llength $slowed_leaves] [dict size $seen] $clock_margin [worst_slack -max] [worst_slack -min]]
+
 set report [open $::env(REPORTS_DIR)/eco_clock_leaves.txt w]
-foreach line $swapped_leaves { puts $report $line }
+foreach line $swapped_leaves { puts $report "launch $line" }
+foreach line $slowed_leaves { puts $report "capture $line" }
 close $report
 
 # HOLD BUFFERS ON SETUP PATHS
