@@ -50,6 +50,15 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]
 set apb_ref [at_mean_arrival apb_clk]
 
+# The flat timing run of the unit reads the slices' registers too. It gives
+# ::port_reference_pins, the register nearest the mean arrival at the unit's
+# own registers for each clock, so that its port budgets count from the same
+# point as the top's sign-off and the hand-off SDC view.
+if {[info exists ::port_reference_pins]} {
+  set core_ref [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference_pins core_clk]]]
+  set apb_ref [list -clock apb_clk -reference_pin [get_pins [dict get $::port_reference_pins apb_clk]]]
+}
+
 # The layout flow repairs hold on input ports against an earlier minimum
 # arrival (port_hold_margin), because its estimates read these paths better
 # than sign-off does. Unset, the minimum input delay is 0.

@@ -1090,3 +1090,13 @@ of the whole unit (with the reserved M6 tracks empty and filled), and the
 floorplan checks: utilization, channels, pin sides, macro orientation, scan
 chains, routing layers, SLVT share (at most 32% of cells, per level and
 flat), the M6 reservation, and clock skew and insertion delay.
+
+The flat timing run reads the slices' registers along with the top's. Its
+port budgets count from the register nearest the mean clock arrival at the
+unit's own registers, the point that the top's sign-off, the hand-off SDC
+view and the integration notes give; the run finds that register among the
+top's registers once the parasitics are read, and reads the constraints
+again against it. Taken over every register, the slices' included, that mean
+lay 35 ps earlier at FF on run 048 (221.9 ps against 256.9 ps), and every
+port budget moved by as much: the link's inputs missed hold by 11.8 ps there
+while the top's sign-off gave them +6.7 ps.

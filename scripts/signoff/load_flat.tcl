@@ -34,3 +34,13 @@ read_spef $::env(SPEF)
 foreach instance $instances {
   read_spef -path $instance $::env(BLOCK_SPEF)
 }
+
+# PORT BUDGETS
+# With block instances, the constraints are read again once the parasitics
+# are in, with the port budgets against the register nearest the mean arrival
+# at the level's own registers (port_reference.tcl).
+if {[llength $instances]} {
+  source [file join [file dirname [info script]] port_reference.tcl]
+  set ::port_reference_pins [flat_port_references $::env(BLOCKS)]
+  read_sdc $::env(MODE_SDC)
+}
