@@ -280,7 +280,8 @@ leaves about 35 ps on the write path and needs no hold buffers).
        edge 263. Settling it also showed prim_ready high at edge 4 after
        core_rst_n fell, one edge into the link's reset, and a word taken
        there was lost. prim_ready is now gated by the link's reset (RTL
-       freeze and outline).
+       freeze and outline); since run 048 it comes from a register of its
+       own that holds the same value at every edge.
      - The link checker of every run fails prim_ready high at edge 4 or
        later of a core reset, and at any of the first 256 edges after the
        rise. On the RTL before the change, +test=resets, power_up,

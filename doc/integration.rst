@@ -62,20 +62,23 @@ other. In shift mode both run at 10 ns. Both clock pins are on the north edge.
 Clock pins
 ----------
 
-The port budgets count from the macro's mean clock arrival, and the SDC view
-gives them against a reference register at that mean
-(``u_axi.awaddr_q[10]`` for core_clk on run 047, where run 044 had
-``u_regs.gen_pattern[10].pattern_value[18]``, and ``u_bridge.cmd_rdata[8]``
-for apb_clk). The register nearest the mean changes with any change to the
-tree, and with it the common clock path that a port path shares with it. That mean is the insertion delay
-that the GPU balances against. The GPU's flops on the link, AXI and APB paths
+The port budgets count from the macro's mean clock arrival over its own
+registers (the top's; the slices' registers sit behind their clock pins), and
+the SDC view gives them against a reference register at that mean
+(``u_list_6.u_drain.g_slot[3].row1_q[24]`` for core_clk and
+``u_apb.cmd_wdata[23]`` for apb_clk on run 051, where run 047 had
+``u_axi.awaddr_q[10]`` and ``u_bridge.cmd_rdata[8]``). The register nearest
+the mean changes with any change to the tree, and with it the common clock
+path that a port path shares with it. The project's flat timing run takes
+its port budgets from the same point, and on run 051 picked the same two
+registers at SS. That mean is the insertion delay that the GPU balances
+against. The GPU's flops on the link, AXI and APB paths
 should see their clock edge when the macro's registers do, so the GPU's tree
 reaches the macro's clock pin earlier by this delay.
 
-The figures are from the clocks check of the sign-off on the top layout of
-run 047, and the Liberty columns from the func views of the clean build of
-commit 08a9bcc, whose top layout is run 047. Shift mode gave the same
-figures. The last two columns are the
+The figures are from the clocks check of the sign-off, and the Liberty
+columns from the func views, of the clean build of commit 88bcb52, whose top
+layout is run 051. Shift mode gave the same figures. The last two columns are the
 min_clock_tree_path and max_clock_tree_path arcs of the func Liberty views of
 the same build, at 20 ps input transition, taking the earlier and the later of
 rise and fall. They give the earliest and latest arrival at any clock pin
@@ -86,20 +89,21 @@ clock     corner  mean arrival  largest offset of  Liberty     Liberty
                   (ps)          a port register    earliest    latest
                                 (ps)               (ps)        (ps)
 ========  ======  ============  =================  ==========  ==========
-core_clk  SS      515.4         30.2               441.4       625.3
-core_clk  TT      377.8         30.3               320.3       460.8
-core_clk  FF      298.2         30.7               245.1       363.8
-apb_clk   SS      183.2         1.2                160.8       183.4
-apb_clk   TT      135.6         1.4                120.3       135.1
-apb_clk   FF      107.4         1.7                95.3        106.9
+core_clk  SS      400.1         19.6               328.1       451.3
+core_clk  TT      307.0         25.0               243.7       355.1
+core_clk  FF      256.9         28.3               193.8       302.5
+apb_clk   SS      157.5         0.8                134.8       151.6
+apb_clk   TT      124.0         0.7                107.6       120.7
+apb_clk   FF      106.1         1.1                92.8        104.5
 ========  ======  ============  =================  ==========  ==========
 
-The GPU balances to 515.4 ps and 183.2 ps at SS, and checks hold at FF with
+The GPU balances to 400.1 ps and 157.5 ps at SS, and checks hold at FF with
 the FF figures. The mean arrivals are the sign-off's, with its 5% late derate
-on the clock paths. Sign-off counts 399 port registers on core_clk and 82 on
+on the clock paths. Sign-off counts 397 port registers on core_clk and 83 on
 apb_clk, all within its limit of 44.4 ps from the mean (on run 039 one lay
-47.7 ps off). The figures of run 044 were 515.6 ps and 183.2 ps at SS, and
-those of run 039 506.6 ps and 203.1 ps.
+47.7 ps off). The figures of run 047 were 515.4 ps and 183.2 ps at SS, and
+those of run 039 506.6 ps and 203.1 ps: the tree of run 051's placement is
+shorter.
 
 Each slice has its own tree below its clock pin, 247.1 ps to its port
 registers at SS, 177.4 ps at TT and 138.6 ps at FF (sign-off of slice run
@@ -223,7 +227,7 @@ bus wire has unit wires as close neighbours. Inside the unit this coupling is
 covered by a flat timing run that fills every reserved track with a wire. It
 must pass setup and hold with their coupling counted twice for setup and
 dropped for hold, so that the buses may switch at any time and in any
-direction. On run 047 setup is still open:
+direction. On run 051 both meet:
 
 ========================  =================  =================
 flat run, tracks filled   setup at SS        hold at FF
@@ -233,22 +237,19 @@ top run 037               -54.5 ps           +2.1 ps
 top run 039               -20.7 ps           -20.4 ps
 top run 044               -31.1 ps           +1.1 ps
 top run 047               -31.8 ps           +0.1 ps
+top run 051               +5.1 ps            +3.6 ps
 slice run 020, alone      +18.1 ps           +3.4 ps
 ========================  =================  =================
 
-On run 047 the filled run misses setup on the output port prim_ready
-(-31.8 ps) and by 13.9 ps on setup-unit paths from stage 4 into
-u_setup.s5_c (-31.1 ps on run 044), and hold meets. With the tracks empty
-the setup-unit paths meet, and prim_ready misses by 22.6 ps: its gate sits
-in the north band and the reset register near the middle of the die, 478
-ps of path from the register's clock to the west-edge pin, and the flat run
-takes the port budget against the register nearest the mean clock arrival,
-which shares 14.2 ps of clock path with the launch register on run 047 and
-42.9 ps on run 044 (+15.2 ps there). The GPU should give prim_ready's
-capture the 320 ps that the interface states, counted from the mean arrival
-above; the top's own sign-off meets it. The link's inputs, which missed hold
-by 13.5 ps on run 039, meet. The step loop meets setup in all eight
-instances with the tracks filled (+39.7 ps on run 044).
+On run 051 the filled run meets setup by 5.1 ps, on the beat chain from
+drain 1 into the writer's queues, and by 5.6 ps in the setup unit; hold
+meets by 3.6 ps on the link's inputs. With the tracks empty the unit has
++13.9 ps of setup and +5.0 ps of hold. Both runs take the port budgets from
+the mean arrival over the top's own registers, the point given above; on
+run 047 they were taken from the mean over every register, the slices'
+included, and prim_ready, then a gate behind the core reset, missed by 22.6
+ps. prim_ready now comes straight from a flop beside its pin. The step loop
+meets setup in all eight instances with the tracks filled (+39.7 ps).
 
 The Liberty views are written from the extraction with the reserved tracks
 empty. In the other direction the unit's wires couple into the buses. The GPU
@@ -269,12 +270,12 @@ The drops of the two levels add along the path into a slice, so the budget is
 shared out. The top's grid takes 2%, from the M9 pins down to its cells, the
 SRAMs and the slices' pins. Each slice takes 1%, from its own M6 pins down to
 its cells. The figures are from the IR check of the sign-off on the top
-layout of run 047 and on slice run 020:
+layout of run 051 and on slice run 020:
 
 ================  =====  ================  ================
 level             share  VDD               VSS
 ================  =====  ================  ================
-top, run 047      2%     1.73% (12.1 mV)   1.71% (12.0 mV)
+top, run 051      2%     1.73% (12.1 mV)   1.71% (12.0 mV)
 slice, run 020    1%     0.24% (1.70 mV)   0.28% (1.99 mV)
 sum               3%     1.97%             1.99%
 ================  =====  ================  ================
@@ -307,13 +308,13 @@ scan_in, scan_out   partition   clock     chains  flops  polarity
 ==================  ==========  ========  ======  =====  ========
 0                   top         apb_clk   1       124    true
 1 to 38             top         core_clk  38      346    true
-39                  top         core_clk  1       322    true
+39                  top         core_clk  1       323    inverted
 40+16s to 54+16s    u_slice_s   core_clk  15      383    inverted
 55+16s              u_slice_s   core_clk  1       381    inverted
 ==================  ==========  ========  ======  =====  ========
 
 The top has 40 chains and each slice 16 (TOP_SCAN_CHAINS and
-SLICE_SCAN_CHAINS in the package), s runs from 0 to 7, and there are 62,602
+SLICE_SCAN_CHAINS in the package), s runs from 0 to 7, and there are 62,603
 scan flops in all. A slice chain gives out the complement of what was shifted
 in. The longest chain holds 383 flops, so a load takes 383 shift cycles. The
 flows stitch at most 450 flops a chain, under the specification's 500.
@@ -323,7 +324,7 @@ other scan ports against core_clk. Their budgets are under Port budgets.
 
 The figures are from the project's own chain check and scan shift simulation
 (``make scan-top`` and ``make scan-slice``) on the netlists of top runs 037,
-044 and 047 and slice run 020. Every chain shifted through with no wrong bit.
+044, 047 and 051 and slice run 020. Every chain shifted through with no wrong bit.
 
 
 Hand-off views
@@ -413,7 +414,9 @@ adder chain. On top run 044, with the counter built anew by synthesis, every
 read-back passes. In the clean build of commit 08a9bcc (top run 047, slice
 run 020) the func and shift views are read back at SS, TT and FF, and all
 twelve pass, the largest gap being 0.64 ps (lw_en[0] of the slice) and 0.63
-ps (axi_wdata[5] of the top), clock to output at SS.
+ps (axi_wdata[5] of the top), clock to output at SS. In the clean build of commit 88bcb52
+(top run 051, slice run 020) all twelve pass again, the largest gaps being
+0.64 ps (lw_en[0] of the slice) and 0.57 ps (axi_wdata[5] of the top).
 
 View files
 ----------

@@ -744,7 +744,7 @@ Cells
 -----
 
 The counts below are measured at SS on the slice's run 020 and the top's
-run 047, the layouts in use. Synthesis keeps the hierarchical names of
+run 051, the layouts in use. Synthesis keeps the hierarchical names of
 registers and clock gates, so these are counted by unit, while the
 combinational cells are flat and are counted in total only. The final layout
 adds the clock trees and the repair and hold buffers, and its counts leave out
@@ -757,10 +757,10 @@ level                             stage      cells    registers  clock   cell ar
 ================================  =========  =======  =========  ======  ============
 slice                             synthesis  20,434   6,126      28      3,269.9
 slice                             final      26,755   6,126      28      4,267.8
-top, own logic                    synthesis  52,297   13,601     95      7,877.8
-top, own logic                    final      81,141   13,601     95      11,808.9
-top, flat (eight slices and top)  synthesis  215,769  62,609     319     34,037.0
-top, flat (eight slices and top)  final      295,181  62,609     319     45,951.3
+top, own logic                    synthesis  51,153   13,602     95      7,809.8
+top, own logic                    final      79,929   13,602     95      11,589.4
+top, flat (eight slices and top)  synthesis  214,625  62,610     319     33,969.0
+top, flat (eight slices and top)  final      293,969  62,610     319     45,731.8
 ================================  =========  =======  =========  ======  ============
 
 The synthesis figures come from each level's synthesis log and cell report,
@@ -768,12 +768,12 @@ the top's own area being its total less the slices and macros that the report
 lists. The final figures are the sums of the cell classes in the flow's final
 report of each run. The flat rows add eight slices to the top.
 The combinational cells of the synthesized netlists are 14,280 in the slice
-and 38,601 in the top (the top's synthesis times its port paths 60 ps
+and 37,456 in the top (the top's synthesis times its port paths 60 ps
 tighter since run 041).
 
 Registers and clock gates by unit, counted by name in the synthesized
-netlists of runs 020 and 037 (the top's register and clock-gate counts are
-the same in run 047's netlist):
+netlists of runs 020 and 037 (the top's counts are the same in run 051's
+netlist but for u_link, which has prim_ready's register since run 048):
 
 =====================================  =========  ===========
 unit                                   registers  clock gates
@@ -788,7 +788,7 @@ top: ``u_axi``                         1,367      4
 top: ``u_regs``                        579        16
 top: ``u_bcast``                       290        1
 top: ``u_perf``                        264        0
-top: ``u_link``                        162        1
+top: ``u_link``                        163        1
 top: ``u_bridge``                      123        0
 top: ``u_apb``                         82         0
 top: ``u_flush``                       31         0
@@ -801,7 +801,7 @@ The layouts keep every register. The mean cell of the final layouts is
 the plan assumed. The locked limits plan 52,000 cells for the slice and 36,000
 for the top's own logic as the reference of the size check, which allows 1.5
 times that in synthesis. The slice's synthesis is at 0.39 times its plan and
-the top's at 1.40.
+the top's at 1.42.
 
 Area
 ----
@@ -1059,7 +1059,7 @@ routed globally (record of runs 029 to 033):
   table and AXI writer). The flow carries this outline. Its first detailed
   route left 93 violations where the north band meets the list band above
   slices 4 and 5 (run 032). The beat chain cleared that (run 037), and the
-  present layout on this outline is run 047.
+  present layout on this outline is run 051.
 - The list band's M6 straps start 0.5 um above the list macros' bottom edge,
   not at the slice row's top. The top's M5 straps begin at their lowest M6
   strap, and where one stood over a slice's list pins in a pin channel the

@@ -49,3 +49,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 045,faaborg_bin,final,-133.5,-2074.1,5.1,1002,24,,51.5,run 041's finish step with clock leaves of late launch registers to LVT or SLVT (14 leaves) where hold misses could be padded; 45 endpoints padded and 48 buffers placed up to 153 um away in the packed setup column; not kept and not signed off
 046,faaborg_bin,final,1.2,0.0,5.0,1002,24,,51.5,as run 045 but a swap may leave hold misses only at up to 10 scan inputs in all and its gain counts up to 30 ps; 17 endpoints padded up to 21.3 um away; not kept and not signed off
 047,faaborg_bin,final,8.8,0.0,5.0,1002,24,11808.9,51.5,as run 046 with the gain counted up to 20 ps; 8 leaves swapped (6 LVT and 2 SLVT); 15 endpoints padded up to 17.7 um away; sign-off +1.0 ps setup (axi_wready) and +2.8 ps hold; a clean clone of commit 08a9bcc rebuilt the same database bit for bit
+048,faaborg_bin,final,-6.8,-14.1,5.1,1053,24,,,prim_ready from a port register fixed beside its pin (+348.9 ps at placement); top from synthesis in 23 minutes; the beat chain from u_list_0.u_drain.sent_q[0] into the writer's queues ends at -6.8 ps after the threshold ECO's hold restores; sign-off +1.5 ps setup and +3.9 ps hold; flat -6.8 ps setup and -11.8 ps hold on the link's inputs against the flat mean; not kept
+049,faaborg_bin,route,,,,2044,195,,,run 048's netlist with row pieces down to 9 um beside the FIFO data macro (216 more rows); the stage-5 fan-in in one group at placement; global-route overflow 18485 (incremental) tightest at 29.6 175.6 um; detailed route at 195 markers (109 M6 shorts) after 18 minutes; stopped; not kept
+050,faaborg_bin,final,1.4,0.0,5.1,1053,24,,,run 048's routed database through the finish step whose hold restores may not take setup under zero (3 cells kept); sign-off +9.5 ps setup; flat against the top's mean +1.4 ps and +5.1 ps; filled -6.8 ps on the beat chain; not kept
+051,faaborg_bin,final,13.9,0.0,5.0,1053,24,11589.4,51.5,as run 050 with slower twins for six early capture leaves (four RVT at the writer's queues and two LVT in the setup unit); sign-off +20.3 ps setup and +3.9 ps hold; flat +13.9 ps and +5.0 ps; filled +5.1 ps and +3.6 ps

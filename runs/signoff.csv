@@ -48,16 +48,16 @@ faaborg_bin,bench_walker_lost_cycles,0
 faaborg_bin,bench_walker_stall_cycles,2
 faaborg_bin,bench_workload_end_ns,57789
 faaborg_bin,bench_workload_start_ns,459
-faaborg_bin,cell_area_um2,11808.9
+faaborg_bin,cell_area_um2,11589.4
 faaborg_bin,core_area_um2,100343
 faaborg_bin,die_area_um2,101785
 faaborg_bin,excepted_endpoints,340
 faaborg_bin,exceptions,13
-faaborg_bin,hold_slack_ns,0.002779
+faaborg_bin,hold_slack_ns,0.003874
 faaborg_bin,max_delays_ns,10.8889
 faaborg_bin,period_ns,0.8889
-faaborg_bin,power_mw,378.268
-faaborg_bin,setup_slack_ns,0.001012
-faaborg_bin,synth_cells,52297
-faaborg_bin,timed_endpoints,69828
-faaborg_bin,wire_length_um,1.02048e+06
+faaborg_bin,power_mw,378.164
+faaborg_bin,setup_slack_ns,0.020322
+faaborg_bin,synth_cells,51153
+faaborg_bin,timed_endpoints,69832
+faaborg_bin,wire_length_um,1.01956e+06
