@@ -21,9 +21,10 @@ on a clean clone of commit 88bcb52 rebuilt the slice (run 020) and the top
 gave SIGNOFF PASS on both levels with --record (26 and 28 checks) and OWN
 SIGN-OFF PASS, flat timing with the reserved M6 tracks empty and filled
 included (record runs/017_port_register_and_finish.rst). signoff/pending
-has no row. The RTL was frozen at commit 2e3ac20 and has changed since for
-five listed reasons (specification, RTL freeze and outline). Release 1.0
-(below) is the earlier layout; this state has not been run with --release.
+has no row. This is release 1.1: `signoff run --release` passes on both
+levels at commit 79245ce (28 and 30 checks, lock and record included). The
+RTL was frozen at commit 2e3ac20 and has changed since for five listed
+reasons (specification, RTL freeze and outline).
 
 ## Targets and results
 
@@ -112,7 +113,15 @@ Open:
   ps, rests on slower capture leaves.
 - Hold buffers rose to 5,680 (347 on output-port paths, 7 on run 047) with
   the shorter tree of run 051's placement; not looked into further.
-- This state has not been through `signoff run --release`.
+
+## Release 1.1
+
+Release 1.1 is the design, flow and sign-off files of commit 79245ce, with
+slice run 020 and top run 051 as the clean build of commit 88bcb52 made
+them. Both levels give SIGNOFF PASS with --release in main's checkout on
+that build, and every own check passes. Open at release: the router's 24
+markers that the sign-off does not list, review finding B7 and the
+lone-point bound. The release record is runs/018_release_1.1.rst.
 
 ## Release 1.0
 
