@@ -165,6 +165,53 @@ writes in any order. The beats of one bin leave in offset order, and the
 order between bins and slices is free.
 
 
+Latency
+=======
+
+A list entry leaves on the AXI port in the beat of its line once the line is
+full, or in the flush. For a primitive whose entry completes a line, in an
+idle unit with AWREADY and WREADY held high, the first beat that carries
+one of its entries is taken exactly 33 cycles after the link took the
+primitive. The unit is idle when the FIFO, setup, the broadcast, the slices,
+the drains and the writer hold no other work and no flush or offset-table
+clear is running. Entries of earlier primitives that wait in lines not yet
+full do not count as work.
+
+We count rising edges of core_clk from the link handshake (edge 0) to the
+edge at which the beat's W handshake takes place. The writer raises AWVALID
+and WVALID at edge 32, so the AW handshake falls on the same edge as the W
+handshake. Each stage below ends at the edge given.
+
+================================================  ======  ====
+stage                                             cycles  edge
+================================================  ======  ====
+FIFO write, in the next write slot                1       1
+FIFO read, in the next read slot                  1       2
+setup, six stages                                 6       8
+setup's packet register                           1       9
+broadcast, beats 0 and 1                          2       11
+slice input register, beat 1                      1       12
+packet buffer and start values                    1       13
+walker loads the primitive                        1       14
+classifier and its output register                2       16
+list writer's head and write register             2       18
+list macro write and line request                 1       19
+drain's block choice and read start               2       21
+reads of rows 0 and 1, beat captured              3       24
+group proposed to the writer                      1       25
+writer's proposal register and grant              2       27
+offset read and offset write                      2       29
+beat fetch and beat queue                         2       31
+AW/W pair raised                                  1       32
+AW and W handshakes                               1       33
+total                                             33
+================================================  ======  ====
+
+Under load a primitive waits behind earlier ones in the FIFO, in setup, in
+the walk and at busy lines, behind other slices' grants and behind
+back-pressure from the fabric. No bound is given for that case.
+
+
 APB slave
 =========
 

@@ -304,6 +304,17 @@ new offsets are written back before the next grant reads. AW and W go out as
 pairs. The epoch bit in AWID, the count of outstanding writes and the fabric
 reset are described in the interface document.
 
+Latency
+-------
+
+In an idle unit every stage takes a fixed number of cycles. The FIFO writes
+an accepted word in the next cycle and reads it in the read slot after that,
+each setup stage and the packet register take one cycle, and each slice
+registers beat 1 at its input before the walk starts. The interface
+document counts the stages one by one under *Latency*, from the link
+handshake to the list macro write and to the AXI beat, and gives the total
+as the figure a user may rely on.
+
 Perf pulses and figures
 -----------------------
 

@@ -245,6 +245,15 @@ module faaborg_bin_tb;
     if (log_handshakes && prim_valid && prim_ready)
       handshake_time[int'(prim_data[153:126])] = $realtime;
 
+  // BEAT HANDSHAKE TIMES
+  realtime beat_time [int];   // per primitive ID, the first W handshake that carries one of its entries
+
+  always @(posedge core_clk)
+    if (log_handshakes && axi_wvalid && axi_wready)
+      for (int k = 0; k < 4; k++)
+        if (axi_wdata[32 * k + 30 +: 2] != 2'b00 && !beat_time.exists(int'(axi_wdata[32 * k +: 28])))
+          beat_time[int'(axi_wdata[32 * k +: 28])] = $realtime;
+
   // RESET DRIVERS
   // Asserts for ns nanoseconds, starting from the current time.
   task automatic pulse_resets(input bit core, input bit apb, input bit fabric, input real ns);

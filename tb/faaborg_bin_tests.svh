@@ -121,26 +121,35 @@
   endtask
 
   // LONE POINTS
-  // One point at a time on an idle unit, each on all four bins of one block of one slice, so its
-  // block meets an empty list writer. No line fills. The first entry of each point must be
-  // written at most LONE_POINT_CYCLES after the link took it, the present design's figure.
-  localparam int LONE_POINT_CYCLES = 19;
+  // One point at a time on an idle unit with AXI always ready, each on all four bins of one block of
+  // one slice. Three points sent to the block beforehand leave each of its lines one entry short, so
+  // the lone point meets an empty list writer, completes all four lines and leaves in one group of
+  // beats. Both its first list macro write and its first W handshake must come exactly at the
+  // specified cycle after the link took it.
+  localparam int LONE_POINT_WRITE_CYCLES = 19;   // faaborg-bin interface, Latency (list macro write)
+  localparam int LONE_POINT_CYCLES       = 33;   // faaborg-bin interface, Latency
 
   task automatic workload_lone_points(inout int id);
-    int first_id, latency, longest;
-    realtime written;
+    int lone_id [$];
+    int written, taken, longest_written, longest_taken;
     configure(SCISSOR_RESET, 10, 40'h00_0B00_0000);
+    axi_defaults();
     clear_counters();
     clear_status();
     start_pass();
     fakeregfile_64x64_events::first_write.delete();
     handshake_time.delete();
+    beat_time.delete();
     fakeregfile_64x64_events::log_writes = 1;
     log_handshakes = 1;
-    first_id = id;
     for (int n = 0; n < 16; n++) begin
       wait_link_idle();
       wait_core(100);
+      repeat (3)
+        send(block_point(n % 8, 5 * n % 32, id++));
+      wait_link_idle();
+      wait_core(100);
+      lone_id.push_back(id);
       send(block_point(n % 8, 5 * n % 32, id++));
     end
     wait_link_idle();
@@ -148,21 +157,31 @@
     fakeregfile_64x64_events::log_writes = 0;
     log_handshakes = 0;
 
-    longest = 0;
-    for (int i = first_id; i < id; i++) begin
-      if (!handshake_time.exists(i) || !fakeregfile_64x64_events::first_write.exists(i)) begin
-        fail($sformatf("lone point %0d: no handshake or no entry written", i));
+    longest_written = 0;
+    longest_taken   = 0;
+    foreach (lone_id[i]) begin
+      int point;
+      point = lone_id[i];
+      if (!handshake_time.exists(point) || !fakeregfile_64x64_events::first_write.exists(point) ||
+          !beat_time.exists(point)) begin
+        fail($sformatf("lone point %0d: no handshake, no entry written or no beat taken", point));
         continue;
       end
-      written = fakeregfile_64x64_events::first_write[i];
-      latency = int'((written - handshake_time[i]) / core_period_ns);
-      if (latency > longest)
-        longest = latency;
-      if (latency > LONE_POINT_CYCLES)
-        fail($sformatf("lone point %0d: first entry written %0d cycles after the link took it, at most %0d",
-                       i, latency, LONE_POINT_CYCLES));
+      written = int'((fakeregfile_64x64_events::first_write[point] - handshake_time[point]) / core_period_ns);
+      taken   = int'((beat_time[point] - handshake_time[point]) / core_period_ns);
+      if (written > longest_written)
+        longest_written = written;
+      if (taken > longest_taken)
+        longest_taken = taken;
+      if (written != LONE_POINT_WRITE_CYCLES)
+        fail($sformatf("lone point %0d: first entry written %0d cycles after the link took it, expected exactly %0d",
+                       point, written, LONE_POINT_WRITE_CYCLES));
+      if (taken != LONE_POINT_CYCLES)
+        fail($sformatf("lone point %0d: first beat taken %0d cycles after the link took it, expected exactly %0d",
+                       point, taken, LONE_POINT_CYCLES));
     end
-    $display("FIGURE lone_point_cycles %0d", longest);
+    $display("FIGURE lone_point_write_cycles %0d", longest_written);
+    $display("FIGURE lone_point_cycles %0d", longest_taken);
     finish_pass("lone points");
   endtask
 
