@@ -63,14 +63,29 @@ proc m6_clear {y x1 x2 boxes spacing} {
   return 1
 }
 
-proc m6_column_cuts {swire via x1 x2 y straps offsets} {
+# A cut goes only where its enclosure on the strap's layer lies within the
+# strap. A cut on a strap's end leaves the enclosure beyond it, and the strap
+# is then no longer a rectangle, which M5 and M7 forbid.
+proc via_enclosure {via layer} {
+  foreach box [$via getBoxes] {
+    set box_layer [$box getTechLayer]
+    if {$box_layer ne "NULL" && [$box_layer getName] eq $layer} {
+      return [list [expr {-[$box xMin]}] [$box xMax] [expr {-[$box yMin]}] [$box yMax]]
+    }
+  }
+  error "M6 columns: $layer has no enclosure in [$via getName]"
+}
+
+proc m6_column_cuts {swire via layer x1 x2 y straps offsets} {
+  lassign [via_enclosure $via $layer] left right below above
   set count 0
   foreach strap $straps {
     lassign $strap sx1 sx2 sy1 sy2
-    if {$y < $sy1 || $y > $sy2} continue
+    if {$y - $below < $sy1 || $y + $above > $sy2} continue
     set x [expr {($sx1 + $sx2) / 2}]
     foreach dx $offsets {
       if {$x + $dx < $x1 + 100 || $x + $dx > $x2 - 100} continue
+      if {$x + $dx - $left < $sx1 || $x + $dx + $right > $sx2} continue
       odb::dbSBox_create $swire $via [expr {$x + $dx}] $y STRIPE
       incr count
     }
@@ -105,8 +120,8 @@ foreach y $grid_y {
           if {![m6_clear $track $x1 $x2 $m6_boxes $spacing]} continue
           odb::dbSBox_create $swire $m6 $x1 [expr {$track - $half}] $x2 [expr {$track + $half}] STRIPE
           incr drawn
-          incr cuts [m6_column_cuts $swire $via56 $x1 $x2 $track [dict get $straps $name M5] $cut_offsets]
-          incr cuts [m6_column_cuts $swire $via67 $x1 $x2 $track [dict get $straps $name M7] $cut_offsets]
+          incr cuts [m6_column_cuts $swire $via56 M5 $x1 $x2 $track [dict get $straps $name M5] $cut_offsets]
+          incr cuts [m6_column_cuts $swire $via67 M7 $x1 $x2 $track [dict get $straps $name M7] $cut_offsets]
         }
       }
     }
