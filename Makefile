@@ -110,6 +110,7 @@ picture-slice:
 include flow/faaborg_bin/top.mk
 
 include tools/own.mk
+include flow/faaborg_bin/filled.mk
 
 include scripts/ci.mk
 include flow/views.mk
@@ -126,7 +127,8 @@ proof-port-ready:
 
 # Both levels from their sources to GDS, then the sign-off command on each
 # level, slice first, with --record so that runs/signoff.csv takes the clean
-# build's figures, and the own checks. Every part runs, and the target fails
+# build's figures, its layout checks on the copy with the reserved M6 tracks
+# filled, and the own checks. Every part runs, and the target fails
 # if any part failed. It takes hours and runs outside CI.
 .PHONY: signoff
 signoff:
@@ -137,5 +139,6 @@ signoff:
 	$(MAKE) views || status=1; \
 	signoff run signoff/bin_slice.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/faaborg_bin.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) signoff-filled || status=1; \
 	$(MAKE) own-signoff || status=1; \
 	exit $$status

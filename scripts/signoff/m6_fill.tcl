@@ -63,8 +63,14 @@ foreach y $tracks {
 puts [format "M6 fill: %d wires of %.2f um at y %.3f to %.3f um" $number \
   [expr {double($x2 - $x1) / $units}] [expr {double([lindex $tracks 0]) / $units}] [expr {double([lindex $tracks end]) / $units}]]
 
+# The DEF is written ahead of extraction, which drops the router's patches.
+write_def $::env(DEF_OUT)
+
 # EXTRACTION
+# Without RULES only the filled layout is written, for the filled stream.
+if {$::env(RULES) eq ""} {
+  exit 0
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RULES)
 write_spef $::env(SPEF)
-write_def $::env(DEF_OUT)
