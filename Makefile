@@ -114,6 +114,7 @@ include flow/faaborg_bin/filled.mk
 
 include scripts/ci.mk
 include flow/views.mk
+include scripts/trial_route.mk
 
 # SIGN-OFF
 # PORT REGISTER PROOF

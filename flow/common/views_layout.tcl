@@ -45,14 +45,26 @@ set half [expr {[$m6 getWidth] / 2}]
 set tracks [$grid getGridY]
 set gap [expr {[lindex $tracks 1] - [lindex $tracks 0] - $half}]
 
-set rects {}
+# The strips between openings stand for the unit's minimum-width wires on the
+# two tracks between reserved ones. Drawn as one 96 nm shape they would count
+# as wide metal, and a router would then keep 72 nm from them (the spacing
+# table of M6) where the real wires need 32 nm. They are therefore given
+# DESIGNRULEWIDTH of the minimum width, as is the 72 nm edge of each end
+# block beside an opening. The rest of the end blocks stays plain.
+set wide_spacing [expr {round(0.072 * $units)}]
+set strips {}
+set blocks {}
 set bottom [$die yMin]
 set opened 0
 set index 0
 foreach y $tracks {
   if {$index % 3 == 0 && $y - $half >= $y1 && $y + $half <= $y2} {
     if {$y - $gap > $bottom} {
-      lappend rects [list [$die xMin] $bottom [$die xMax] [expr {$y - $gap}]]
+      if {$opened == 0 && $y - $gap - $wide_spacing > $bottom} {
+        lappend blocks [list [$die xMin] $bottom [$die xMax] [expr {$y - $gap - $wide_spacing}]]
+        set bottom [expr {$y - $gap - $wide_spacing}]
+      }
+      lappend strips [list [$die xMin] $bottom [$die xMax] [expr {$y - $gap}]]
     }
     set bottom [expr {$y + $gap}]
     incr opened
@@ -60,11 +72,22 @@ foreach y $tracks {
   incr index
 }
 if {$bottom < [$die yMax]} {
-  lappend rects [list [$die xMin] $bottom [$die xMax] [$die yMax]]
+  set edge [expr {min($bottom + $wide_spacing, [$die yMax])}]
+  lappend strips [list [$die xMin] $bottom [$die xMax] $edge]
+  if {$edge < [$die yMax]} {
+    lappend blocks [list [$die xMin] $edge [$die xMax] [$die yMax]]
+  }
 }
 
-set m6_obs "    LAYER M6 ;\n"
-foreach rect $rects {
+set m6_obs ""
+if {[llength $blocks]} {
+  append m6_obs "    LAYER M6 ;\n"
+  foreach rect $blocks {
+    append m6_obs "     RECT [join [lmap value $rect { expr {double($value) / $units} }]] ;\n"
+  }
+}
+append m6_obs "    LAYER M6 DESIGNRULEWIDTH [expr {double([$m6 getWidth]) / $units}] ;\n"
+foreach rect $strips {
   append m6_obs "     RECT [join [lmap value $rect { expr {double($value) / $units} }]] ;\n"
 }
 set file [open $views/$name.raw.lef]
