@@ -20,7 +20,7 @@ TOP_PLACED    ?= $(TOP_BUILD)/placed.def
 SLEW_SDC_DIR   ?= constraints
 STEP_LOOP      := u_walker.value_q* u_walker.row_value_q*
 M6_RESERVE_TOP := $(shell sed -n 's/^export M6_RESERVE_AREA *= *//p' flow/faaborg_bin/config.mk)
-OWN_CHECKS     := scan-slice scan-top flat-timing-slice flat-timing slvt-mix clock-slew channels lost-cycles
+OWN_CHECKS     := scan-slice scan-top flat-timing-slice flat-timing slvt-mix clock-slew channels lost-cycles trial-route
 
 .PHONY: own-signoff $(OWN_CHECKS) clock-slew-slice clock-slew-top
 
