@@ -2,7 +2,7 @@ include = "signoff/faaborg_bin.limits.toml"
 design = "design.json"
 
 [vars]
-slice_views = "build/bin_slice/abstract"
+slice_handoff = "build/bin_slice/views"
 
 # FILLED COPY
 # The final layout with a wire on every reserved M6 track, for the layout
@@ -21,12 +21,14 @@ name = "shift"
 sdc = ["constraints/faaborg_bin_shift.sdc"]
 
 # HARDENED SLICE
-# Views written by the slice flow from its own layout.
+# The slice's hand-off abstract, whose M6 obstruction is open on the reserved
+# tracks as the top's is. The top's flow read an abstract closed on all of M6,
+# which the bus wires would cross.
 [[macro]]
 name = "bin_slice"
-lef = "$slice_views/bin_slice.lef"
+lef = "$slice_handoff/bin_slice.lef"
 gds = "build/bin_slice/orfs/results/asap7/bin_slice/base/6_final.gds"
-lib = { slow = "$slice_views/bin_slice_slow.lib", typical = "$slice_views/bin_slice_typical.lib", fast = "$slice_views/bin_slice_fast.lib" }
+lib = { slow = "$slice_handoff/bin_slice_func_ss.lib", typical = "$slice_handoff/bin_slice_func_tt.lib", fast = "$slice_handoff/bin_slice_func_ff.lib" }
 
 # SRAMS
 # The kit's fakeregfile model has other ports than its LEF, so every macro is
