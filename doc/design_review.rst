@@ -393,16 +393,25 @@ counters.
      - No signed-off check shows that a wire can sit on the reserved M6
        tracks: the filled copy is used only for timing.
      - moderate
-     - Open. The filled copy is timed (flat timing with the tracks
-       filled), and the abstract leaves the tracks open, but no DRC is run
-       on the filled copy and no trial route over the macro is made.
-     - open
+     - Fixed. A copy of the final layout with a wire on every reserved
+       track now goes through the sign-off's DRC, LVS and routing checks,
+       and the hand-off LEF gets a trial route of one net a track. The
+       trial first found the LEF's M6 strips between openings taken as
+       wide metal (1,620 spacing markers); they are now written at the
+       minimum design-rule width. The routing check found that the filled
+       copy needs the slice's hand-off abstract, as the top flow's is
+       closed on M6.
+     - ``make signoff-filled`` and ``make trial-route`` on top run 052
+       (release 1.2)
    * - B8
      - The pin map's counts differ from the pin table, and slice origins
        must also lie on the 0.432 um grid in x to keep the M5 pins on the
        top's tracks.
      - minor
      - The slice origins are 30.24 um plus multiples of 48.384 um, all on
-       the 0.432 um grid. The pin map's counts are open in the
-       specification with A11.
-     - open (counts)
+       the 0.432 um grid. The specification's pin table now gives 793 top
+       pins (162 west, 208 east, 423 north) and 525 slice pins (274 south,
+       251 north), which the hand-off LEFs match in count by edge and
+       layer.
+     - hand-off LEFs of top run 052 and slice run 020; the floorplan
+       check's pin sides in CI

@@ -13,8 +13,8 @@ clocks and resets in the specification (*faaborg-bin specification*).
 The macro
 =========
 
-- Outline: 436.32 x 233.28 um (101,785 um2), as the hand-off LEF of run 037
-  gives it.
+- Outline: 436.32 x 233.28 um (101,785 um2), as the hand-off LEF of the
+  release build (top run 052) gives it.
 - Orientation: R0 or MY, so that the M6 reservation stays on the GPU's M6
   tracks. The y origin must be a multiple of 8.64 um, which lies on both the
   0.27 um row grid and the 0.064 um M6 grid.
@@ -65,8 +65,9 @@ Clock pins
 The port budgets count from the macro's mean clock arrival over its own
 registers (the top's; the slices' registers sit behind their clock pins), and
 the SDC view gives them against a reference register at that mean
-(``u_list_6.u_drain.g_slot[3].row1_q[24]`` for core_clk and
-``u_apb.cmd_wdata[23]`` for apb_clk on run 051, where run 047 had
+(``u_axi.g_queue[2].address_q[20]`` for core_clk and
+``u_apb.cmd_wdata[23]`` for apb_clk on run 052, where run 051 had
+``u_list_6.u_drain.g_slot[3].row1_q[24]`` for core_clk and run 047
 ``u_axi.awaddr_q[10]`` and ``u_bridge.cmd_rdata[8]``). The register nearest
 the mean changes with any change to the tree, and with it the common clock
 path that a port path shares with it. The project's flat timing run takes
@@ -77,8 +78,9 @@ should see their clock edge when the macro's registers do, so the GPU's tree
 reaches the macro's clock pin earlier by this delay.
 
 The figures are from the clocks check of the sign-off, and the Liberty
-columns from the func views, of the clean build of commit 88bcb52, whose top
-layout is run 051. Shift mode gave the same figures. The last two columns are the
+columns from the func views, of the release 1.2 build (the clean build of
+commit 031f271), whose top layout is run 052. Run 051 gave the same figures,
+and so did shift mode. The last two columns are the
 min_clock_tree_path and max_clock_tree_path arcs of the func Liberty views of
 the same build, at 20 ps input transition, taking the earlier and the later of
 rise and fall. They give the earliest and latest arrival at any clock pin
@@ -102,8 +104,8 @@ the FF figures. The mean arrivals are the sign-off's, with its 5% late derate
 on the clock paths. Sign-off counts 397 port registers on core_clk and 83 on
 apb_clk, all within its limit of 44.4 ps from the mean (on run 039 one lay
 47.7 ps off). The figures of run 047 were 515.4 ps and 183.2 ps at SS, and
-those of run 039 506.6 ps and 203.1 ps: the tree of run 051's placement is
-shorter.
+those of run 039 506.6 ps and 203.1 ps: the tree of the placement of runs
+051 and 052 is shorter.
 
 Each slice has its own tree below its clock pin, 247.1 ps to its port
 registers at SS, 177.4 ps at TT and 138.6 ps at FF (sign-off of slice run
@@ -214,20 +216,45 @@ Every third M6 track over the slice row, across the whole width of the macro,
 is left free for the shader cores' return buses. These are the tracks whose
 index on the platform's M6 grid (offset 0.016 um, pitch 0.064 um, from the
 macro origin) is divisible by 3. The LEF obstruction on M6 is open on exactly
-these tracks over the slice row's height. The hand-off LEF of run 037 has
-810 such openings, and its read-back found them on the reserved tracks.
+these tracks over the slice row's height. The hand-off LEF of the release
+build (top run 052) has 810 such openings, and its read-back found them on
+the reserved tracks.
 
 The return buses must:
 
-- use minimum-width M6 wires on the reserved tracks only;
+- use minimum-width M6 wires (32 nm), centred on the reserved tracks, and
+  no other M6 track over the macro;
 - place no via to M5 or M7 inside the macro outline.
+
+Each opening is 96 nm high, so a bus wire lies 32 nm from the unit's wires
+on the tracks above and below, which is the spacing that M6 allows between
+minimum-width wires. Those wires are drawn in the LEF as one obstruction
+strip between each pair of openings, written with DESIGNRULEWIDTH 0.032 so
+that a router keeps 32 nm from it and not the 72 nm of wide metal. The 72 nm
+of the end blocks next to the first and last opening are written in the same
+way. A router that ignores DESIGNRULEWIDTH will take the strips as wide metal
+and report spacing faults on every bus wire.
+
+Two runs show that the reservation holds, both on the release build:
+
+- A trial route (``make trial-route``) places the hand-off LEF in a test die
+  5.12 um larger on each side and routes one net on each reserved track, from
+  the west edge to the east, on M6 alone. All 810 nets routed on their own
+  tracks, with no marker and no via. A copy of the LEF with the middle track
+  closed fails on that track.
+- A copy of the final layout with a minimum-width wire on every reserved
+  track, across the die, passed the sign-off's DRC, LVS and routing checks
+  (``make signoff-filled``). LVS found no short between a bus wire and the
+  unit's metal, and the routing check found no short or spacing fault
+  against the top's own wiring or the slices' hand-off abstracts. The DRC
+  reads a sample of 212 windows of 10 um, 73 of them over the slice row.
 
 The unit's own M6 wires run on the two tracks between reserved ones, so every
 bus wire has unit wires as close neighbours. Inside the unit this coupling is
 covered by a flat timing run that fills every reserved track with a wire. It
 must pass setup and hold with their coupling counted twice for setup and
 dropped for hold, so that the buses may switch at any time and in any
-direction. On run 051 both meet:
+direction. On run 052 both meet:
 
 ========================  =================  =================
 flat run, tracks filled   setup at SS        hold at FF
@@ -238,18 +265,20 @@ top run 039               -20.7 ps           -20.4 ps
 top run 044               -31.1 ps           +1.1 ps
 top run 047               -31.8 ps           +0.1 ps
 top run 051               +5.1 ps            +3.6 ps
+top run 052               +5.0 ps            +4.1 ps
 slice run 020, alone      +18.1 ps           +3.4 ps
 ========================  =================  =================
 
-On run 051 the filled run meets setup by 5.1 ps, on the beat chain from
-drain 1 into the writer's queues, and by 5.6 ps in the setup unit; hold
-meets by 3.6 ps on the link's inputs. With the tracks empty the unit has
-+13.9 ps of setup and +5.0 ps of hold. Both runs take the port budgets from
-the mean arrival over the top's own registers, the point given above; on
-run 047 they were taken from the mean over every register, the slices'
-included, and prim_ready, then a gate behind the core reset, missed by 22.6
-ps. prim_ready now comes straight from a flop beside its pin. The step loop
-meets setup in all eight instances with the tracks filled (+39.7 ps).
+On run 052 the filled run meets setup by 5.0 ps, on the beat chain from
+drain 1 into the writer's queues, and hold by 4.1 ps in the setup unit (stage
+2 into stage 5). With the tracks empty the unit has +13.8 ps of setup and
++5.0 ps of hold. Both runs take the port budgets from the mean arrival over
+the top's own registers, the point given above, and with the tracks empty
+the flat run picks the same reference registers as the SDC view at SS. On
+run 047 the budgets were taken from the mean over every register, the
+slices' included, and prim_ready, then a gate behind the core reset, missed
+by 22.6 ps. prim_ready now comes straight from a flop beside its pin. The
+step loop meets setup in all eight instances with the tracks filled (+39.7 ps).
 
 The Liberty views are written from the extraction with the reserved tracks
 empty. In the other direction the unit's wires couple into the buses. The GPU
@@ -270,12 +299,12 @@ The drops of the two levels add along the path into a slice, so the budget is
 shared out. The top's grid takes 2%, from the M9 pins down to its cells, the
 SRAMs and the slices' pins. Each slice takes 1%, from its own M6 pins down to
 its cells. The figures are from the IR check of the sign-off on the top
-layout of run 051 and on slice run 020:
+layout of run 052 and on slice run 020:
 
 ================  =====  ================  ================
 level             share  VDD               VSS
 ================  =====  ================  ================
-top, run 051      2%     1.73% (12.1 mV)   1.71% (12.0 mV)
+top, run 052      2%     1.73% (12.1 mV)   1.71% (12.0 mV)
 slice, run 020    1%     0.24% (1.70 mV)   0.28% (1.99 mV)
 sum               3%     1.97%             1.99%
 ================  =====  ================  ================
@@ -287,11 +316,38 @@ row. The slice's is a clock leaf buffer in its north-east
 corner.
 
 Both analyses are static, at TT (0.70 V), with the activity of the sustained
-workload. The top draws 379.5 mW and counts each slice as 1.83 mW. Each SRAM
-counts at the power of its model plus 4 mW, 10.2 mW for a list macro and
-7.2 mW for each of the three others. That is more than the 4 mW per SRAM that
-the target counts, but it rests on the kit's abstract SRAM models, so these
-figures are estimates.
+workload. The top draws 378.1 mW on run 052. Each SRAM counts at the power of
+its model plus the specification's 4 mW, and each slice at the figure of its
+own sign-off run on slice run 020.
+
+
+Power
+=====
+
+The sign-off's power report of top run 052 gives the unit's power at the
+sustained workload, at TT (0.70 V, 25 C), by part:
+
+=============================  =====  ========  =========  =======  ======  =====
+part                           count  internal  switching  leakage  added   total
+=============================  =====  ========  =========  =======  ======  =====
+list SRAMs (64x64)             32     193.7     0.0        4.1      128.0   325.8
+FIFO and offset SRAMs          3      9.1       0.0        0.4      12.0    21.5
+slices                         8      10.0      4.0        0.3              14.2
+top cells, clock network                                                    6.6
+top cells, registers                                                        7.0
+top cells, logic                                                            2.9
+top cells, all                 79968  10.7      5.5        0.3              16.5
+unit                                                                        378.1
+=============================  =====  ========  =========  =======  ======  =====
+
+All figures are in mW. The SRAM rows are estimates. The kit's SRAMs are
+abstract models with a typical view only, whose power tables do not come
+from a characterised layout, so each macro also counts at the 4 mW that the
+specification allows it (the added column). The slices count at their own
+run's figure, 1.78 mW each (1.25 internal, 0.50 switching, 0.04 leakage),
+from the power report of the slice's own sign-off. The report splits the
+top's own cells into the clock network, the registers and the logic, each as
+a total only.
 
 
 Scan
@@ -324,7 +380,7 @@ other scan ports against core_clk. Their budgets are under Port budgets.
 
 The figures are from the project's own chain check and scan shift simulation
 (``make scan-top`` and ``make scan-slice``) on the netlists of top runs 037,
-044, 047 and 051 and slice run 020. Every chain shifted through with no wrong bit.
+044, 047, 051 and 052 and slice run 020. Every chain shifted through with no wrong bit.
 
 
 Hand-off views
@@ -372,9 +428,10 @@ into ``readback/`` below each of them.
   the integrator puts in the real memories.
 - The LEF is the router's abstract of the final layout. Every used layer is
   closed, except that M6 is open on each reserved track over the slice row
-  (810 tracks on run 037, between y = 17.28 and 172.8 um at the top).
-  An opening is 0.096 um high, the gap between the unit's wires on the
-  neighbouring tracks.
+  (810 tracks, between y = 17.28 and 172.8 um at the top, and over the
+  whole height of the slice). An opening is 0.096 um high, the gap between
+  the unit's wires on the neighbouring tracks, and the M6 strips between
+  openings carry DESIGNRULEWIDTH 0.032 (see M6 reservation).
 - Each Liberty view is written in a session with one corner loaded, from the
   mode's constraints without driving cells. The top's views time the slices by
   the slice views of the same mode and corner.
@@ -416,7 +473,9 @@ run 020) the func and shift views are read back at SS, TT and FF, and all
 twelve pass, the largest gap being 0.64 ps (lw_en[0] of the slice) and 0.63
 ps (axi_wdata[5] of the top), clock to output at SS. In the clean build of commit 88bcb52
 (top run 051, slice run 020) all twelve pass again, the largest gaps being
-0.64 ps (lw_en[0] of the slice) and 0.57 ps (axi_wdata[5] of the top).
+0.64 ps (lw_en[0] of the slice) and 0.57 ps (axi_wdata[5] of the top). The
+release 1.2 build (top run 052, slice run 020) passes every read-back, and
+its LEF views carry the M6 strips at DESIGNRULEWIDTH.
 
 View files
 ----------

@@ -755,7 +755,7 @@ Cells
 -----
 
 The counts below are measured at SS on the slice's run 020 and the top's
-run 051, the layouts in use. Synthesis keeps the hierarchical names of
+run 052, the layouts in use. Synthesis keeps the hierarchical names of
 registers and clock gates, so these are counted by unit, while the
 combinational cells are flat and are counted in total only. The final layout
 adds the clock trees and the repair and hold buffers, and its counts leave out
@@ -769,9 +769,9 @@ level                             stage      cells    registers  clock   cell ar
 slice                             synthesis  20,434   6,126      28      3,269.9
 slice                             final      26,755   6,126      28      4,267.8
 top, own logic                    synthesis  51,153   13,602     95      7,809.8
-top, own logic                    final      79,929   13,602     95      11,589.4
+top, own logic                    final      79,968   13,602     95      11,591.0
 top, flat (eight slices and top)  synthesis  214,625  62,610     319     33,969.0
-top, flat (eight slices and top)  final      293,969  62,610     319     45,731.8
+top, flat (eight slices and top)  final      294,008  62,610     319     45,733.5
 ================================  =========  =======  =========  ======  ============
 
 The synthesis figures come from each level's synthesis log and cell report,
@@ -783,7 +783,7 @@ and 37,456 in the top (the top's synthesis times its port paths 60 ps
 tighter since run 041).
 
 Registers and clock gates by unit, counted by name in the synthesized
-netlists of runs 020 and 037 (the top's counts are the same in run 051's
+netlists of runs 020 and 037 (the top's counts are the same in run 052's
 netlist but for u_link, which has prim_ready's register since run 048):
 
 =====================================  =========  ===========
@@ -1070,7 +1070,7 @@ routed globally (record of runs 029 to 033):
   table and AXI writer). The flow carries this outline. Its first detailed
   route left 93 violations where the north band meets the list band above
   slices 4 and 5 (run 032). The beat chain cleared that (run 037), and the
-  present layout on this outline is run 051.
+  present layout on this outline is run 052.
 - The list band's M6 straps start 0.5 um above the list macros' bottom edge,
   not at the slice row's top. The top's M5 straps begin at their lowest M6
   strap, and where one stood over a slice's list pins in a pin channel the
