@@ -53,3 +53,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 049,faaborg_bin,route,,,,2044,195,,,run 048's netlist with row pieces down to 9 um beside the FIFO data macro (216 more rows); the stage-5 fan-in in one group at placement; global-route overflow 18485 (incremental) tightest at 29.6 175.6 um; detailed route at 195 markers (109 M6 shorts) after 18 minutes; stopped; not kept
 050,faaborg_bin,final,1.4,0.0,5.1,1053,24,,,run 048's routed database through the finish step whose hold restores may not take setup under zero (3 cells kept); sign-off +9.5 ps setup; flat against the top's mean +1.4 ps and +5.1 ps; filled -6.8 ps on the beat chain; not kept
 051,faaborg_bin,final,13.9,0.0,5.0,1053,24,11589.4,51.5,as run 050 with slower twins for six early capture leaves (four RVT at the writer's queues and two LVT in the setup unit); sign-off +20.3 ps setup and +3.9 ps hold; flat +13.9 ps and +5.0 ps; filled +5.1 ps and +3.6 ps
+052,faaborg_bin,final,13.8,0.0,5.0,1053,0,11591.0,51.5,run 051's flow with no supply-column cut whose enclosure leaves its strap (10680 cuts for 10704); the router's 24 rect-only VSS M5 markers gone; built by make signoff on a clean clone; sign-off +20.5 ps setup and +3.9 ps hold; flat +13.8 ps and +5.0 ps; filled +5.0 ps and +4.1 ps; filled copy passes the sign-off's drc, lvs and routing; release 1.2
