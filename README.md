@@ -8,53 +8,58 @@ memory over AXI4. It is hardened on ASAP7 at 1.125 GHz as one top,
 `faaborg_bin`, with eight instances of a hardened slice, `bin_slice`, and
 35 SRAM macros, and is handed to chip integration as a hard macro.
 
-![Floorplan of the top, run 051](doc/images/faaborg_bin_floorplan.png)
+![Floorplan of the top, run 052](doc/images/faaborg_bin_floorplan.png)
 
-The picture is the final layout of run 051 (436.32 x 233.28 um) with the
+The picture is the final layout of run 052 (436.32 x 233.28 um) with the
 wires left out: the eight slices in one row, their 32 list macros in the band
 above them, the FIFO macros at the west and the offset table at the
 south-east. The routed layout of the same run is doc/images/faaborg_bin.png.
 
 **Both levels are signed off, and every own check passes.** `make signoff`
-on a clean clone of commit 88bcb52 rebuilt the slice (run 020) and the top
-(run 051) from their sources, built and read back every hand-off view, and
-gave SIGNOFF PASS on both levels with --record (26 and 28 checks) and OWN
-SIGN-OFF PASS, flat timing with the reserved M6 tracks empty and filled
-included (record runs/017_port_register_and_finish.rst). signoff/pending
-has no row. This is release 1.1: `signoff run --release` passes on both
-levels at commit 79245ce (28 and 30 checks, lock and record included). The
-RTL was frozen at commit 2e3ac20 and has changed since for five listed
-reasons (specification, RTL freeze and outline).
+on a clean clone rebuilt the slice (run 020) and the top (run 052) from their
+sources, built and read back every hand-off view, and gave SIGNOFF PASS on
+both levels with --record (26 and 28 checks), a pass of each of the
+sign-off's DRC, LVS and routing checks on a copy of the top with every
+reserved M6 track filled (a run of those checks alone, so its verdict reads
+SIGNOFF PARTIAL), and OWN SIGN-OFF PASS, the trial route of the return buses over the
+hand-off LEF included (record runs/019_m6_reservation.rst). signoff/pending
+has no row. This is release 1.2: `signoff run --release` passes on both
+levels at commit d80ce29. The RTL was frozen at commit 2e3ac20 and
+has changed since for five listed reasons (specification, RTL freeze and
+outline).
 
 ## Targets and results
 
-Slice figures are from run 020, top figures from run 051, both from
-`make signoff` on a clean clone of commit 88bcb52; the top's database there
-equals run 051's own build byte for byte. Run 051 is run 048's routed layout
-(prim_ready from a port register of its own) through the finish step of
-commit 23d7c54.
+Slice figures are from run 020, top figures from run 052, both from
+`make signoff` on a clean clone brought to commit 031f271 (record 019). Run
+052 is run 051's flow with the supply columns' cut fix of commit 174c408; the
+slice's database equals run 020's byte for byte.
 
-| target | limit | slice (run 020) | top (run 051) |
+| target | limit | slice (run 020) | top (run 052) |
 |---|---|---|---|
-| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +35.7 ps | +20.3 ps (beat chain into u_axi.g_queue[1]); +164.6 ps at TT |
-| hold | 8 ps uncertainty | +4.4 ps | +13.1 ps SS, +7.9 ps TT, +3.9 ps FF |
+| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +35.7 ps | +20.5 ps (beat chain into u_axi.g_queue[1]); +165.1 ps at TT |
+| hold | 8 ps uncertainty | +4.4 ps | +13.1 ps SS, +8.0 ps TT, +3.9 ps FF |
 | max transition | 320 ps | passes | passes, 291 ps at worst (SS) |
 | clock slew | 60 ps | passes | passes, 29.2 ps at TT |
 | port register skew | 44.4 ps | passes | passes, 28.3 ps at worst (FF) |
 | step loop, flat, each of the eight instances | meets setup and hold | +41.7 ps setup, +8.9 ps hold alone | +41.7 ps setup, +8.9 ps hold in every instance (+39.7 ps, +8.5 ps filled) |
-| flat timing of top and slices | meets setup and hold | +27.5 ps, +3.3 ps | +13.9 ps, +5.0 ps |
-| flat timing with the reserved M6 tracks filled | meets setup and hold | +18.1 ps, +3.4 ps | +5.1 ps, +3.6 ps |
+| flat timing of top and slices | meets setup and hold | +27.5 ps, +3.3 ps | +13.8 ps, +5.0 ps |
+| flat timing with the reserved M6 tracks filled | meets setup and hold | +18.1 ps, +3.4 ps | +5.0 ps, +4.1 ps |
 | die area | 99,800 to 101,800 um2 | 7,054 um2 | 101,785 um2 |
 | starting utilization | slice 58%, top 52% flat | 58.1% | 51.5% |
 | channels between slices | at most 10 um | | 3.0 um |
 | SLVT share | at most 32% of cells | 8.4% | 22.6% of the top's own cells, 12.3% flat |
 | static IR drop | slice 1.0%, top 2.0% | passes | 1.73% VDD, 1.71% VSS |
 | scan chains | at most 450 flops (limit 500) | 16 x 381 to 383, shift passes | 168 chains of 124 to 383, shift passes |
-| router markers | none | none | 24 rect-only on VSS M5 at the offset table (open; not in the sign-off's routing check) |
-| DRC, LVS | no class beyond a stock block's | pass, pass | pass (sampled windows), pass |
+| router markers | none | none | none (the 24 rect-only markers of run 051 removed at their cause) |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass (212 sampled windows), pass |
+| M6 reservation, filled copy | DRC, LVS and routing pass | | pass, pass, pass (73 of the 212 windows over the slice row) |
+| M6 reservation, trial route over the hand-off LEF | every bus net on its own track, no marker | | 810 of 810, no marker, no via; a closed track fails |
 | walker_lost_cycles (workload, AXI always ready) | 0 | 0 | 0 (lost-cycle report) |
 | bin_tests_per_cycle (elapsed cycles, walkers fed) | at least 32 | 32.00 | 32.00 |
 | axi_beats_per_cycle | printed | 0.66 | 0.66 |
+| lone-point latency, idle unit, AXI ready | 33 cycles to the first beat (interface document) | 33 | 33 (list macro write at 19) |
+| power at the workload, TT | printed | 1.78 mW | 378.1 mW, of which 347.3 mW SRAMs (estimates) |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 100% of both sets |
 | coverage | 90% lines and branches | 100%, 100% | 99.9% lines, 99.2% branches |
 | hand-off views | built and read back | LEF, Liberty (func and shift at SS, TT, FF) and netlist pass | the same, pass |
@@ -69,50 +74,72 @@ Closed:
 
 - Specification, interface and integration notes, review table with reviews
   of the architecture changes (doc/). The specification items A9 to A11 and
-  the measured cells by unit (run 051) are in.
+  the measured cells by unit (run 052) are in. Review rows B7 and B8 are
+  closed with the runs that cover them.
 - Bit-exact model with its self-test, generated test cases, and the
   self-checking testbench. Its sign-off runs pass on the present RTL, and
   the mutation runs of both levels catch every mutant.
+- Lone-point latency: the interface document gives it stage by stage, 33
+  cycles from the link handshake to the first AXI beat in an idle unit
+  (the list macro is written at 19), and the bench checks both exactly.
+- M6 reservation: a copy of the final layout with a 32 nm wire on every one
+  of the 810 reserved tracks passes the sign-off's DRC, LVS and routing
+  checks (`make signoff-filled`), and a trial route of one net a track over
+  the hand-off LEF routes every net on its own track with no marker
+  (`make trial-route`, which also shows a closed track failing). The trial
+  found the LEF's M6 strips between openings taken as wide metal; they are
+  now written at the minimum design-rule width.
+- The router's 24 rect-only markers on VSS M5 at the offset table were real
+  shapes: supply-column cuts on the ends of the macro's straps. The column
+  script now places a cut only where its enclosure lies within the strap,
+  and run 052 routes with no marker.
 - prim_ready comes from a port register of its own since run 048, which the
   flow fixes beside its pin; `make proof-port-ready` proves it equal to the
-  earlier gated port at every edge after the first. On run 047 the port's
-  path ran 478 ps from the core reset register across the die.
-- The finish step's threshold ECO no longer gives back setup for hold
-  (run 050), and its last-violations ECO gives early capture clock leaves of
-  near-critical paths a slower twin (run 051), where the paths into and out
-  of their registers allow it. This took the beat chain from the drains into
-  the writer's queues from -6.8 ps to +5.1 ps with the M6 tracks filled.
+  earlier gated port at every edge after the first.
+- The finish step's threshold ECO gives back no setup for hold (run 050),
+  and its last-violations ECO gives early capture clock leaves of
+  near-critical paths a slower twin (run 051).
 - Flat timing takes its port budgets from the mean clock arrival at the
   top's own registers, the point that the sign-off and the hand-off SDC view
-  use; taken over the slices' registers too, it lay 35 ps earlier at FF.
-- Slice and top: SIGNOFF PASS in the clean build of commit 88bcb52 (26 and
-  28 checks, --record): routed, GDS, LVS, DRC, setup and hold at every
-  corner and mode, IR drop, slew, clock slew, port skew, equivalence, the
-  rtl check, bench, coverage and mutants.
+  use.
+- Slice and top: SIGNOFF PASS in the clean build (26 and 28 checks,
+  --record): routed, GDS, LVS, DRC, setup and hold at every corner and mode,
+  IR drop, slew, clock slew, port skew, equivalence, the rtl check, bench,
+  coverage and mutants.
 - Own checks in the same build: OWN SIGN-OFF PASS. Scan shift through all
   168 chains of the top and 16 of the slice, flat timing of both levels
   with the reserved M6 tracks empty and filled, the step loop in all eight
-  instances, SLVT share, channels and flat utilization, and the lost-cycle
-  report. The clock-pin slew check reports N/A, since no SDC limits slew on
-  clock paths; the sign-off's clocks check measures it. Excerpts are in
-  runs/017_signoff_excerpts.txt.
+  instances, SLVT share, channels and flat utilization, the lost-cycle
+  report and the trial route. The clock-pin slew check reports N/A, since
+  no SDC limits slew on clock paths; the sign-off's clocks check measures
+  it. Excerpts are in runs/019_signoff_excerpts.txt.
 - Hand-off views: LEF, the func and shift Liberty views at SS, TT and FF,
-  and the netlist all read back and pass (largest gap 0.64 ps).
+  and the netlist all read back and pass.
 
 Open:
 
-- The router's 24 rect-only markers on VSS M5 at the offset table's top
-  edge remain; the sign-off routing check does not list them.
-- Review finding B7 (no DRC on the filled M6 tracks, no trial route over
-  the macro).
-- The lone-point latency bound of the bench (19 cycles) is the present
-  design's measured figure, which the specification does not state.
 - The west column has no rows beside the FIFO data macro (y 146 to 204 um),
   so the setup unit's stage-5 logic stands on both sides of that gap; rows
-  there overflowed global routing (run 049). Its filled-track margin, +5.6
-  ps, rests on slower capture leaves.
-- Hold buffers rose to 5,680 (347 on output-port paths, 7 on run 047) with
-  the shorter tree of run 051's placement; not looked into further.
+  there overflowed global routing (run 049). Its filled-track margin rests
+  on slower capture leaves.
+- Hold buffers rose to 5,680 with run 051's placement (347 on output-port
+  paths, 7 on run 047); run 052 has the same count. Not looked into further.
+- A bare run of the router's checker in OpenROAD on run 051's final DEF
+  reported 854 markers of other types (corner spacing, end-of-line, metal
+  spacing, minimum width; none rect-only), which the sign-off's routing
+  check, leaving out its tiles' edge markers, does not list. They were not
+  looked into one by one, nor checked on run 052.
+
+## Release 1.2
+
+Release 1.2 is the design, flow and sign-off files of commit d80ce29, with
+slice run 020 and top run 052 as `make signoff` on a clean clone made them
+(records 019 and 020). Both levels give SIGNOFF PASS with --release in
+main's checkout on that build (28 and 30 checks, lock and
+record included), the copy with every reserved M6 track filled passes the
+sign-off's DRC, LVS and routing checks, and every own check passes, the
+trial route over the hand-off LEF included. Open at release: the items
+under Open above.
 
 ## Release 1.1
 
@@ -162,7 +189,8 @@ compile after the bench's clock-gate model began to count into the bench's
 package; the next commit mended its file list, and xcheck passes. A clean
 clone of commit 307aa58 (release 1.0) ran both lanes in 1,088 s with every
 step passing. A clean clone of commit 88bcb52 ran both lanes in 980 s
-with every step passing, beside the clean sign-off build. Every step runs under a time limit, later steps still
+with every step passing, beside the clean sign-off build. A clean clone of commit d80ce29 (release 1.2) ran both
+lanes in 930 s with every step passing. Every step runs under a time limit, later steps still
 run after a failure, and the run fails if any step failed. Logs go to
 build/ci/logs.
 
@@ -181,13 +209,17 @@ build/ci/logs.
 
 `make signoff` rebuilds both levels to GDS, builds and reads back the
 hand-off views (`make views`), runs the sign-off command on the slice and
-then the top, and runs the own checks (`make own-signoff`: scan
-shift through every chain, flat timing with and without the reserved M6
-tracks filled and the step loop in every instance, SLVT share, clock-pin
-slew, channels and flat utilization, and the lost-cycle report from the
-workload run). Excerpts of both sign-offs, the view read-backs and both
-loop reports from the clean build of commit 88bcb52 are in
-runs/017_signoff_excerpts.txt (those of commit 08a9bcc, release 1.0, in
+then the top, runs its DRC, LVS and routing checks on the copy of the top
+with every reserved M6 track filled (`make signoff-filled`), and runs the
+own checks (`make own-signoff`: scan shift through every chain, flat timing
+with and without the reserved M6 tracks filled and the step loop in every
+instance, SLVT share, clock-pin slew, channels and flat utilization, the
+lost-cycle report from the workload run, and the trial route of the return
+buses over the hand-off LEF, `make trial-route`). Excerpts of both
+sign-offs, the filled copy's checks, the view read-backs, both loop reports
+and the trial route from the clean build of release 1.2 are in
+runs/019_signoff_excerpts.txt (those of release 1.1 in
+runs/017_signoff_excerpts.txt, of release 1.0 in
 runs/015_signoff_excerpts.txt). `make proof-port-ready` runs the port
 register's proof (SymbiYosys) outside CI.
 
