@@ -40,7 +40,7 @@ $(SLICE_BUILD)/stamps/place: $(SLICE_BUILD)/stamps/floorplan flow/bin_slice/pins
 	rm -f $(SLICE_RESULTS)/[3-6]_*
 	touch $@
 
-$(SLICE_BUILD)/stamps/cts: $(SLICE_BUILD)/stamps/place flow/common/post_cts.tcl
+$(SLICE_BUILD)/stamps/cts: $(SLICE_BUILD)/stamps/place flow/common/post_cts.tcl flow/common/scan_restitch.tcl
 	rm -f $(SLICE_RESULTS)/[4-6]_*
 	touch $@
 

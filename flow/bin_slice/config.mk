@@ -49,6 +49,9 @@ export IO_PLACER_V                   = M5
 # CLOCK TREE AND REPAIR
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+# The chains are stitched again after the tree, leaf by leaf. Leaving a clock
+# gate's subtree costs as much as this many um of walk.
+export SCAN_GATE_PENALTY      = 20
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100

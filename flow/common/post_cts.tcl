@@ -1,3 +1,6 @@
+# SCAN ORDER
+source [file join $::env(COMMON_DIR) scan_restitch.tcl]
+
 # Port budgets follow the built tree, so the constraints are read again with
 # propagated clocks before timing repair.
 set ::clock_tree_built 1

@@ -99,6 +99,9 @@ export IO_PLACER_V                   = M5
 export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
+# The chains are stitched again after the tree, leaf by leaf. Leaving a clock
+# gate's subtree costs as much as this many um of walk.
+export SCAN_GATE_PENALTY      = 20
 export LIST_MACRO_CLOCK_LEAD  = 50
 export LIST_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
 # Sign-off's extraction read setup 25 ps worse than the flow's on run 018, and

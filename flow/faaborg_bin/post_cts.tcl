@@ -1,3 +1,8 @@
+# SCAN ORDER
+# The top's own chains take scan ports 0 to TOP_SCAN_CHAINS-1.
+set ::env(SCAN_CHAINS) $::env(TOP_SCAN_CHAINS)
+source [file join $::env(COMMON_DIR) scan_restitch.tcl]
+
 # CLOCK ARRIVALS
 # The SRAM clock pins are sinks of the register tree. The list macros come out
 # ahead of the registers that write and read them, which covers their hold.
