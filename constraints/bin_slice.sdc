@@ -33,8 +33,13 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]
 
 # broadcast beats and reset copy from the row
+# The minimum budgets are what the row delivers at FF. In flat timing of top
+# run 052 the earliest broadcast or reset bit reached a slice 65.9 ps after
+# that slice's mean clock arrival (slice 7's core_rst_n; slice 0's pkt_data at
+# 66.9 ps), and the earliest drain notice 84.7 ps after it. A budget of 0 had
+# the slice pad every input for skew that its own tree adds.
 set_input_delay {*}$core_ref -max 450 [get_ports {pkt_valid pkt_first pkt_data* core_rst_n}]
-set_input_delay {*}$core_ref -min 0 [get_ports {pkt_valid pkt_first pkt_data* core_rst_n}]
+set_input_delay {*}$core_ref -min 45 [get_ports {pkt_valid pkt_first pkt_data* core_rst_n}]
 
 # The top ties slice_id to constants, so it never switches; it gets only a token
 # launch time in place of a budget.
@@ -43,7 +48,7 @@ set_input_delay {*}$core_ref -min 0 [get_ports slice_id*]
 
 # free notices from the drain engines above
 set_input_delay {*}$core_ref -max 250 [get_ports {da_valid* da_block*}]
-set_input_delay {*}$core_ref -min 0 [get_ports {da_valid* da_block*}]
+set_input_delay {*}$core_ref -min 60 [get_ports {da_valid* da_block*}]
 
 # list writes into the macros above and drain requests
 set_output_delay {*}$core_ref -max 250 $near_outputs

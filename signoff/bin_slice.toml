@@ -36,19 +36,19 @@ load_ff = 10.0
 
 [[timing.port]]
 name = "pkt_*"
-input_ns = [0.0, 0.450]
+input_ns = [0.045, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.450]
+input_ns = [0.045, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "da_*"
-input_ns = [0.0, 0.250]
+input_ns = [0.060, 0.250]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

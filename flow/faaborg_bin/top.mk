@@ -52,7 +52,7 @@ $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/stamps/floorplan $(TOP_FLOW)/pins.tcl $(
 	rm -f $(TOP_RESULTS)/[3-6]_*
 	touch $@
 
-$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/pre_grt.tcl $(TOP_FLOW)/post_grt.tcl \
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl flow/common/scan_restitch.tcl $(TOP_FLOW)/pre_grt.tcl $(TOP_FLOW)/post_grt.tcl \
     $(TOP_FLOW)/post_route.tcl
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	touch $@
