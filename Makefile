@@ -10,7 +10,7 @@ TOP_RESULTS   := $(TOP_BUILD)/orfs/results/asap7/faaborg_bin/base
 
 STEP_LOOP_REGISTERS := u_walker.value_q*/CLK u_walker.row_value_q*/CLK
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice finish-slice abstract-slice check-slice early-slice picture-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice finish-slice abstract-slice check-slice early-slice hold-classes-slice picture-slice
 
 # SLICE SYNTHESIS
 synth-slice: $(SLICE_BUILD)/synth/bin_slice.v
@@ -101,6 +101,11 @@ check-slice:
 
 early-slice:
 	signoff run signoff/bin_slice.toml --early $(SLICE_BUILD)/placed.def
+
+hold-classes-slice:
+	mkdir -p $(SLICE_BUILD)/reports
+	DB=$(SLICE_RESULTS)/6_final.odb REPORT=$(SLICE_BUILD)/reports/hold_classes.txt $(LAYOUT_SHELL) flow/common/hold_classes.tcl
+	cat $(SLICE_BUILD)/reports/hold_classes.txt
 
 picture-slice:
 	mkdir -p doc/images

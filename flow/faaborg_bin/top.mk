@@ -114,7 +114,7 @@ hold-top:
 # HOLD BUFFERS BY CLASS
 hold-classes-top:
 	mkdir -p $(TOP_BUILD)/reports
-	DB=$(TOP_RESULTS)/6_final.odb REPORT=$(TOP_BUILD)/reports/hold_classes.txt $(LAYOUT_SHELL) $(TOP_FLOW)/hold_classes.tcl
+	DB=$(TOP_RESULTS)/6_final.odb REPORT=$(TOP_BUILD)/reports/hold_classes.txt $(LAYOUT_SHELL) flow/common/hold_classes.tcl
 	cat $(TOP_BUILD)/reports/hold_classes.txt
 
 # STATIC DROP
