@@ -16,6 +16,8 @@ TOP_SPEF      ?= $(TOP_RESULTS)/6_final.spef
 TOP_DEF       ?= $(TOP_RESULTS)/6_final.def
 SLICE_PLACED  ?= $(SLICE_BUILD)/placed.def
 TOP_PLACED    ?= $(TOP_BUILD)/placed.def
+SLICE_SCAN_DEF ?= $(SLICE_HANDOFF)/bin_slice_scan.def
+TOP_SCAN_DEF   ?= $(TOP_HANDOFF)/faaborg_bin_scan.def
 
 SLEW_SDC_DIR   ?= constraints
 STEP_LOOP      := u_walker.value_q* u_walker.row_value_q*
@@ -40,12 +42,14 @@ $(OWN_BUILD)/cells/cells.v: $(SYNTH_CELL_LIBS)
 	@TMPDIR=/tmp yosys -q -l $(basename $@).log \
 	  -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
-# $(call scan_shift,LEVEL,NETLISTS,LEFS)
+# The chain check also reads the level's scan DEF back against the netlist,
+# and at the top the slice's scan DEF for the chains through the slices.
+# $(call scan_shift,LEVEL,NETLISTS,LEFS,SCAN_DEF,PARTITION_SCAN_DEF)
 define scan_shift
 	rm -rf $(OWN_BUILD)/scan/$(1) && mkdir -p $(OWN_BUILD)/scan/$(1)
 	@status=0; \
 	OUT=$(OWN_BUILD)/scan/$(1) TOP=$(1) NETLISTS="$(2)" LEFS="$(3)" CHAIN_LIMIT=450 \
-	  PARTITIONS='u_slice_*' UNSCANNED='*sync_stage*' \
+	  PARTITIONS='u_slice_*' UNSCANNED='*sync_stage*' SCAN_DEF=$(4) PARTITION_SCAN_DEF=$(5) \
 	  $(LAYOUT_SHELL) $(OWN_SCRIPTS)/scan_chains.tcl > $(OWN_BUILD)/scan/$(1)/chains.log 2>&1 || status=1; \
 	sed -n '/^scan_in /,$$p' $(OWN_BUILD)/scan/$(1)/chains.log; \
 	test -f $(OWN_BUILD)/scan/$(1)/chains.txt || { tail -5 $(OWN_BUILD)/scan/$(1)/chains.log; exit 1; }; \
@@ -59,10 +63,10 @@ define scan_shift
 endef
 
 scan-slice: $(OWN_BUILD)/cells/cells.v
-	$(call scan_shift,bin_slice,$(SLICE_NETLIST),$(OWN_CELL_LEFS))
+	$(call scan_shift,bin_slice,$(SLICE_NETLIST),$(OWN_CELL_LEFS),$(SLICE_SCAN_DEF),)
 
 scan-top: $(OWN_BUILD)/cells/cells.v
-	$(call scan_shift,faaborg_bin,$(TOP_NETLIST) $(SLICE_NETLIST),$(OWN_TOP_LEFS))
+	$(call scan_shift,faaborg_bin,$(TOP_NETLIST) $(SLICE_NETLIST),$(OWN_TOP_LEFS),$(TOP_SCAN_DEF),$(SLICE_SCAN_DEF))
 
 # FLAT TIMING
 # $(call flat_timing,LEVEL,REPORTS,CORNER,LIBERTY,NETLISTS,SPEF,BLOCK_SPEF,LEFS,SDC)
