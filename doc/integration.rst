@@ -382,24 +382,56 @@ The figures are from the project's own chain check and scan shift simulation
 (``make scan-top`` and ``make scan-slice``) on the netlists of top runs 037,
 044, 047, 051 and 052 and slice run 020. Every chain shifted through with no wrong bit.
 
+Scan DEF
+--------
+
+Each level hands off a scan DEF (faaborg_bin_scan.def and bin_slice_scan.def).
+It is written from the level's final database, in which every chain is traced
+from its scan_in port through buffers, inverters and hold buffers to the
+scan_out port it reaches, so the file follows the layout rather than the
+stitch plan. Each chain is one fixed ORDERED list of flops with their SI and
+QN pins. Its PARTITION is the clock port of its flops (apb_clk or core_clk),
+so that a reordering tool swaps flops only between chains of one domain.
+
+The top's file lists the top's own flops only. A chain through a slice holds
+one element, the slice instance with the pins it enters and leaves on and the
+length of the slice's chain, for example
+``u_slice_0 ( IN scan_in[0] ) ( OUT scan_out[0] ) ( BITS 383 )``, and its
+PARTITION puts the instance before the slice's domain (u_slice_0/core_clk).
+The flops of that element are those of the chain in the slice's own scan DEF,
+which serves all eight instances.
+
+``make views`` writes both files, and the chain check (``make scan-slice``,
+``make scan-top``) reads them back. It fails unless every chain in the file
+equals the chain traced in the netlist, flop by flop and in order, with the
+same scan ports and no chain missing on either side. At the top, each slice
+element is replaced by the slice's chain under the instance's name, and a
+slice flop listed on its own fails, as does any statement the check does not
+read. On the final netlists of the release 1.2 build (top run 052, slice run
+020) all 168 and 16 chains equal the files, and copies with two flops swapped
+or with a chain cut short fail. Either file also reads into OpenROAD's
+database when its SCANCHAINS section is appended to the level's DEF. That
+reader stops on a chain without a PARTITION.
+
 
 Hand-off views
 ==============
 
 The Makefile builds these from one clean build of the frozen design:
 
-=======  ======================================================================
-view     contents
-=======  ======================================================================
-GDS      merged layout of the top, the eight slices, the SRAMs and the cells
-LEF      abstract with pins, M9 supply pins, and the M6 obstruction open on the
-         reserved tracks
-Liberty  one view per mode (func, shift) and corner (SS, TT, FF)
-netlist  Verilog of the top, with bin_slice as a cell, with and without
-         physical cells
-SPEF     parasitics of the top; one extraction rule set serves every corner
-SDC      func and shift modes, with the port budgets above
-=======  ======================================================================
+========  ======================================================================
+view      contents
+========  ======================================================================
+GDS       merged layout of the top, the eight slices, the SRAMs and the cells
+LEF       abstract with pins, M9 supply pins, and the M6 obstruction open on the
+          reserved tracks
+Liberty   one view per mode (func, shift) and corner (SS, TT, FF)
+netlist   Verilog of the top, with bin_slice as a cell, with and without
+          physical cells
+SPEF      parasitics of the top; one extraction rule set serves every corner
+SDC       func and shift modes, with the port budgets above
+scan DEF  chains in shift order, traced in the final layout (under Scan)
+========  ======================================================================
 
 Timing figures that rest on the SRAMs' typical-only models are estimates, and
 the top's Liberty views say so in their comment field.
@@ -446,8 +478,9 @@ Note that the Liberty checks carry the 5% derates, but its clock-to-output
 arcs do not. The integrator must apply the derates of the SDC view to the
 macro's cell delays, or the outputs read 5% optimistic.
 
-Every view is read back before ``make views`` passes, and each check exits
-non-zero on a mismatch:
+Every view but the scan DEF, which the chain check reads back (under Scan),
+is read back before ``make views`` passes, and each check exits non-zero on a
+mismatch:
 
 ========  ==================================================================
 view      read-back check
@@ -491,6 +524,7 @@ netlist    faaborg_bin_physical.v            bin_slice_physical.v
 SPEF       faaborg_bin.spef                  bin_slice.spef
 SDC        faaborg_bin_func.sdc,             bin_slice_func.sdc,
            faaborg_bin_shift.sdc             bin_slice_shift.sdc
+scan DEF   faaborg_bin_scan.def              bin_slice_scan.def
 =========  ================================  ================================
 
 MODE is func or shift, CORNER is ss (0.63 V, 100 C), tt (0.70 V, 25 C) or ff

@@ -20,9 +20,9 @@ TOP_READBACK_OUTPUTS   := prim_ready axi_wdata[5] apb_prdata[1] scan_out[5]
 # The SRAMs have a typical view only, derated by 10% at every corner.
 TOP_VIEW_COMMENT := Arcs through the SRAMs rest on their typical-only models and are estimates.
 
-SLICE_VIEW_FILES := $(addprefix $(SLICE_HANDOFF)/bin_slice,.gds .lef .v _physical.v .spef \
+SLICE_VIEW_FILES := $(addprefix $(SLICE_HANDOFF)/bin_slice,.gds .lef .v _physical.v .spef _scan.def \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib)))
-TOP_VIEW_FILES := $(addprefix $(TOP_HANDOFF)/faaborg_bin,.gds .lef .v _physical.v .spef \
+TOP_VIEW_FILES := $(addprefix $(TOP_HANDOFF)/faaborg_bin,.gds .lef .v _physical.v .spef _scan.def \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib)))
 
 .PHONY: views views-slice views-top readback-slice readback-top
@@ -57,6 +57,21 @@ $(TOP_HANDOFF)/faaborg_bin.lef $(TOP_HANDOFF)/faaborg_bin.v $(TOP_HANDOFF)/faabo
 	DB=$< VIEWS=$(TOP_HANDOFF) RCX_RULES=$(RCX_RULES) M6_RESERVE_AREA="$(M6_RESERVE_TOP)" \
 	  $(LAYOUT_SHELL) flow/common/views_layout.tcl > $(TOP_HANDOFF)/readback/layout.log 2>&1 \
 	  || (tail -20 $(TOP_HANDOFF)/readback/layout.log; exit 1)
+
+# SCAN DEF
+# The chains are traced in each final database. The top's chains through a
+# slice take the slice's own scan DEF for the scan output they leave on.
+$(SLICE_HANDOFF)/bin_slice_scan.def: $(SLICE_RESULTS)/6_final.odb flow/common/scan_def.tcl scripts/signoff/scan_def_read.tcl
+	mkdir -p $(SLICE_HANDOFF)/readback
+	DB=$< OUT=$@ $(LAYOUT_SHELL) flow/common/scan_def.tcl > $(SLICE_HANDOFF)/readback/scan_def.log 2>&1 \
+	  || (tail -5 $(SLICE_HANDOFF)/readback/scan_def.log; exit 1)
+
+$(TOP_HANDOFF)/faaborg_bin_scan.def: $(TOP_RESULTS)/6_final.odb $(SLICE_HANDOFF)/bin_slice_scan.def \
+    flow/common/scan_def.tcl scripts/signoff/scan_def_read.tcl
+	mkdir -p $(TOP_HANDOFF)/readback
+	DB=$< OUT=$@ PARTITION_SCAN_DEF=$(SLICE_HANDOFF)/bin_slice_scan.def \
+	  $(LAYOUT_SHELL) flow/common/scan_def.tcl > $(TOP_HANDOFF)/readback/scan_def.log 2>&1 \
+	  || (tail -5 $(TOP_HANDOFF)/readback/scan_def.log; exit 1)
 
 # TIMING VIEWS AND CONSTRAINTS
 # $(call timing_view,LEVEL,VIEWS,MODE,CORNER,LIBERTY,INPUTS,OUTPUTS,COMMENT)

@@ -4,7 +4,12 @@ set partitions $::env(PARTITIONS)
 set unscanned_allowed $::env(UNSCANNED)
 file mkdir $out_dir
 
-foreach path [concat $::env(LEFS) $::env(NETLISTS)] {
+source [file join [file dirname [info script]] scan_def_read.tcl]
+set scan_defs {}
+foreach name {SCAN_DEF PARTITION_SCAN_DEF} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { lappend scan_defs $::env($name) }
+}
+foreach path [concat $::env(LEFS) $::env(NETLISTS) $scan_defs] {
   if {![file exists $path]} {
     puts "SCAN CHAINS FAIL: missing input $path"
     exit 1
@@ -107,6 +112,7 @@ set scan_ins [lsort -dictionary [lmap term [$block getBTerms] {
   expr {[string match scan_in* [$term getName]] ? [$term getName] : [continue]}
 }]]
 set chains {}
+set traced [dict create]
 set problems {}
 set clocks {}
 foreach port $scan_ins {
@@ -115,6 +121,7 @@ foreach port $scan_ins {
   set parity 0
   set domains {}
   set parts {}
+  set order {}
   set end ""
   while {1} {
     lassign [follow $net] flops ports
@@ -150,10 +157,12 @@ foreach port $scan_ins {
     dict set domains $domain 1
     dict set clocks $domain 1
     dict set parts [partition_of $name] 1
+    lappend order [list $name [[$output getMTerm] getName] $domain]
     set net [$output getNet]
   }
   if {$end eq ""} continue
   lappend chains [list $port $end $length $parity [dict keys $domains] [dict keys $parts]]
+  dict set traced $port [list $end $order]
 }
 
 # REPORT
@@ -181,6 +190,127 @@ verdict [expr {![llength $off]}] chain_cover \
   "[dict size $scan_flops] scan flops, [llength $off] on no chain [lrange $off 0 4]"
 verdict [expr {![llength $unscanned]}] scan_flops \
   "$exempt exempt registers without scan ($unscanned_allowed), [llength $unscanned] others [lrange $unscanned 0 4]"
+
+# SCAN DEF
+# Every chain of the scan DEF must equal the chain traced here, flop by flop,
+# from the same scan input to the same scan output. A partition instance on a
+# chain stands for the chain of the partition's own scan DEF that enters on its
+# IN pin, with the instance's name put before each flop.
+proc is_partition_instance {name} {
+  global partitions
+  if {[string first / $name] >= 0} { return 0 }
+  foreach pattern $partitions {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+if {[info exists ::env(SCAN_DEF)] && $::env(SCAN_DEF) ne ""} {
+  set mismatches {}
+  set equal 0
+  set def_chains {}
+  set partition_chains [dict create]
+  set readable [expr {![catch {
+    set def [read_scan_def $::env(SCAN_DEF)]
+    set def_chains [dict get $def chains]
+    if {[dict get $def design] ne $::env(TOP)} {
+      lappend mismatches "the scan DEF is of [dict get $def design], not of $::env(TOP)"
+    }
+    if {[info exists ::env(PARTITION_SCAN_DEF)] && $::env(PARTITION_SCAN_DEF) ne ""} {
+      foreach chain [dict get [read_scan_def $::env(PARTITION_SCAN_DEF)] chains] {
+        dict set partition_chains [lindex [dict get $chain start] 1] $chain
+      }
+    }
+  } message]}]
+  if {!$readable} { lappend mismatches $message }
+
+  set listed [dict create]
+  foreach chain $def_chains {
+    set name [dict get $chain name]
+    lassign [dict get $chain start] start_kind port
+    lassign [dict get $chain stop] stop_kind stop
+    if {$start_kind ne "PIN" || $stop_kind ne "PIN"} {
+      lappend mismatches "$name does not start and stop at ports"
+      continue
+    }
+    if {[dict exists $listed $port]} {
+      lappend mismatches "$name and [dict get $listed $port] both start at $port"
+      continue
+    }
+    dict set listed $port $name
+    if {![dict exists $traced $port]} {
+      lappend mismatches "$name starts at $port, which has no complete chain in the netlist"
+      continue
+    }
+    lassign [dict get $traced $port] end order
+    set before [llength $mismatches]
+    if {$stop ne $end} {
+      lappend mismatches "$name stops at $stop, and the netlist's chain from $port at $end"
+    }
+
+    # Flops in order, and the clock domain that PARTITION must name
+    set expected {}
+    set domains [dict create]
+    set inside {}
+    foreach element [dict get $chain elements] {
+      lassign $element inst in out bits
+      if {![is_partition_instance $inst]} {
+        if {$in ne "SI" || $bits != 1} {
+          lappend mismatches "$name lists $inst with IN $in and BITS $bits, not a flop's SI"
+        }
+        if {[partition_of $inst] ne $::env(TOP)} { lappend inside $inst }
+        lappend expected [list $inst $out]
+        set domain [lindex $order [llength $expected]-1 2]
+        if {$domain ne ""} { dict set domains $domain 1 }
+        continue
+      }
+      if {![dict exists $partition_chains $in]} {
+        lappend mismatches "$name enters $inst on $in, and no partition scan DEF gives that chain"
+        continue
+      }
+      set inner [dict get $partition_chains $in]
+      if {[lindex [dict get $inner stop] 1] ne $out || [llength [dict get $inner elements]] != $bits} {
+        lappend mismatches "$name leaves $inst on $out after $bits flops, and the partition's chain from $in on\
+          [lindex [dict get $inner stop] 1] after [llength [dict get $inner elements]]"
+      }
+      foreach flop [dict get $inner elements] {
+        lassign $flop flop_name flop_in flop_out
+        if {$flop_in ne "SI"} {
+          lappend mismatches "the partition's chain from $in lists $flop_name with IN $flop_in, not a flop's SI"
+        }
+        lappend expected [list $inst/$flop_name $flop_out]
+      }
+      dict set domains $inst/[dict get $inner partition] 1
+    }
+    if {[llength $inside]} {
+      lappend mismatches "$name lists [llength $inside] flops inside partitions, which belong to the partitions'\
+        own scan DEFs ([lindex $inside 0] first)"
+    }
+    if {[dict keys $domains] ne [list [dict get $chain partition]]} {
+      lappend mismatches "$name has PARTITION [dict get $chain partition], and its flops are in [join [dict keys $domains] ,]"
+    }
+
+    set netlist [lmap flop $order { lrange $flop 0 1 }]
+    if {[llength $expected] != [llength $netlist]} {
+      lappend mismatches "$name lists [llength $expected] flops, and the netlist's chain from $port has [llength $netlist]"
+    }
+    for {set index 0} {$index < min([llength $expected], [llength $netlist])} {incr index} {
+      if {[lindex $expected $index] ne [lindex $netlist $index]} {
+        lappend mismatches "$name has [join [lindex $expected $index] /] as flop [expr {$index + 1}],\
+          and the netlist has [join [lindex $netlist $index] /]"
+        break
+      }
+    }
+    if {[llength $mismatches] == $before} { incr equal }
+  }
+  foreach port [dict keys $traced] {
+    if {$readable && ![dict exists $listed $port]} {
+      lappend mismatches "the netlist's chain from $port is missing from the scan DEF"
+    }
+  }
+  verdict [expr {![llength $mismatches] && $equal == [llength $chains]}] scan_def \
+    "$equal of [llength $chains] chains equal those of [file tail $::env(SCAN_DEF)] [lrange $mismatches 0 2]"
+}
 
 # TESTBENCH FILES
 set file [open $out_dir/chains.txt w]
