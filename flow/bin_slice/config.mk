@@ -48,6 +48,10 @@ export IO_PLACER_V                   = M5
 
 # CLOCK TREE AND REPAIR
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree aims at 70 ps at the registers at SS, about 46 ps at TT against the
+# 60 ps clock slew limit. Against the libraries' own 37.5 ps it has 170 buffers
+# fewer and takes 10% less power, most of it in the ungated part of the tree.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 70
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 # The chains are stitched again after the tree, leaf by leaf. Leaving a clock
 # gate's subtree costs as much as this many um of walk.
