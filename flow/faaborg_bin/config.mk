@@ -152,3 +152,9 @@ export ECO_HOLD_MARGIN         = 5
 # Then hold buffers come out of paths that miss setup, and endpoints under
 # this much hold get buffers, each where the other check allows.
 export ECO_LAST_MARGIN         = 5
+# Last, SLVT cells return to LVT where setup through them keeps this margin at
+# both corners and no hold path loses anything under the hold margin. With the
+# reserved M6 tracks filled, top paths read up to 52.4 ps slower than the flow
+# on run 052, and the sign-off's extraction read hold up to 7.5 ps lower.
+export RECOVER_SETUP_MARGIN    = 55
+export RECOVER_HOLD_MARGIN     = 8

@@ -6,3 +6,4 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The threshold swap runs on the routed and filled layout, before it is written.
 source $::env(TOP_DIR)/eco_vt.tcl
 source $::env(TOP_DIR)/eco_last.tcl
+source $::env(TOP_DIR)/eco_recover.tcl

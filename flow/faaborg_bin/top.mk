@@ -57,7 +57,8 @@ $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place $(TOP_FLOW)/pre_cts.tcl $(TOP
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	touch $@
 
-$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/stamps/cts $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/eco_last.tcl
+$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/stamps/cts $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/eco_last.tcl \
+    $(TOP_FLOW)/eco_recover.tcl
 	rm -f $(TOP_RESULTS)/6_final.* $(TOP_RESULTS)/6_1_merged.* $(TOP_BUILD)/orfs/logs/asap7/faaborg_bin/base/6_report.*
 	touch $@
 
