@@ -163,6 +163,7 @@ utl::info FLW 996 [format "recover: before, %d of %d cells SLVT (%.1f%%), setup 
   $slvt_before $cells [expr {100.0 * $slvt_before / $cells}] $setup_before $hold_before]
 
 set report [open $::env(REPORTS_DIR)/eco_recover.txt w]
+set ::recover_swaps [dict create]
 
 # THRESHOLD
 set candidates {}
@@ -183,6 +184,7 @@ foreach entry [recover_order $candidates] {
   set master [[$inst getMaster] getName]
   if {[recover_try $inst $twin]} {
     puts $report "$name $master [$twin getName]"
+    dict set ::recover_swaps $name $master
     incr kept
   }
 }
@@ -280,6 +282,7 @@ foreach entry [recover_order $candidates] {
   foreach choice $choices {
     if {[recover_try $inst $choice]} {
       puts $report "$name $master [$choice getName]"
+      dict set ::recover_swaps $name $master
       incr resized
       break
     }
@@ -289,15 +292,66 @@ close $report
 utl::info FLW 998 [format "recover: drive, %d smaller masters of the same width and pins, %d cells tried, %d a size down" \
   $pairs [llength $candidates] $resized]
 
+# RESTORE
+# Each swap kept every pin it touches at or above the lesser of its margin and
+# its slack before, but the timer's incremental update can leave the worst
+# path a few hundredths of a picosecond short of that once timing is updated
+# in full (0.06 ps on one run). Swapped cells on the worst path, or on the
+# nets along it, go back until the worst slacks are at their floors again.
+proc recover_short {setup_floor hold_floor} {
+  expr {[worst_slack -max -corner slow] < $setup_floor || [worst_slack -min] < $hold_floor}
+}
+
+set setup_floor [expr {min($setup_margin, $setup_before)}]
+set hold_floor [expr {min($hold_margin, $hold_any_before)}]
+set restored 0
+for {set round 0} {$round < 20 && [recover_short $setup_floor $hold_floor]} {incr round} {
+  set paths {}
+  if {[worst_slack -max -corner slow] < $setup_floor} {
+    lappend paths {*}[find_timing_paths -path_delay max -corner slow -slack_max $setup_floor -group_path_count 20]
+  }
+  if {[worst_slack -min] < $hold_floor} {
+    lappend paths {*}[find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 20]
+  }
+  set back {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set net [get_nets -quiet -of_objects $pin]
+      set cells [get_cells -of_objects $pin]
+      if {[llength $net]} {
+        lappend cells {*}[get_cells -of_objects [get_pins -of_objects $net]]
+      }
+      foreach cell $cells {
+        set name [get_full_name $cell]
+        if {[dict exists $::recover_swaps $name]} { lappend back $name }
+      }
+    }
+  }
+  set back [lsort -unique $back]
+  if {![llength $back]} break
+  foreach name $back {
+    [$block findInst $name] swapMaster [$db findMaster [dict get $::recover_swaps $name]]
+    dict unset ::recover_swaps $name
+    incr restored
+  }
+}
+if {$restored} {
+  set report [open $::env(REPORTS_DIR)/eco_recover.txt w]
+  dict for {name master} $::recover_swaps {
+    puts $report "$name $master [[[$block findInst $name] getMaster] getName]"
+  }
+  close $report
+}
+utl::info FLW 958 "recover: $restored swapped cells on the worst paths restored"
+
 # RESULT
-# Each swap kept every pin at or above the lesser of its margin and its slack
-# before, so the design's worst slacks must have done the same.
 lassign [recover_share] slvt_after cells
 set setup_after [worst_slack -max -corner slow]
 set hold_after [worst_slack -min -corner fast]
 utl::info FLW 999 [format "recover: after, %d of %d cells SLVT (%.1f%% from %.1f%%), %d cells changed; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   $slvt_after $cells [expr {100.0 * $slvt_after / $cells}] [expr {100.0 * $slvt_before / $cells}] \
-  [expr {$kept + $resized}] $setup_after $hold_after]
+  [dict size $::recover_swaps] $setup_after $hold_after]
 if {$setup_after < min($setup_margin, $setup_before) - 0.01 ||
     [worst_slack -min] < min($hold_margin, $hold_any_before) - 0.01} {
   utl::error FLW 968 [format "recover: worst slack fell from %.2f to %.2f ps (setup) or %.2f to %.2f ps (hold)" \
