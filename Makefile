@@ -120,6 +120,7 @@ include flow/faaborg_bin/filled.mk
 include scripts/ci.mk
 include flow/views.mk
 include scripts/trial_route.mk
+include scripts/router_markers.mk
 
 # SIGN-OFF
 # PORT REGISTER PROOF
