@@ -98,6 +98,10 @@ export IO_PLACER_V                   = M5
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree aims at 70 ps at the registers at SS, as the slice's does, in place
+# of the libraries' 37.5 ps. It then has half the buffers, and the top's own
+# clock power at the workload falls by about 1.6 mW.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 70
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 # The chains are stitched again after the tree, leaf by leaf. Leaving a clock
 # gate's subtree costs as much as this many um of walk.
