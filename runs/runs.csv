@@ -54,3 +54,10 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 050,faaborg_bin,final,1.4,0.0,5.1,1053,24,,,run 048's routed database through the finish step whose hold restores may not take setup under zero (3 cells kept); sign-off +9.5 ps setup; flat against the top's mean +1.4 ps and +5.1 ps; filled -6.8 ps on the beat chain; not kept
 051,faaborg_bin,final,13.9,0.0,5.0,1053,24,11589.4,51.5,as run 050 with slower twins for six early capture leaves (four RVT at the writer's queues and two LVT in the setup unit); sign-off +20.3 ps setup and +3.9 ps hold; flat +13.9 ps and +5.0 ps; filled +5.1 ps and +3.6 ps
 052,faaborg_bin,final,13.8,0.0,5.0,1053,0,11591.0,51.5,run 051's flow with no supply-column cut whose enclosure leaves its strap (10680 cuts for 10704); the router's 24 rect-only VSS M5 markers gone; built by make signoff on a clean clone; sign-off +20.5 ps setup and +3.9 ps hold; flat +13.8 ps and +5.0 ps; filled +5.0 ps and +4.1 ps; filled copy passes the sign-off's drc, lvs and routing; release 1.2
+021,bin_slice,final,,,,0,0,,,scan chains stitched again after the clock tree leaf by leaf (4591 to 285 links between leaves); 673 hold buffers after the tree (3566 on run 020); superseded by run 022
+022,bin_slice,final (sign-off slack),35.3,0,6.4,0,0,,,and minimum input budgets of 45 ps (broadcast and reset) and 60 ps (drain notices) from the row's flat FF arrivals; 42 hold buffers after the tree and 340 in all; 1.753 mW at the workload
+023,bin_slice,final (sign-off),36.0,0,10.4,0,0,3959.6,58.1,and the clock tree's slew aim at 70 ps at SS (203 clock buffers for 373); 24 hold buffers after the tree and 332 in all; 1.684 mW; SLVT 7.2%; make signoff in the working build: SIGNOFF PASS (record 023)
+053,faaborg_bin,final,-0.9,-0.9,5.1,,,,,scan chains stitched again after the tree (8879 to 587 links between leaves) on slice run 022; 1871 hold buffers; sign-off +12.3 ps setup (s3 to s4 in the setup unit) and +0.2 ps hold at FF; flat -0.9 ps; not kept
+054,faaborg_bin,final,-22.9,-116.3,6.4,243,,,,slice run 023 and the threshold recovery stage; setup -22.9 ps in the flow (s4 to s5); the stage stopped the finish step on a 0.06 ps loss; not kept
+055,faaborg_bin,final,9.6,0,5.6,252,,,,the top tree's slew aim at 70 ps (519 clock buffers for 1062) and the recovery stage with its restore (9560 cells to LVT; SLVT 27.1% to 15.0%); 6 threads; sign-off +13.2 ps setup (stage gate 6 enable) and +5.5 ps hold; own cells 14.92 mW
+056,faaborg_bin,final,9.6,0,5.6,252,,,,run 055's commit at 8 threads; its final DEF equals run 055's byte for byte; make signoff in the working build (record 023)
