@@ -8,65 +8,113 @@ memory over AXI4. It is hardened on ASAP7 at 1.125 GHz as one top,
 `faaborg_bin`, with eight instances of a hardened slice, `bin_slice`, and
 35 SRAM macros, and is handed to chip integration as a hard macro.
 
-![Floorplan of the top, run 052](doc/images/faaborg_bin_floorplan.png)
+![Floorplan of the top, run 056](doc/images/faaborg_bin_floorplan.png)
 
-The picture is the final layout of run 052 (436.32 x 233.28 um) with the
+The picture is the final layout of run 056 (436.32 x 233.28 um) with the
 wires left out: the eight slices in one row, their 32 list macros in the band
 above them, the FIFO macros at the west and the offset table at the
 south-east. The routed layout of the same run is doc/images/faaborg_bin.png.
 
-**Both levels are signed off, and every own check passes.** `make signoff`
-on a clean clone rebuilt the slice (run 020) and the top (run 052) from their
-sources, built and read back every hand-off view, and gave SIGNOFF PASS on
-both levels with --record (26 and 28 checks), a pass of each of the
-sign-off's DRC, LVS and routing checks on a copy of the top with every
-reserved M6 track filled (a run of those checks alone, so its verdict reads
-SIGNOFF PARTIAL), and OWN SIGN-OFF PASS, the trial route of the return buses over the
-hand-off LEF included (record runs/019_m6_reservation.rst). signoff/pending
-has no row. This is release 1.2: `signoff run --release` passes on both
-levels at commit d80ce29. The RTL was frozen at commit 2e3ac20 and
-has changed since for five listed reasons (specification, RTL freeze and
-outline).
+**Release 1.2 is the signed-off release (commit d80ce29, section Release
+1.2).** Main has since taken back much of what closure spent, on the same
+RTL, outlines and limits, for release 1.3 (records 021 to 024): the scan
+chains are stitched again after the clock tree, the slice's minimum input
+budgets are what the row delivers, both clock trees aim at a slower slew, and
+a last finish stage takes SLVT cells back to LVT. The figures below are from
+`make signoff` in the working build of commit e97c8a1 (slice run 023,
+top run 056), not from a clean clone. Release 1.3 is not made: the slice's
+power, the top's setup margin and flat timing and its global route overflow
+miss their targets so far, and the top's timing views of axi_bvalid fail
+their read-back (section Release 1.3, in progress). The RTL was frozen at
+commit 2e3ac20 and has changed since for five listed reasons (specification,
+RTL freeze and outline); it has not changed for release 1.3.
 
 ## Targets and results
 
-Slice figures are from run 020, top figures from run 052, both from
-`make signoff` on a clean clone brought to commit 031f271 (record 019). Run
-052 is run 051's flow with the supply columns' cut fix of commit 174c408; the
-slice's database equals run 020's byte for byte.
+Slice figures are from run 023, top figures from run 056, both from `make
+signoff` in the working build of commit e97c8a1 (record 023).
 
-| target | limit | slice (run 020) | top (run 052) |
+| target | limit | slice (run 023) | top (run 056) |
 |---|---|---|---|
-| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +35.7 ps | +20.5 ps (beat chain into u_axi.g_queue[1]); +165.1 ps at TT |
-| hold | 8 ps uncertainty | +4.4 ps | +13.1 ps SS, +8.0 ps TT, +3.9 ps FF |
-| max transition | 320 ps | passes | passes, 291 ps at worst (SS) |
-| clock slew | 60 ps | passes | passes, 29.2 ps at TT |
-| port register skew | 44.4 ps | passes | passes, 28.3 ps at worst (FF) |
-| step loop, flat, each of the eight instances | meets setup and hold | +41.7 ps setup, +8.9 ps hold alone | +41.7 ps setup, +8.9 ps hold in every instance (+39.7 ps, +8.5 ps filled) |
-| flat timing of top and slices | meets setup and hold | +27.5 ps, +3.3 ps | +13.8 ps, +5.0 ps |
-| flat timing with the reserved M6 tracks filled | meets setup and hold | +18.1 ps, +3.4 ps | +5.0 ps, +4.1 ps |
+| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +36.0 ps | +13.2 ps (clock gate enable of setup stage 6); +174.3 ps at TT |
+| hold | 8 ps uncertainty | +10.4 ps | +15.8 ps SS, +8.8 ps TT, +5.5 ps FF |
+| max transition | 320 ps | passes | passes |
+| clock slew | 60 ps | passes, 46.1 ps at TT | passes, 50.4 ps at TT |
+| port register skew | 44.4 ps | passes | passes, 31.1 ps at worst (FF) |
+| step loop, flat, each of the eight instances | meets setup and hold | +39.6 ps setup, +20.3 ps hold alone | +39.6 ps setup, +20.3 ps hold in every instance (+35.3 ps, +19.8 ps filled) |
+| flat timing of top and slices | meets setup and hold | +28.9 ps, +10.4 ps | fails: -12.9 ps on scan_out[34] in func mode; hold +5.6 ps |
+| flat timing with the reserved M6 tracks filled | meets setup and hold | +14.5 ps, +10.5 ps | fails: -23.8 ps on scan_out[34], -13.1 ps on stage gate 6's enable; hold +5.6 ps |
 | die area | 99,800 to 101,800 um2 | 7,054 um2 | 101,785 um2 |
 | starting utilization | slice 58%, top 52% flat | 58.1% | 51.5% |
 | channels between slices | at most 10 um | | 3.0 um |
-| SLVT share | at most 32% of cells | 8.4% | 22.6% of the top's own cells, 12.3% flat |
+| SLVT share | at most 32% of cells | 7.2% | 15.0% of the top's own cells, 9.6% flat |
 | static IR drop | slice 1.0%, top 2.0% | passes | 1.73% VDD, 1.71% VSS |
-| scan chains | at most 450 flops (limit 500) | 16 x 381 to 383, shift passes | 168 chains of 124 to 383, shift passes |
-| router markers | none | none | none (the 24 rect-only markers of run 051 removed at their cause) |
-| DRC, LVS | no class beyond a stock block's | pass, pass | pass (212 sampled windows), pass |
-| M6 reservation, filled copy | DRC, LVS and routing pass | | pass, pass, pass (73 of the 212 windows over the slice row) |
+| scan chains | at most 450 flops (limit 500) | 16 x 382 to 383, stitched after the tree, shift passes | 168 chains of 124 to 383, shift passes |
+| scan DEF | written from the final layout, read back | 16 of 16 chains equal the netlist's | 168 of 168 chains equal the netlist's |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
+| M6 reservation, filled copy | DRC, LVS and routing pass | | pass, pass, pass (212 sampled windows) |
 | M6 reservation, trial route over the hand-off LEF | every bus net on its own track, no marker | | 810 of 810, no marker, no via; a closed track fails |
 | walker_lost_cycles (workload, AXI always ready) | 0 | 0 | 0 (lost-cycle report) |
 | bin_tests_per_cycle (elapsed cycles, walkers fed) | at least 32 | 32.00 | 32.00 |
-| axi_beats_per_cycle | printed | 0.66 | 0.66 |
 | lone-point latency, idle unit, AXI ready | 33 cycles to the first beat (interface document) | 33 | 33 (list macro write at 19) |
-| power at the workload, TT | printed | 1.78 mW | 378.1 mW, of which 347.3 mW SRAMs (estimates) |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 100% of both sets |
-| coverage | 90% lines and branches | 100%, 100% | 99.9% lines, 99.2% branches |
-| hand-off views | built and read back | LEF, Liberty (func and shift at SS, TT, FF) and netlist pass | the same, pass |
-| hold buffers | | | 5,680 (3,591 scan shift, 1,133 register to register, 411 logic, 347 output port, 120 mixed, 71 SRAM pin, 7 input port) |
+| power at the workload, TT | printed | 1.684 mW | 362.2 mW, of which 14.92 mW the top's own cells (SRAMs and slices estimates) |
+| mutants | 26 of 30, 14 of 20 | 100% of both sets | 100% of both sets |
+| coverage | 90% lines and branches | passes | passes |
+| hand-off views | built and read back | LEF, Liberty (func and shift at SS, TT, FF) and netlist pass | LEF and netlist pass; Liberty: 5 of 6 views fail on axi_bvalid |
+| hold buffers | | 332 | 3,266; 5,922 flat |
 
 Figures that rest on the fakeram models are estimates, since those macros
 have only one timing view.
+
+## Release 1.3, in progress
+
+The targets of release 1.3, with release 1.2's figures (slice run 020, top
+run 052) and those of the working build above (slice run 023, top run 056).
+
+| target | release 1.2 | now | |
+|---|---|---|---|
+| hold buffers, flat (eight slices and the top's own) | 38,128 | 5,922 | met (at most 19,064) |
+| scan shift hold buffers, slice | 3,244 | 27 | met (at most 811) |
+| scan shift hold buffers, top | 3,489 | 213 | met (at most 872) |
+| slice power at the workload, TT | 1.78 mW | 1.684 mW | missed (at most 1.65 mW) |
+| the top's own cells' power at the workload, TT | 16.50 mW | 14.92 mW | met (at most 16.0 mW) |
+| SLVT share, the top's own cells | 22.6% | 15.0% | met (at most 18%) |
+| SLVT share, slice and flat | 8.4%, 12.3% | 7.2%, 9.6% | met |
+| the top's global route overflow | 1,053 tracks | 252 tracks | missed (none) |
+| setup at SS in the sign-off, top | +20.5 ps | +13.2 ps | missed (at least +15 ps) |
+| setup at SS in the sign-off, slice | +35.7 ps | +36.0 ps | met (at least +30 ps) |
+| step loop in all eight instances, and filled | +41.7 ps, +39.7 ps | +39.6 ps, +35.3 ps | met (at least +35 ps, +33 ps) |
+| flat timing, and filled | +13.8 ps, +5.0 ps | -12.9 ps, -23.8 ps | missed (at least +8 ps, +3 ps) |
+| hold at every corner, mode and flat run | met | met (+5.5 ps at FF in the sign-off, +5.6 ps flat) | met |
+| hand-off views read back | pass | 5 of the top's 6 Liberty views fail | missed |
+
+What limits the misses, and what was tried (records 023 and 024):
+
+- Slice power: the registers take 0.945 mW, nearly all clock-edge energy of
+  the RVT scan flop (already the lowest of the three thresholds), and 0.17
+  mW is the switching of the ungated clock pins. Tried: the re-stitch (1.753
+  mW), a 70 ps clock slew aim (1.684 mW, kept), 60 and 90 ps aims (1.664 mW
+  at +28.3 ps of setup, under the slice's floor; 1.718 mW with 125 more hold
+  buffers), cluster sizes, diameters and buffer lists (no gain), and the
+  layout tool's power recovery (setup from 30.1 to 16.5 ps in the flow).
+- The top's setup: the worst path is the clock gate check of setup stage 6's
+  enable, 0.61 ns of buffered wire and logic across the west column against
+  a gate clocked 220 ps ahead of its registers. The threshold ECO had no
+  cell left to swap on it. The setup unit swings by 30 ps and more between
+  runs that differ only in their placement (runs 053 to 056, record 023).
+- Flat timing: the func-mode budget of scan_out[34], whose chain now ends
+  far from its port, and, with the reserved tracks filled, the setup unit.
+  A re-stitch that gives each part of the walk to the chain whose ports lie
+  nearest its ends removed the scan_out[34] miss on a trial, whose setup
+  unit then ended at -28.7 ps (record 023); it is not kept.
+- Global route overflow and the west column: ten floorplans of the column
+  were judged at placement and global route (record 024). The best reached
+  411 tracks with worse setup and hold buffers, and none is kept. The
+  re-stitch alone took the present floorplan from 1,053 to 252 tracks.
+- Views: the layout tool's model writer times axi_bvalid's paths through the
+  outstanding counter's full-adder carries wrongly (1.4 to 1.9 ps optimistic
+  for setup in func mode, up to 28.8 ps pessimistic for hold in shift mode;
+  tools/README.rst).
 
 ## Status
 
@@ -78,7 +126,8 @@ Closed:
   closed with the runs that cover them.
 - Bit-exact model with its self-test, generated test cases, and the
   self-checking testbench. Its sign-off runs pass on the present RTL, and
-  the mutation runs of both levels catch every mutant.
+  the mutation runs of both levels catch every mutant. The testbench and its
+  cases are locked for release 1.3 and unchanged.
 - Lone-point latency: the interface document gives it stage by stage, 33
   cycles from the link handshake to the first AXI beat in an idle unit
   (the list macro is written at 19), and the bench checks both exactly.
@@ -86,49 +135,59 @@ Closed:
   of the 810 reserved tracks passes the sign-off's DRC, LVS and routing
   checks (`make signoff-filled`), and a trial route of one net a track over
   the hand-off LEF routes every net on its own track with no marker
-  (`make trial-route`, which also shows a closed track failing). The trial
-  found the LEF's M6 strips between openings taken as wide metal; they are
-  now written at the minimum design-rule width.
-- The router's 24 rect-only markers on VSS M5 at the offset table were real
-  shapes: supply-column cuts on the ends of the macro's straps. The column
-  script now places a cut only where its enclosure lies within the strap,
-  and run 052 routes with no marker.
-- prim_ready comes from a port register of its own since run 048, which the
-  flow fixes beside its pin; `make proof-port-ready` proves it equal to the
-  earlier gated port at every edge after the first.
-- The finish step's threshold ECO gives back no setup for hold (run 050),
-  and its last-violations ECO gives early capture clock leaves of
-  near-critical paths a slower twin (run 051).
-- Flat timing takes its port budgets from the mean clock arrival at the
-  top's own registers, the point that the sign-off and the hand-off SDC view
-  use.
-- Slice and top: SIGNOFF PASS in the clean build (26 and 28 checks,
-  --record): routed, GDS, LVS, DRC, setup and hold at every corner and mode,
-  IR drop, slew, clock slew, port skew, equivalence, the rtl check, bench,
-  coverage and mutants.
-- Own checks in the same build: OWN SIGN-OFF PASS. Scan shift through all
-  168 chains of the top and 16 of the slice, flat timing of both levels
-  with the reserved M6 tracks empty and filled, the step loop in all eight
-  instances, SLVT share, channels and flat utilization, the lost-cycle
-  report and the trial route. The clock-pin slew check reports N/A, since
-  no SDC limits slew on clock paths; the sign-off's clocks check measures
-  it. Excerpts are in runs/019_signoff_excerpts.txt.
-- Hand-off views: LEF, the func and shift Liberty views at SS, TT and FF,
-  and the netlist all read back and pass.
+  (`make trial-route`, which also shows a closed track failing).
+- Hold buffers by class on both levels (`make hold-classes-slice`, `make
+  hold-classes-top`; record 021 on release 1.2, record 023 on the new runs).
+- Scan chains stitched again after the clock tree at both levels, leaf by
+  leaf, with the rules kept (one domain a chain, at most 450 flops, none
+  across a partition, the apb_clk chain on port 0). Each level's scan DEF is
+  written from its final database by `make views` and read back by the
+  chain check against the netlist (integration notes, section Scan DEF).
+- The slice's minimum input budgets are what the row delivers at FF (45 ps
+  for the broadcast and reset, 60 ps for the drain notices; the slice
+  layout's README), and flat timing checks hold across the boundary in all
+  eight instances.
+- Threshold recovery as the top's last finish stage, with a 55 ps setup and
+  8 ps hold margin of its own.
+- The router checker's markers: a bare run of OpenROAD's checker on the
+  final DEF (`make router-markers`) reports 856 markers on run 052, every one
+  within 60 nm of the edge of a checker tile's window. None lies at a slice,
+  the offset table or a supply net, none stays when the tile grid is moved,
+  and with tiles that no window edge crosses the checker reports none over
+  the die while it still reports a planted spacing fault. They are artefacts
+  of the checker's tiling, not layout faults (record 022). On run 056 it
+  reports 706 markers, every one on a tile window edge; three lie within
+  0.3 um of a slice's edge, on top-level signal wires.
+- The floorplan log's warning that the FIFO tag macro's supplies are cut off
+  describes its grid before the post-PDN step: the M6 supply columns join its
+  straps to M7 afterwards, and its pins are connected in the final layout
+  (record 024).
+- Slice and top: SIGNOFF PASS in the working build of commit e97c8a1 (27
+  and 29 checks, --record). Own checks in the same build: every one passes
+  but the top's flat timing (under Open), the scan shift through all 168 and
+  16 chains, the scan DEF read-back, the trial route, the step loop, SLVT
+  share, channels and the lost-cycle report included. `make views` builds
+  every view and fails on the top's Liberty read-back (under Open).
+  Excerpts are in runs/023_signoff_excerpts.txt.
 
 Open:
 
-- The west column has no rows beside the FIFO data macro (y 146 to 204 um),
-  so the setup unit's stage-5 logic stands on both sides of that gap; rows
-  there overflowed global routing (run 049). Its filled-track margin rests
-  on slower capture leaves.
-- Hold buffers rose to 5,680 with run 051's placement (347 on output-port
-  paths, 7 on run 047); run 052 has the same count. Not looked into further.
-- A bare run of the router's checker in OpenROAD on run 051's final DEF
-  reported 854 markers of other types (corner spacing, end-of-line, metal
-  spacing, minimum width; none rect-only), which the sign-off's routing
-  check, leaving out its tiles' edge markers, does not list. They were not
-  looked into one by one, nor checked on run 052.
+- The misses listed under Release 1.3, in progress: slice power, the top's
+  setup margin, flat timing, global route overflow with the west column's
+  rowless gap, and the top's Liberty views of axi_bvalid.
+- Flat timing of the top fails, empty and filled (-12.9 and -23.8 ps), on
+  the func-mode budget of scan_out[34]. The scan ports were placed for the
+  chains as first stitched, and after the re-stitch chain 34 ends at
+  u_list_0's drain, 12 buffers from its scan output. The sign-off reads that
+  path at +60.7 ps; the 74 ps between the two readings was not looked into.
+  With the reserved tracks filled, stage gate 6's enable (-13.1 ps) and a
+  stage 3 to 4 path (-11.5 ps) of the setup unit miss as well.
+- The slice still puts 205 hold buffers on input port paths at global
+  route: the capturing flops of `u_packet_in` sit behind `u_gate_in` and see
+  24 to 28 ps more clock than the mean. A larger minimum budget would leave
+  the row no margin over what it delivers.
+- The top's register-to-register hold buffers rose from 674 to 1,552,
+  between the setup unit's stage-gate subtrees. Not looked into further.
 
 ## Release 1.2
 
@@ -190,7 +249,8 @@ package; the next commit mended its file list, and xcheck passes. A clean
 clone of commit 307aa58 (release 1.0) ran both lanes in 1,088 s with every
 step passing. A clean clone of commit 88bcb52 ran both lanes in 980 s
 with every step passing, beside the clean sign-off build. A clean clone of commit d80ce29 (release 1.2) ran both
-lanes in 930 s with every step passing. Every step runs under a time limit, later steps still
+lanes in 930 s with every step passing. A clean clone of commit 232600d ran both lanes in
+890 s with every step passing. Every step runs under a time limit, later steps still
 run after a failure, and the run fails if any step failed. Logs go to
 build/ci/logs.
 
@@ -218,10 +278,16 @@ lost-cycle report from the workload run, and the trial route of the return
 buses over the hand-off LEF, `make trial-route`). Excerpts of both
 sign-offs, the filled copy's checks, the view read-backs, both loop reports
 and the trial route from the clean build of release 1.2 are in
-runs/019_signoff_excerpts.txt (those of release 1.1 in
+runs/019_signoff_excerpts.txt, those of the working build of commit e97c8a1
+in runs/023_signoff_excerpts.txt (those of release 1.1 in
 runs/017_signoff_excerpts.txt, of release 1.0 in
 runs/015_signoff_excerpts.txt). `make proof-port-ready` runs the port
-register's proof (SymbiYosys) outside CI.
+register's proof (SymbiYosys) outside CI. `make hold-classes-slice` and `make
+hold-classes-top` count each level's hold buffers by class, and `make
+router-markers` runs OpenROAD's router checker bare on the top's final DEF
+and tables its markers by type, layer and place (a report, outside CI and
+the own checks). `make views` also writes each level's scan DEF, which the
+own scan check reads back.
 
 ## Layout of the repository
 
