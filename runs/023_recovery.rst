@@ -180,8 +180,11 @@ step loop, every instance    +39.6 ps (+35.3 filled)    +20.3 ps (+19.8 filled)
 
 The top's flat misses are the func-mode budget of scan_out[34], whose chain
 now ends far from its port, and, with the tracks filled, the setup unit. The
-sign-off reads the scan_out[34] path at +60.7 ps; the 74 ps between the two
-readings was not looked into.
+sign-off reads the scan_out[34] path at +60.7 ps. The two take their port
+reference at different registers near the mean clock arrival (the sign-off
+at ``u_list_5.u_drain.g_slot[0].row1_q[17]``, flat timing at
+``u_regs.gen_pattern[14].pattern_value[29]``); the 74 ps between the two
+readings was not broken down further.
 
 Not done
 --------

@@ -179,7 +179,11 @@ Open:
   the func-mode budget of scan_out[34]. The scan ports were placed for the
   chains as first stitched, and after the re-stitch chain 34 ends at
   u_list_0's drain, 12 buffers from its scan output. The sign-off reads that
-  path at +60.7 ps; the 74 ps between the two readings was not looked into.
+  path at +60.7 ps. The two take their port reference at different
+  registers near the mean clock arrival (the sign-off at
+  u_list_5.u_drain.g_slot[0].row1_q[17], flat timing at
+  u_regs.gen_pattern[14].pattern_value[29]); the 74 ps between the two
+  readings was not broken down further.
   With the reserved tracks filled, stage gate 6's enable (-13.1 ps) and a
   stage 3 to 4 path (-11.5 ps) of the setup unit miss as well.
 - The slice still puts 205 hold buffers on input port paths at global
