@@ -363,24 +363,28 @@ stages of the seven synchronizers.
 scan_in, scan_out   partition   clock     chains  flops  polarity
 ==================  ==========  ========  ======  =====  ========
 0                   top         apb_clk   1       124    true
-1 to 38             top         core_clk  38      346    true
-39                  top         core_clk  1       323    inverted
-40+16s to 54+16s    u_slice_s   core_clk  15      383    inverted
-55+16s              u_slice_s   core_clk  1       381    inverted
+1 to 16             top         core_clk  16      346    true
+17 to 39            top         core_clk  23      345    inverted
+40+16s to 53+16s    u_slice_s   core_clk  14      383    inverted
+54+16s, 55+16s      u_slice_s   core_clk  2       382    true
 ==================  ==========  ========  ======  =====  ========
 
 The top has 40 chains and each slice 16 (TOP_SCAN_CHAINS and
 SLICE_SCAN_CHAINS in the package), s runs from 0 to 7, and there are 62,603
-scan flops in all. A slice chain gives out the complement of what was shifted
-in. The longest chain holds 383 flops, so a load takes 383 shift cycles. The
+scan flops in all. Every link inverts, so a chain of an odd number of flops
+gives out the complement of what was shifted in. The flows stitch the chains
+again after the clock tree, leaf by leaf, and share each domain's flops out
+evenly among its chains, so the lengths and the order of flops follow the
+layout; the scan DEF gives them. The longest chain holds 383 flops, so a load takes 383 shift cycles. The
 flows stitch at most 450 flops a chain, under the specification's 500.
 
 scan_in[0] and scan_out[0] are timed against apb_clk, and scan_en and the
 other scan ports against core_clk. Their budgets are under Port budgets.
 
 The figures are from the project's own chain check and scan shift simulation
-(``make scan-top`` and ``make scan-slice``) on the netlists of top runs 037,
-044, 047, 051 and 052 and slice run 020. Every chain shifted through with no wrong bit.
+(``make scan-top`` and ``make scan-slice``) on the netlists of top run 056 and
+slice run 023. Every chain shifted through with no wrong bit, as on the
+earlier runs 037 to 052.
 
 Scan DEF
 --------
