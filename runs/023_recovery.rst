@@ -48,6 +48,28 @@ entries, and the slice's README gives them. Flat timing checks hold across the
 boundary in every instance; on run 055 its worst hold is +5.6 ps at FF and
 the step loop holds +15.0 ps in all eight instances.
 
+On top run 056 the same measurement (earliest arrival at a slice's pin,
+rise or fall, against that slice's mean early clock arrival, flat timing at
+FF) gives:
+
+===========  ==========  ===============================================
+ports        budget      earliest on run 056
+===========  ==========  ===============================================
+pkt_data     45 ps       59.3 ps (slice 0)
+pkt_valid    45 ps       84.3 ps (slice 0)
+pkt_first    45 ps       122.9 ps (slice 2)
+core_rst_n   45 ps       40.2 ps (slice 6), 59.9 ps (slice 1)
+da_valid     60 ps       59.3 ps (slice 6)
+da_block     60 ps       64.8 ps (slice 6)
+===========  ==========  ===============================================
+
+So the top of run 056 does not deliver the reset and drain notice budgets
+in every instance: core_rst_n falls 4.8 ps short at slice 6, and da_valid
+0.7 ps. Flat hold passes all the same (+5.6 ps at worst, on paths from other
+ports), because the slice's own hold margin covers the difference. The reset
+copy's tree moves from run to run (65.9 ps on run 052), so core_rst_n needs
+a budget of its own, below the broadcast's. This is open.
+
 The slice's repair after the tree now inserts 24 hold buffers (3,566 on run
 020). The repair after global route still puts 205 on input port paths, where
 the capturing flops of ``u_packet_in`` sit behind ``u_gate_in`` and see 24 to

@@ -186,6 +186,14 @@ Open:
   readings was not broken down further.
   With the reserved tracks filled, stage gate 6's enable (-13.1 ps) and a
   stage 3 to 4 path (-11.5 ps) of the setup unit miss as well.
+- The slice's minimum input budgets are not all met by the top of run 056
+  at FF. Measured from the slice pin to that slice's mean clock arrival in
+  flat timing, core_rst_n reaches slice 6 after 40.2 ps (budget 45 ps) and
+  da_valid after 59.3 ps (budget 60 ps); the broadcast beats keep 14 ps or
+  more. Flat hold still passes in all eight instances (+5.6 ps), since the
+  slice's own hold margin covers the difference, but the budgets claim more
+  than the top delivers. The reset copy reached 65.9 ps on run 052, so its
+  budget needs a figure of its own.
 - The slice still puts 205 hold buffers on input port paths at global
   route: the capturing flops of `u_packet_in` sit behind `u_gate_in` and see
   24 to 28 ps more clock than the mean. A larger minimum budget would leave
