@@ -340,9 +340,9 @@ SCISSOR       [4:0]    x_min           first bin column kept
 SCISSOR       [12:8]   y_min           first bin row kept
 SCISSOR       [20:16]  x_max           last bin column kept
 SCISSOR       [28:24]  y_max           last bin row kept
-STRIDE_LOG2   [4:0]    stride          5 to 20. A write outside that range
-                                       completes with PSLVERR = 1 and changes
-                                       nothing.
+STRIDE_LOG2   [4:0]    stride          5 to 20. A written word outside 5 to
+                                       20, bits 31:5 included, completes with
+                                       PSLVERR = 1 and changes nothing.
 LIST_BASE_LO  [31:4]   base            address bits 31:4; bits 3:0 read 0
 LIST_BASE_HI  [7:0]    base            address bits 39:32
 PATTERN[i]    [7:0]    x_min           smallest sample x offset in the pixel,
@@ -377,10 +377,11 @@ Where requests meet
        every beat lands between LIST_BASE and LIST_BASE + 2^30 for the base
        then current. Software writes them only when the unit is idle.
    * - FLUSH while primitives arrive
-     - prim_ready falls within a few cycles of the write and stays low until
-       DONE. Every primitive accepted before DONE is set is listed in the
-       lists that this DONE completes, and none accepted later is. Which
-       primitive is the last of the pass is free.
+     - No word is taken after the fourth core_clk edge that follows the
+       write's PREADY, and prim_ready stays low until DONE. Every primitive
+       accepted before DONE is set is listed in the lists that this DONE
+       completes, and none accepted later is. Which primitive is the last
+       of the pass is free.
    * - FLUSH while BUSY
      - Ignored, with PSLVERR = 0. The running flush completes as before.
    * - FLUSH while INIT
@@ -438,9 +439,10 @@ Where requests meet
    * - APB access during a core reset
      - Completes with PSLVERR = 1, read data 0 and no effect.
    * - APB access as the core reset starts
-     - One that the core served before it entered reset completes normally,
-       and the reset then clears its effect. Otherwise it completes with
-       PSLVERR = 1.
+     - One whose PSEL is seen 20 ns or more before core_rst_n falls
+       completes normally, and the reset then clears its effect. One whose
+       PSEL is first seen after core_rst_n falls completes with PSLVERR = 1
+       and no effect. In between, either.
    * - APB access as the core reset ends
      - One that starts within two apb_clk cycles after core_rst_n rises
        completes with PSLVERR = 1 and no effect. One that starts 40 ns or
@@ -541,7 +543,7 @@ whole table spans 1,024 x 2^STRIDE_LOG2 bytes, 32 KiB at STRIDE_LOG2 = 5 and
 bits     field     meaning
 =======  ========  =======================================================
 [31:30]  coverage  01 partial, 10 full, 00 null (end of list); 11 is never
-                   written
+                   written. A null entry is all zeros.
 [29:28]  ptype     type from the link word (a zero-area triangle stays 0)
 [27:0]   prim_id   primitive ID
 =======  ========  =======================================================

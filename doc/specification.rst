@@ -126,9 +126,11 @@ The box in bins is taken from the primitive's extent before clipping:
   where the centre line has moved by up to w on the minor axis;
 - point: x0 - h to x0 + h, and likewise in y.
 
-Each limit is shifted right by 14 and clipped to [0, 31] and to the scissor,
-which is held in bin units with inclusive limits. A primitive whose clipped
-box is empty is dropped and counted in DROP_COUNT.
+Each limit is shifted right by 14, and the box is then intersected with
+[0, 31] in each axis and with the scissor, which is held in bin units with
+inclusive limits. A box wholly off the target or outside the scissor is
+therefore empty. A primitive whose clipped box is empty is dropped and
+counted in DROP_COUNT.
 
 The limits are held as 22-bit signed values in units, one bit wider than a
 coordinate, and as 8-bit signed bin indices after the shift. The clipped box
@@ -330,6 +332,7 @@ registered pulses is raised:
 An assertion in the slice checks the three against the line states. The top
 sums them into ISSUE_COUNT, STALL_COUNT and LOST_COUNT. The testbench checks
 the issued blocks of each slice against the walk that the model predicts.
+LOST_COUNT stays 0 whatever the AXI back-pressure.
 
 The sustained workload runs with AXI always ready and prints:
 
@@ -436,6 +439,10 @@ apb_clk   10 ns     10 ns  APB slave and its side of the bridge
 The clocks are asynchronous. Setup is checked at SS (0.63 V, 100 C) and hold
 at SS and FF, with 5% OCV. Uncertainty is 27 ps (setup) on core_clk, 300 ps
 (setup) on apb_clk, and 8 ps (hold) on both.
+
+Either clock may run at any frequency up to its rated one, in any ratio.
+Figures given in ns hold at the rated clocks. apb_clk may be stopped while no
+APB access is in progress, outside resets.
 
 In func mode scan_en is 0. In shift mode scan_en is 1, every flop takes its
 scan input and every clock gate is open, and both clocks run at 10 ns.
