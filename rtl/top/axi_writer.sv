@@ -163,7 +163,13 @@ module axi_writer (
   logic              b_stale;
   logic              w_fire;
   logic [1:0]        aw_window_q;        // AW handshakes at the last two edges before a fabric reset
+  logic [1:0]        w_window_q;         // W handshakes at the same edges
   logic [1:0]        b_window_q;         // responses of the current epoch at the same edges
+  logic              window_id_q;        // AWID of the last AW handshake
+  logic [1:0]        window_left_q;      // writes taken at edges 1 and 2 of a fabric reset, not yet answered
+  logic              window_answer;      // a response to one of them
+  logic              aw_gone;            // the pair's AW was taken before edge 1 of a fabric reset
+  logic              w_gone;             // the pair's W was taken before edge 1
   logic [1:0]        window_writes;
   logic [1:0]        window_answers;
   logic [7:0]        kept_writes;        // count carried through a fabric reset alone
@@ -517,13 +523,21 @@ module axi_writer (
     end
   end
 
-  // A fabric reset with the core running holds the halves of the pair not yet
-  // taken, masked, and offers them afterwards with AWID 0. With the core in
-  // reset too the pair is dropped.
+  // A fabric reset with the core running holds the last pair, masked, and
+  // offers it afterwards with AWID 0. The fabric drops with its reset a half
+  // that it took before edge 1 and keeps one that it took at edge 1 or 2
+  // (FABRIC RESET WINDOW below). So the pair is offered again without the
+  // halves that the fabric keeps: whole if a half was taken before edge 1 and
+  // the other not yet, and the dropped half alone if the other was taken at
+  // edge 1 or 2. A pair with no half kept and none waiting is an older write
+  // and is forgotten. With the core in reset too the pair is dropped.
+  assign aw_gone = !awvalid_q && aw_window_q == 2'b00 && (wvalid_q || w_window_q != 2'b00);
+  assign w_gone  = !wvalid_q && w_window_q == 2'b00 && (awvalid_q || aw_window_q != 2'b00);
+
   always_ff @(posedge core_clk) begin
     if (!fabric_rst_n) begin
-      awvalid_q <= core_rst_n && awvalid_q;
-      wvalid_q  <= core_rst_n && wvalid_q;
+      awvalid_q <= core_rst_n && (awvalid_q || aw_gone);
+      wvalid_q  <= core_rst_n && (wvalid_q || w_gone);
       awid_q    <= 1'b0;
     end else begin
       awvalid_q <= pair_load || (awvalid_q && !aw_fire);
@@ -536,14 +550,20 @@ module axi_writer (
   // EPOCH AND OUTSTANDING WRITES
   // Only the fabric reset clears these. After a core reset no pair is loaded
   // until every older write is answered, so every response taken meanwhile
-  // is stale, whatever its ID. The fabric reset forgets the writes in flight,
-  // so a response may arrive while the count is zero. It answers no write
-  // that the count holds, so it is stale and leaves the count at zero. So is
-  // a response taken in the first cycle of a fabric reset, before BREADY
-  // falls.
-  assign b_fire    = axi_bvalid && bready_q;
-  assign b_counted = b_fire && outstanding_q != '0;
-  assign b_stale   = !fabric_rst_n || drain_old_q || axi_bid != epoch_q || outstanding_q == '0;
+  // is stale, whatever its ID, and completes one of those writes. Otherwise
+  // a response completes a write only if it is not stale: its BID is the
+  // epoch's, or it answers a write that the fabric took at edge 1 or 2 of
+  // its last reset, whose ID the reset did not restart. The fabric answers
+  // one ID in order, so while such writes wait, the first responses with
+  // their ID are theirs. The fabric reset forgets the writes in flight, so a
+  // response may arrive while the count is zero. It answers no write that
+  // the count holds, so it is stale and leaves the count at zero. So is a
+  // response taken in the first cycle of a fabric reset, before BREADY falls.
+  assign b_fire        = axi_bvalid && bready_q;
+  assign window_answer = window_left_q != 2'd0 && axi_bid == window_id_q;
+  assign b_stale       = !fabric_rst_n || drain_old_q || outstanding_q == '0 ||
+                         !(axi_bid == epoch_q || window_answer);
+  assign b_counted     = b_fire && outstanding_q != '0 && (drain_old_q || !b_stale);
 
   // FABRIC RESET WINDOW
   // The reset reaches the writer two edges after the pin, and VALID and
@@ -553,7 +573,10 @@ module axi_writer (
   always_ff @(posedge core_clk) begin
     if (fabric_rst_n) begin
       aw_window_q <= {aw_window_q[0], aw_fire};
+      w_window_q  <= {w_window_q[0], w_fire};
       b_window_q  <= {b_window_q[0], b_counted && !b_stale};
+      if (aw_fire)
+        window_id_q <= awid_q;
     end
   end
 
@@ -561,7 +584,7 @@ module axi_writer (
   assign window_answers = 2'(b_window_q[0]) + 2'(b_window_q[1]);
 
   always_comb begin
-    kept_writes = 8'(awvalid_q);
+    kept_writes = 8'(awvalid_q || aw_gone);
     if (window_writes > window_answers)
       kept_writes = kept_writes + 8'(window_writes - window_answers);
     if (!core_rst_n)
@@ -575,6 +598,7 @@ module axi_writer (
       reset_seen_q  <= 1'b1;
       drain_old_q   <= 1'b0;
       outstanding_q <= kept_writes;
+      window_left_q <= (core_rst_n && window_writes > window_answers) ? window_writes - window_answers : 2'd0;
     end else begin
       bready_q      <= core_rst_n;
       reset_seen_q  <= !core_rst_n;
@@ -582,6 +606,11 @@ module axi_writer (
         epoch_q <= !epoch_q;
       drain_old_q   <= !core_rst_n || (drain_old_q && outstanding_q != '0);
       outstanding_q <= outstanding_q + 8'(pair_load) - 8'(b_counted);
+      // A core reset makes them older writes, which the wait after it drains.
+      if (!core_rst_n)
+        window_left_q <= 2'd0;
+      else if (b_counted && !b_stale && window_answer)
+        window_left_q <= window_left_q - 2'd1;
     end
   end
 
