@@ -743,9 +743,12 @@ Scan
 - Full scan, with the flops swapped to scan flops from the first synthesis.
 - Chains stay inside one level and one clock domain and hold at most 450
   flops each, under the 500 limit. No chain crosses a partition.
-- Chains are stitched by location after the first global placement, and
-  again after the clock tree, leaf by leaf, before timing repair. They never
-  end on a synchronizer's first stage.
+- Chains are stitched by location after global placement (in the slice after
+  the first global placement, in the top after the main one, so that their
+  links do not pull registers across the die), and again after the clock
+  tree, leaf by leaf, before timing repair. In the top each part of that walk
+  goes to the chain whose scan ports lie nearest its ends. They never end on a
+  synchronizer's first stage.
 - The slice has SLICE_SCAN_CHAINS (16) chains for its 6,126 flops, about
   383 a chain. The top has TOP_SCAN_CHAINS (40) of its own for about 13,100
   flops, one or more of them in the apb_clk domain. Both counts were set from

@@ -223,14 +223,58 @@ dict for {domain entries} $plan {
   foreach flop $order {
     [$flop findITerm SI] disconnect
   }
+
+  # PARTS TO CHAINS
+  # The walk is cut into equal parts. Where SCAN_PARTS_TO_PORTS is 1, each part
+  # goes to the chain whose scan ports lie nearest its first and last flop, the
+  # closest pair first. In walk order, a part can end far from its chain's scan
+  # output, whose func-mode path then misses its budget (the top's chain 34).
+  set parts {}
   set start 0
-  set index 0
+  for {set index 0} {$index < $share} {incr index} {
+    set size [expr {$count / $share + ($index < $count % $share ? 1 : 0)}]
+    lappend parts [lrange $order $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  set pairs {}
+  set part_index 0
+  foreach members $parts {
+    lassign [[lindex $members 0] getLocation] first_x first_y
+    lassign [[lindex $members end] getLocation] last_x last_y
+    set entry_index 0
+    foreach entry $entries {
+      set chain [lindex $entry 0]
+      set in_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+      set out_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+      set cost [expr {abs(([$in_box xMin] + [$in_box xMax]) / 2 - $first_x) +
+                      abs(([$in_box yMin] + [$in_box yMax]) / 2 - $first_y) +
+                      abs(([$out_box xMin] + [$out_box xMax]) / 2 - $last_x) +
+                      abs(([$out_box yMin] + [$out_box yMax]) / 2 - $last_y)}]
+      lappend pairs [list $cost $part_index $entry_index]
+      incr entry_index
+    }
+    incr part_index
+  }
+  set part_of [dict create]
+  set taken [dict create]
+  if {![info exists ::env(SCAN_PARTS_TO_PORTS)] || $::env(SCAN_PARTS_TO_PORTS) != 1} {
+    for {set index 0} {$index < $share} {incr index} {
+      dict set part_of $index $index
+    }
+    set pairs {}
+  }
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair cost part_index entry_index
+    if {[dict exists $part_of $entry_index] || [dict exists $taken $part_index]} continue
+    dict set part_of $entry_index $part_index
+    dict set taken $part_index 1
+  }
+
+  set entry_index 0
   foreach entry $entries {
     lassign $entry chain head sink
-    set size [expr {$count / $share + ($index < $count % $share ? 1 : 0)}]
-    set members [lrange $order $start [expr {$start + $size - 1}]]
-    incr start $size
-    incr index
+    set members [lindex $parts [dict get $part_of $entry_index]]
+    incr entry_index
     set previous $head
     set previous_leaf ""
     foreach flop $members {

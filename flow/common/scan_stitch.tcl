@@ -1,4 +1,4 @@
-# Chains are stitched by location after the first global placement. The flops of
+# Chains are stitched by location after global placement. The flops of
 # each clock domain are cut into bands of equal count from south to north, and
 # each band is walked in a serpentine of 5 um strips. SDFH has only QN, so every
 # link inverts.

@@ -85,9 +85,13 @@ export BROADCAST_REGISTERS           = u_bcast.pkt_* u_bcast.second_beat*
 export BROADCAST_REGISTER_AREA       = 6.3 1.08 28.8 16.2
 export AXI_ADDRESS_REGISTERS         = u_axi.base_q* u_axi.fetch_address_q*
 export AXI_ADDRESS_REGISTER_AREA     = 330.0 206.0 414.0 231.0
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TOP_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(TOP_DIR)/port_registers.tcl
+# The chains are first stitched after the main global placement. Stitched
+# after the first one, their long links across the die pulled lightly
+# connected setup registers to the east edge (run 057), and the tree builder
+# then moved the stage gates to the middle of their registers' span.
+export POST_GLOBAL_PLACE_TCL         = $(TOP_DIR)/scan_stitch.tcl
 export PORT_REGISTER_PORTS           = axi_* prim_ready
 export PORT_REGISTER_REACH           = 8.0
 export POST_DETAIL_PLACE_TCL         = $(TOP_DIR)/post_place.tcl
@@ -106,6 +110,8 @@ export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 # The chains are stitched again after the tree, leaf by leaf. Leaving a clock
 # gate's subtree costs as much as this many um of walk.
 export SCAN_GATE_PENALTY      = 20
+# Each part of the walk goes to the chain whose scan ports lie nearest its ends.
+export SCAN_PARTS_TO_PORTS    = 1
 export LIST_MACRO_CLOCK_LEAD  = 50
 export LIST_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
 # Sign-off's extraction read setup 25 ps worse than the flow's on run 018, and
