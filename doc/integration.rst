@@ -141,9 +141,10 @@ Edges below are rising edges of core_clk, counted from the pin's change.
      - prim_ready is low from edge 4. A word taken before that is lost, as
        are all accepted primitives. A pair already on AW/W stays valid with
        its address and data until the fabric takes each half, and no other
-       pair starts. BREADY is low from edge 5. An APB access completes with
-       PSLVERR = 1 and read data 0, unless the core served it before it
-       entered reset.
+       pair starts. BREADY is low from edge 5. An APB access whose PSEL is
+       first seen after core_rst_n falls completes with PSLVERR = 1, read
+       data 0 and no effect. One whose PSEL is seen 20 ns or more before it
+       completes normally.
      - BREADY is high from edge 5. prim_ready stays low through the
        offset-table clear (STATUS.INIT), about 260 cycles in all. No pair
        starts until every write from before the reset is answered, and those
@@ -175,11 +176,14 @@ Edges below are rising edges of core_clk, counted from the pin's change.
      - ``+test=resets``, ``+test=power_up``
    * - fabric_rst_n alone
      - Outside normal use. The core runs on and the link stays open.
-       AWVALID and WVALID are low from edge 3, and BREADY from edge 4. A pair
-       not yet taken is held.
+       AWVALID and WVALID are low from edge 3, and BREADY from edge 4. The
+       last pair is held unless both its halves were taken before edge 1.
      - AWVALID and WVALID are low at edges 1 and 2, and BREADY at edges 1 to
-       3. The held pair is offered with AWID 0. Writes from before the reset
-       are forgotten, and answers to them count as stale.
+       3. The held pair is offered with AWID 0, without the halves that the
+       fabric took at edges 1 and 2, so a half that the fabric dropped with
+       its reset is offered again with the other. Writes taken at edges 1
+       and 2 stay counted, and their answers are not stale whatever their
+       BID. Older writes are forgotten, and answers to them count as stale.
      - ``fabric_reset_alone`` in ``+test=reset_and_flush_cases``
 
 The interface document (*faaborg-bin interface*, Where requests meet) gives

@@ -100,7 +100,8 @@ AW and W are issued as a pair. AWVALID and WVALID rise in the same cycle.
 Each stays high, with its address or data stable, until its own handshake,
 and is then low unless a new pair starts. A new pair can start in the cycle
 after the last handshake of the one before, so the port can carry one beat a
-cycle. The fabric never holds half a write.
+cycle. The fabric never holds half a write. A half that a fabric reset made
+the fabric drop is offered again with the other half (Fabric reset).
 
 Outstanding writes
 ------------------
@@ -122,8 +123,9 @@ with which it was raised.
 After a core reset no new pair is issued until every write issued before the
 reset has its response. Every B response taken meanwhile is stale, whatever
 its BID. Later, a response whose BID differs from the current epoch is stale
-too. A stale response is dropped: it sets no status bit, completes no write
-of the new epoch, and is counted in STALE_B_COUNT.
+too, unless it answers a write that the fabric took at edge 1 or 2 of its
+last reset (Fabric reset). A stale response is dropped: it sets no status
+bit, completes no write of the new epoch, and is counted in STALE_B_COUNT.
 
 Because the unit waits for the old writes, a write from before a reset can't
 land after a write of the new pass to the same address, even though the two
@@ -147,8 +149,13 @@ synchronizer's output. Counting the rising edges of core_clk from the fall of
 fabric_rst_n, AWVALID and WVALID can be high at edges 1 and 2 and are low from
 edge 3. BREADY is low from edge 4. A write that the fabric takes at edge 1 or
 2 counts as a write after the reset, and a response taken at edge 3 is
-stale. The fabric must therefore answer a write that it takes at those edges,
-or hold AWREADY low from the fall of fabric_rst_n. Otherwise the write stays
+stale. The answer to such a write is not stale, whatever its BID, and it
+sets AXI_ERROR if its BRESP is not OKAY. The fabric answers one ID in order,
+so while such writes are unanswered, the first responses with their AWID
+are taken as theirs. A half of a pair that the fabric takes at edge 1 or 2
+stays with the fabric, and a half that it took before edge 1 is dropped by
+its reset. The fabric must therefore answer a write that it takes at those
+edges, or hold AWREADY low from the fall of fabric_rst_n. Otherwise the write stays
 in the count, and FLUSH can't reach DONE until the next fabric reset. After
 fabric_rst_n rises, AWVALID and WVALID are low at edges 1 and 2, and BREADY at
 edges 1 to 3.
@@ -416,19 +423,23 @@ Where requests meet
      - The core domain runs on. The link, the slices, the drains and the
        beats queued in the writer are kept, and the writer issues no pair
        during the reset. AWVALID, WVALID and BREADY behave as under Fabric
-       reset above. A pair not yet taken is held with its VALIDs low and
-       offered afterwards with AWID 0, and a half of it that was already
-       taken is not offered again. The epoch bit restarts at 0. The count
-       of outstanding writes restarts from the held pair and the writes
-       that the fabric took at the first two edges of the reset, less the
-       responses taken there. Every older write is forgotten, and a response
-       that arrives while the count is zero is stale. The queued beats are
-       written after the reset, and FLUSH reaches DONE as usual. If the
-       fabric dropped the older writes with its own reset, as AXI requires,
-       no answer to them arrives and the lists of the pass lack their beats.
-       If it still answers them, STALE_B_COUNT counts one stale response for
-       each once every write is answered. An old answer that arrives while
-       new writes are outstanding is taken for one of theirs, and that new
+       reset above. The last pair is held with its VALIDs low if a half of
+       it is not yet taken or was taken at edge 1 or 2. It is offered
+       afterwards with AWID 0, without the halves that the fabric took at
+       edges 1 and 2, so a half taken before edge 1 is offered again with
+       the other. The epoch bit restarts at 0. The count of outstanding
+       writes restarts from the held pair and the writes that the fabric
+       took at the first two edges of the reset, less the responses taken
+       there. Answers to those writes are not stale, whatever their BID.
+       Every older write is forgotten. A response that arrives while the
+       count is zero, or whose BID is neither 0 nor the AWID of a write
+       taken at the first two edges and still unanswered, is stale and
+       completes no write. The queued beats are written after the reset,
+       and FLUSH reaches DONE as usual. If the fabric dropped the older
+       writes with its own reset, as AXI requires, no answer to them arrives
+       and the lists of the pass lack their beats. If it still answers them,
+       STALE_B_COUNT counts each answer that is stale by the rule above. An
+       old answer that is not is taken for one of the new writes, and that
        write's own answer is then the stale one, so DONE can come before
        every write of the pass is answered.
    * - core reset during a flush

@@ -516,10 +516,12 @@ What each reset does
      - BREADY, the epoch bit (to 0) and the outstanding count. AWVALID and
        WVALID are masked, and the pair is dropped if the core is in reset
        too.
-     - Alone, the core runs on, a pair not yet taken is held and the queued
-       beats are written after the reset. The writes in flight are
-       forgotten, and answers to them count as stale. The outcome is given
-       in full in the interface document.
+     - Alone, the core runs on, the last pair is held and offered again
+       without the halves that the fabric kept, and the queued beats are
+       written after the reset. Writes that the fabric takes at the first
+       two edges stay counted, and their answers are not stale. Older writes
+       in flight are forgotten, and answers to them count as stale. The
+       outcome is given in full in the interface document.
    * - all three
      - Everything above. No AXI write appears until a primitive or a FLUSH
        causes one, and AWID starts at 0.
