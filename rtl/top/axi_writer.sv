@@ -165,7 +165,8 @@ module axi_writer (
   logic [1:0]        aw_window_q;        // AW handshakes at the last two edges before a fabric reset
   logic [1:0]        w_window_q;         // W handshakes at the same edges
   logic [1:0]        b_window_q;         // responses of the current epoch at the same edges
-  logic              window_id_q;        // AWID of the last AW handshake
+  logic              last_awid_q;        // AWID of the last AW handshake
+  logic              window_id_q;        // AWID of the writes taken at edges 1 and 2
   logic [1:0]        window_left_q;      // writes taken at edges 1 and 2 of a fabric reset, not yet answered
   logic              window_answer;      // a response to one of them
   logic              aw_gone;            // the pair's AW was taken before edge 1 of a fabric reset
@@ -576,7 +577,7 @@ module axi_writer (
       w_window_q  <= {w_window_q[0], w_fire};
       b_window_q  <= {b_window_q[0], b_counted && !b_stale};
       if (aw_fire)
-        window_id_q <= awid_q;
+        last_awid_q <= awid_q;
     end
   end
 
@@ -599,6 +600,7 @@ module axi_writer (
       drain_old_q   <= 1'b0;
       outstanding_q <= kept_writes;
       window_left_q <= (core_rst_n && window_writes > window_answers) ? window_writes - window_answers : 2'd0;
+      window_id_q   <= last_awid_q;
     end else begin
       bready_q      <= core_rst_n;
       reset_seen_q  <= !core_rst_n;
