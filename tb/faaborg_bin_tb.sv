@@ -550,6 +550,10 @@ module faaborg_bin_tb;
     end else begin
       expected_image = model.image;
     end
+    // pairs that the fabric model dropped with its reset never land
+    foreach (u_axi.dropped[i])
+      if (!u_axi.pass_count.exists(u_axi.dropped[i]))
+        expected_image.delete(u_axi.dropped[i]);
     if (case_switch)
       check_switch_image();
     else
@@ -909,18 +913,20 @@ module faaborg_bin_tb;
 
     power_up();
     case (test_name)
-      "workload":                  test_workload();
-      "backpressure":              test_backpressure();
-      "degenerate":                test_degenerate();
-      "overflow":                  test_overflow();
-      "scissor":                   test_scissor();
-      "r1":                        test_r1();
-      "axi_errors_and_core_reset": test_axi_errors_and_core_reset();
-      "resets":                    test_resets();
-      "r8":                        test_r8();
-      "power_up":                  test_power_up();
-      "reset_and_flush_cases":     test_reset_and_flush_cases();
-      default:                     fail($sformatf("unknown test %s", test_name));
+      "workload":                    test_workload();
+      "backpressure":                test_backpressure();
+      "degenerate":                  test_degenerate();
+      "overflow":                    test_overflow();
+      "scissor":                     test_scissor();
+      "r1":                          test_r1();
+      "axi_errors_and_core_reset":   test_axi_errors_and_core_reset();
+      "resets":                      test_resets();
+      "r8":                          test_r8();
+      "power_up":                    test_power_up();
+      "reset_and_flush_cases":       test_reset_and_flush_cases();
+      "fabric_reset_half_pair":      test_fabric_reset_half_pair();
+      "fabric_reset_window_answers": test_fabric_reset_window_answers();
+      default:                       fail($sformatf("unknown test %s", test_name));
     endcase
 
     bench_pkg::gates_report = 1;
