@@ -1185,12 +1185,12 @@
 
 
   // RESET AND FLUSH CASES
-  // Every case starts from its own power-up. fabric_reset_alone goes last because it can leave
-  // the writer hung, and fabric_reset_valid ahead of it for the same reason.
+  // Every case starts from its own power-up. The fabric reset cases go last because they can
+  // leave the writer hung.
   task automatic test_reset_and_flush_cases();
-    string names [6];
+    string names [8];
     names = '{"flush_end", "flush_padding", "flush_slices", "flush_slice_behind", "fabric_reset_valid",
-              "fabric_reset_alone"};
+              "fabric_reset_alone", "fabric_reset_half_pair", "fabric_reset_window_answers"};
     foreach (names[n]) begin
       int unsigned errors_before;
       int unsigned found;
@@ -1202,12 +1202,14 @@
       errors_before = error_total();
       $display("case %s: start at %0d ns", names[n], $time);
       case (names[n])
-        "flush_end":          case_flush_end();
-        "flush_padding":      case_flush_padding();
-        "flush_slices":       case_flush_slices();
-        "flush_slice_behind": case_flush_slice_behind();
-        "fabric_reset_valid": case_fabric_reset_valid();
-        "fabric_reset_alone": case_fabric_reset_alone();
+        "flush_end":                   case_flush_end();
+        "flush_padding":               case_flush_padding();
+        "flush_slices":                case_flush_slices();
+        "flush_slice_behind":          case_flush_slice_behind();
+        "fabric_reset_valid":          case_fabric_reset_valid();
+        "fabric_reset_alone":          case_fabric_reset_alone();
+        "fabric_reset_half_pair":      test_fabric_reset_half_pair();
+        "fabric_reset_window_answers": test_fabric_reset_window_answers();
       endcase
       found = error_total() - errors_before;
       $display("case %s: %s, %0d error(s), end at %0d ns", names[n], found == 0 ? "pass" : "FAIL", found, $time);
@@ -1225,6 +1227,8 @@
     u_axi.hold_w           = 0;
     u_axi.hold_b           = 0;
     u_axi.skip_pairs       = 0;
+    u_axi.drop_at_reset    = 0;
+    u_axi.reset_bresp      = 2'b00;
   endfunction
 
   // A point over the four bins of local block lb of slice s
@@ -1716,4 +1720,178 @@
     reg_expect(REG_STALE_B_COUNT, 32'h0, "STALE_B_COUNT after the later pass");
     if (u_axi.outstanding(0) + u_axi.outstanding(1) != 0)
       fail($sformatf("%0d writes unanswered after the later pass", u_axi.outstanding(0) + u_axi.outstanding(1)));
+  endtask
+
+  // FABRIC RESET ALONE WITH HALF A PAIR TAKEN
+  // The fabric model pairs AW and W in order and drops all it holds as fabric_rst_n falls. The
+  // first pair of the pass has one half taken and the other held back by its READY for 240
+  // cycles, and then fabric_rst_n falls alone, so the fabric drops the half that it took. Both
+  // READYs rise ten cycles after the reset. The pair must come again whole, with AWID 0, and the
+  // pass must end with DONE, every beat at its own address, no half left at the fabric and no
+  // stale response. Round 0 takes the AW half, round 1 the W half.
+  task automatic test_fabric_reset_half_pair();
+    int id;
+    id = 1;
+    for (int round = 0; round < 2; round++) begin
+      string       what;
+      logic [39:0] base;
+      bit          reached;
+      longint      aw_before, w_before;
+      logic [31:0] status;
+      what = round == 0 ? "AW" : "W";
+      if (round > 0)
+        power_up();
+      watchdog_ns = longint'($time) + watchdog_case_ns;
+      u_axi.drop_at_reset  = 1;
+      u_axi.dropped_halves = 0;
+      u_axi.dropped_pairs  = 0;
+      base = {8'(random.range(0, 255)), 28'(random.range(0, 28'hFFF_FFFF)), 4'h0};
+      configure(SCISSOR_RESET, 10, base);
+      clear_counters();
+      clear_status();
+      start_pass();
+      aw_before = u_axi.aw_count;
+      w_before  = u_axi.w_count;
+      u_axi.hold_aw = round == 1;
+      u_axi.hold_w  = round == 0;
+      for (int i = 0; i < 40; i++) begin
+        logic [3:0] pattern_select;
+        pattern_select = 4'(random.range(0, 15));
+        case (i % 3)
+          0: send(random_triangle(150, pattern_select, id));
+          1: send(random_line(150, pattern_select, id));
+          default: send(random_point(pattern_select, id));
+        endcase
+        id++;
+      end
+
+      fork
+        finish_pass($sformatf("pass across a fabric reset with the %s half taken", what));
+        begin
+          // the first pair with one half taken and the other waiting
+          reached = 0;
+          for (int waited = 0; waited < 20000 && !reached; waited++) begin
+            @(negedge core_clk);
+            reached = round == 0 ? u_axi.aw_queue.size() == 1 && axi_wvalid && !axi_awvalid
+                                 : u_axi.w_queue.size() == 1 && axi_awvalid && !axi_wvalid;
+          end
+          if (!reached)
+            fail($sformatf("no pair had its %s half taken and the other waiting", what));
+          wait_core(240);
+          if (u_axi.aw_queue.size() + u_axi.w_queue.size() != 1 || u_axi.aw_count - aw_before + u_axi.w_count - w_before != 1 ||
+              !(round == 0 ? axi_wvalid : axi_awvalid))
+            fail($sformatf("fabric holds %0d AW and %0d W half before its reset, expected the %s half of one pair",
+                           u_axi.aw_queue.size(), u_axi.w_queue.size(), what));
+
+          // fabric_rst_n alone, falling between two edges
+          @(posedge core_clk);
+          #(0.3 * core_period_ns);
+          fabric_rst_n = 0;
+          #(minimum_reset_ns());
+          fabric_rst_n = 1;
+          wait_core(10);
+          u_axi.hold_aw = 0;
+          u_axi.hold_w  = 0;
+        end
+      join
+
+      reg_read(REG_STATUS, status);
+      $display("fabric reset with the %s half taken: STATUS 0x%08h, %0d half and %0d pair(s) dropped by the fabric",
+               what, status, u_axi.dropped_halves, u_axi.dropped_pairs);
+      if (u_axi.dropped_halves != 1 || u_axi.dropped_pairs != 0)
+        fail($sformatf("fabric dropped %0d half and %0d pair(s) at its reset, expected the %s half alone",
+                       u_axi.dropped_halves, u_axi.dropped_pairs, what));
+      if (u_axi.aw_queue.size() + u_axi.w_queue.size() != 0)
+        fail($sformatf("%0d AW and %0d W half left at the fabric after the pass", u_axi.aw_queue.size(),
+                       u_axi.w_queue.size()));
+      if (u_axi.outstanding(0) + u_axi.outstanding(1) != 0)
+        fail($sformatf("%0d write(s) unanswered after the pass", u_axi.outstanding(0) + u_axi.outstanding(1)));
+      reg_expect(REG_STALE_B_COUNT, 32'h0, "STALE_B_COUNT after a fabric reset with half a pair taken");
+    end
+    u_axi.drop_at_reset = 0;
+  endtask
+
+  // WRITES TAKEN AT THE FIRST EDGES OF A FABRIC RESET
+  // In epoch 1, fabric_rst_n falls alone for the minimum length after 200 writes of 1,024 full
+  // lines, which leave one beat a cycle. The fabric model drops all it holds as the pin falls,
+  // takes the pairs offered at edges 1 and 2 (AWID 1) and answers them with SLVERR once the reset
+  // has ended. Those answers complete their writes and are not stale, so the pass must end with
+  // DONE, AXI_ERROR set, STALE_B_COUNT 0 and every beat that the fabric did not drop.
+  int reset_aw_ids [$];      // AWID of each AW taken with fabric_rst_n low
+  int reset_answer_edges [$]; // edges after the rise with a response to one of them
+  int edges_after_rise;
+
+  always @(posedge core_clk) begin
+    edges_after_rise = fabric_rst_n ? edges_after_rise + 1 : 0;
+    if (!fabric_rst_n && axi_awvalid && axi_awready)
+      reset_aw_ids.push_back(int'(axi_awid));
+    if (fabric_rst_n && axi_bvalid && axi_bready && u_axi.drop_at_reset && u_axi.reset_bresp != 0 &&
+        axi_bresp == u_axi.reset_bresp)
+      reset_answer_edges.push_back(edges_after_rise);
+  end
+
+  task automatic test_fabric_reset_window_answers();
+    int          id;
+    longint      writes_before;
+    logic [39:0] base;
+    logic [31:0] status;
+    string       edges;
+    id = 1;
+    u_axi.drop_at_reset = 1;
+    u_axi.reset_bresp   = 2'b10;
+    core_reset(minimum_reset_ns());
+    wait_init_done();
+    if (epoch !== 1'b1)
+      fail($sformatf("epoch %0d after a core reset, expected 1", epoch));
+    base = {8'(random.range(0, 255)), 28'(random.range(0, 28'hFFF_FFFF)), 4'h0};
+    configure(SCISSOR_RESET, 12, base);
+    clear_counters();
+    clear_status();
+    start_pass();
+
+    // four triangles over the whole target
+    for (int i = 0; i < 4; i++)
+      send(link_word(4'd0, PTYPE_TRIANGLE, 28'(id++), -(64'sd1 <<< 20), (64'sd1 <<< 19) + 100,
+                     (64'sd1 <<< 20) - 1, (64'sd1 <<< 19) + 100, 64'sd1 <<< 18, -(64'sd1 <<< 20)));
+    writes_before = u_axi.w_count;
+    for (int waited = 0; u_axi.w_count - writes_before < 200; waited++) begin
+      if (waited == 20000) begin
+        fail("fewer than 200 writes before the fabric reset");
+        break;
+      end
+      @(negedge core_clk);
+    end
+
+    // fabric_rst_n alone, falling between two edges
+    reset_aw_ids.delete();
+    reset_answer_edges.delete();
+    u_axi.dropped_pairs     = 0;
+    u_axi.dropped_responses = 0;
+    @(posedge core_clk);
+    #(0.3 * core_period_ns);
+    fabric_rst_n = 0;
+    #(minimum_reset_ns());
+    fabric_rst_n = 1;
+
+    finish_pass("pass across a fabric reset with writes taken at edges 1 and 2");
+    reg_read(REG_STATUS, status);
+    foreach (reset_answer_edges[i])
+      edges = {edges, $sformatf(" %0d", reset_answer_edges[i])};
+    $display("fabric reset in epoch 1: %0d pair(s) taken in the reset with AWID %p, answered at edges%s after the rise, %0d pair(s) and %0d response(s) dropped, STATUS 0x%08h",
+             reset_aw_ids.size(), reset_aw_ids, edges, u_axi.dropped_pairs, u_axi.dropped_responses, status);
+    if (reset_aw_ids.size() == 0)
+      fail("no pair was taken at edge 1 or 2 of the fabric reset, so the case was not reached");
+    foreach (reset_aw_ids[i])
+      if (reset_aw_ids[i] != 1)
+        fail($sformatf("pair %0d taken in the fabric reset has AWID %0d, expected 1", i, reset_aw_ids[i]));
+    if (reset_answer_edges.size() != reset_aw_ids.size())
+      fail($sformatf("%0d answer(s) to the %0d pair(s) taken in the fabric reset", reset_answer_edges.size(),
+                     reset_aw_ids.size()));
+    if (!status[STATUS_AXI_ERROR])
+      fail($sformatf("STATUS 0x%08h: SLVERR to the writes taken at edges 1 and 2 did not set AXI_ERROR", status));
+    reg_expect(REG_STALE_B_COUNT, 32'h0, "STALE_B_COUNT after answers to writes taken at edges 1 and 2");
+    if (u_axi.outstanding(0) + u_axi.outstanding(1) != 0)
+      fail($sformatf("%0d write(s) unanswered after the pass", u_axi.outstanding(0) + u_axi.outstanding(1)));
+    u_axi.drop_at_reset = 0;
+    u_axi.reset_bresp   = 2'b00;
   endtask
