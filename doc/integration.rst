@@ -184,7 +184,8 @@ Edges below are rising edges of core_clk, counted from the pin's change.
        its reset is offered again with the other. Writes taken at edges 1
        and 2 stay counted, and their answers are not stale whatever their
        BID. Older writes are forgotten, and answers to them count as stale.
-     - ``fabric_reset_alone`` in ``+test=reset_and_flush_cases``
+     - ``fabric_reset_alone``, ``fabric_reset_half_pair`` and
+       ``fabric_reset_window_answers`` in ``+test=reset_and_flush_cases``
 
 The interface document (*faaborg-bin interface*, Where requests meet) gives
 each case in full. The link and AXI checkers of every testbench run also check

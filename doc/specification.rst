@@ -1047,6 +1047,16 @@ these:
   stage (the reset's value at the next edge), so it holds the same value as
   before at every edge, and the layout fixes it beside its pin like the other
   port registers. The function at the ports is unchanged.
+- AXI writer under fabric_rst_n alone, for the failing cases
+  fabric_reset_half_pair and fabric_reset_window_answers of
+  ``reset_and_flush_cases``. A pair whose AW or W the fabric took before its
+  reset was offered afterwards as the other half alone, which the fabric,
+  having dropped the first half, paired with the next pair's. And the answers
+  to writes taken at edges 1 and 2 carried the old epoch's BID, so in epoch 1
+  they were counted stale while completing their writes. The pair is now
+  offered again without the halves that the fabric keeps, and those answers
+  are not stale (interface document, Fabric reset). A stale response no
+  longer completes a write outside the wait after a core reset.
 
 The outline is derived from the placed layouts of the frozen netlists (slice
 run 020, top run 025), with utilization counted as in the Area section.
