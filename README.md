@@ -8,46 +8,49 @@ memory over AXI4. It is hardened on ASAP7 at 1.125 GHz as one top,
 `faaborg_bin`, with eight instances of a hardened slice, `bin_slice`, and
 35 SRAM macros, and is handed to chip integration as a hard macro.
 
-![Floorplan of the top, run 056](doc/images/faaborg_bin_floorplan.png)
+![Floorplan of the top, run 062](doc/images/faaborg_bin_floorplan.png)
 
-The picture is the final layout of run 056 (436.32 x 233.28 um) with the
+The picture is the final layout of run 062 (436.32 x 233.28 um) with the
 wires left out: the eight slices in one row, their 32 list macros in the band
 above them, the FIFO macros at the west and the offset table at the
 south-east. The routed layout of the same run is doc/images/faaborg_bin.png.
 
 **Release 1.2 is the signed-off release (commit d80ce29, section Release
 1.2).** Main has since taken back much of what closure spent, on the same
-RTL, outlines and limits, for release 1.3 (records 021 to 024): the scan
-chains are stitched again after the clock tree, the slice's minimum input
-budgets are what the row delivers, both clock trees aim at a slower slew, and
-a last finish stage takes SLVT cells back to LVT. The figures below are from
-`make signoff` in the working build of commit e97c8a1 (slice run 023,
-top run 056), not from a clean clone. Release 1.3 is not made: the slice's
-power, the top's setup margin and flat timing and its global route overflow
-miss their targets so far, and the top's timing views of axi_bvalid fail
-their read-back (section Release 1.3, in progress). The RTL was frozen at
-commit 2e3ac20 and has changed since for five listed reasons (specification,
-RTL freeze and outline); it has not changed for release 1.3.
+outlines and limits, for release 1.3 (records 021 to 025): the scan chains
+are stitched again after the clock tree, the slice's minimum input budgets
+are what the row delivers, both clock trees aim at a slower slew, and a last
+finish stage takes SLVT cells back to LVT. The AXI writer was then mended for
+two faults under fabric_rst_n asserted alone, with a testbench case for each,
+and the top's first scan stitch moved after its main placement (record 025).
+The figures below are from `make signoff` on a clean clone of commit f02a186
+(slice run 024, top run 062), which gives SIGNOFF PASS on both levels. Release
+1.3 is not made: the slice's power, the top's setup margin, flat timing with
+the reserved tracks filled and global route overflow miss their targets
+(section Release 1.3, in progress). The RTL was frozen at commit 2e3ac20 and
+has changed since for six listed reasons (specification, RTL freeze and
+outline), the last being the AXI writer's.
 
 ## Targets and results
 
-Slice figures are from run 023, top figures from run 056, both from `make
-signoff` in the working build of commit e97c8a1 (record 023).
+Slice figures are from run 024, top figures from run 062, both from `make
+signoff` on a clean clone of commit f02a186 (record 025). The slice's layout
+gives the same figures as run 023's.
 
-| target | limit | slice (run 023) | top (run 056) |
+| target | limit | slice (run 024) | top (run 062) |
 |---|---|---|---|
-| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +36.0 ps | +13.2 ps (clock gate enable of setup stage 6); +174.3 ps at TT |
-| hold | 8 ps uncertainty | +10.4 ps | +15.8 ps SS, +8.8 ps TT, +5.5 ps FF |
+| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +36.0 ps | +2.9 ps (scan_in[22] to setup's packet register in func mode); +129.4 ps at TT |
+| hold | 8 ps uncertainty | +10.4 ps | +9.5 ps SS, +9.9 ps TT, +5.1 ps FF |
 | max transition | 320 ps | passes | passes |
-| clock slew | 60 ps | passes, 46.1 ps at TT | passes, 50.4 ps at TT |
-| port register skew | 44.4 ps | passes | passes, 31.1 ps at worst (FF) |
+| clock slew | 60 ps | passes, 46.1 ps at TT | passes, 52.3 ps at TT |
+| port register skew | 44.4 ps | passes | passes, 25.5 ps at worst (SS) |
 | step loop, flat, each of the eight instances | meets setup and hold | +39.6 ps setup, +20.3 ps hold alone | +39.6 ps setup, +20.3 ps hold in every instance (+35.3 ps, +19.8 ps filled) |
-| flat timing of top and slices | meets setup and hold | +28.9 ps, +10.4 ps | fails: -12.9 ps on scan_out[34] in func mode; hold +5.6 ps |
-| flat timing with the reserved M6 tracks filled | meets setup and hold | +14.5 ps, +10.5 ps | fails: -23.8 ps on scan_out[34], -13.1 ps on stage gate 6's enable; hold +5.6 ps |
+| flat timing of top and slices | meets setup and hold | +28.9 ps, +10.4 ps | +1.0 ps, +5.4 ps |
+| flat timing with the reserved M6 tracks filled | meets setup and hold | +14.5 ps, +10.5 ps | fails: -3.8 ps on drain 0's beat into the AXI queue, -2.2 ps on axi_wready to the outstanding count; hold +5.1 ps |
 | die area | 99,800 to 101,800 um2 | 7,054 um2 | 101,785 um2 |
 | starting utilization | slice 58%, top 52% flat | 58.1% | 51.5% |
 | channels between slices | at most 10 um | | 3.0 um |
-| SLVT share | at most 32% of cells | 7.2% | 15.0% of the top's own cells, 9.6% flat |
+| SLVT share | at most 32% of cells | 7.2% | 12.9% of the top's own cells, 8.8% flat |
 | static IR drop | slice 1.0%, top 2.0% | passes | 1.73% VDD, 1.71% VSS |
 | scan chains | at most 450 flops (limit 500) | 16 x 382 to 383, stitched after the tree, shift passes | 168 chains of 124 to 383, shift passes |
 | scan DEF | written from the final layout, read back | 16 of 16 chains equal the netlist's | 168 of 168 chains equal the netlist's |
@@ -57,11 +60,11 @@ signoff` in the working build of commit e97c8a1 (record 023).
 | walker_lost_cycles (workload, AXI always ready) | 0 | 0 | 0 (lost-cycle report) |
 | bin_tests_per_cycle (elapsed cycles, walkers fed) | at least 32 | 32.00 | 32.00 |
 | lone-point latency, idle unit, AXI ready | 33 cycles to the first beat (interface document) | 33 | 33 (list macro write at 19) |
-| power at the workload, TT | printed | 1.684 mW | 362.2 mW, of which 14.92 mW the top's own cells (SRAMs and slices estimates) |
+| power at the workload, TT | printed | 1.684 mW | 376.1 mW, of which 15.34 mW the top's own cells (SRAMs and slices estimates) |
 | mutants | 26 of 30, 14 of 20 | 100% of both sets | 100% of both sets |
 | coverage | 90% lines and branches | passes | passes |
-| hand-off views | built and read back | LEF, Liberty (func and shift at SS, TT, FF) and netlist pass | LEF and netlist pass; Liberty: 5 of 6 views fail on axi_bvalid |
-| hold buffers | | 332 | 3,266; 5,922 flat |
+| hand-off views | built and read back | LEF, Liberty (func and shift at SS, TT, FF) and netlist pass | LEF, Liberty (six views) and netlist pass |
+| hold buffers | | 332 | 3,432; 6,088 flat |
 
 Figures that rest on the fakeram models are estimates, since those macros
 have only one timing view.
@@ -69,52 +72,49 @@ have only one timing view.
 ## Release 1.3, in progress
 
 The targets of release 1.3, with release 1.2's figures (slice run 020, top
-run 052) and those of the working build above (slice run 023, top run 056).
+run 052) and those of the clean build above (slice run 024, top run 062).
 
 | target | release 1.2 | now | |
 |---|---|---|---|
-| hold buffers, flat (eight slices and the top's own) | 38,128 | 5,922 | met (at most 19,064) |
+| hold buffers, flat (eight slices and the top's own) | 38,128 | 6,088 | met (at most 19,064) |
 | scan shift hold buffers, slice | 3,244 | 27 | met (at most 811) |
-| scan shift hold buffers, top | 3,489 | 213 | met (at most 872) |
+| scan shift hold buffers, top | 3,489 | 217 | met (at most 872) |
 | slice power at the workload, TT | 1.78 mW | 1.684 mW | missed (at most 1.65 mW) |
-| the top's own cells' power at the workload, TT | 16.50 mW | 14.92 mW | met (at most 16.0 mW) |
-| SLVT share, the top's own cells | 22.6% | 15.0% | met (at most 18%) |
-| SLVT share, slice and flat | 8.4%, 12.3% | 7.2%, 9.6% | met |
-| the top's global route overflow | 1,053 tracks | 252 tracks | missed (none) |
-| setup at SS in the sign-off, top | +20.5 ps | +13.2 ps | missed (at least +15 ps) |
+| the top's own cells' power at the workload, TT | 16.50 mW | 15.34 mW | met (at most 16.0 mW) |
+| SLVT share, the top's own cells | 22.6% | 12.9% | met (at most 18%) |
+| SLVT share, slice and flat | 8.4%, 12.3% | 7.2%, 8.8% | met |
+| the top's global route overflow | 1,053 tracks | 246 tracks | missed (none) |
+| setup at SS in the sign-off, top | +20.5 ps | +2.9 ps | missed (at least +15 ps) |
 | setup at SS in the sign-off, slice | +35.7 ps | +36.0 ps | met (at least +30 ps) |
 | step loop in all eight instances, and filled | +41.7 ps, +39.7 ps | +39.6 ps, +35.3 ps | met (at least +35 ps, +33 ps) |
-| flat timing, and filled | +13.8 ps, +5.0 ps | -12.9 ps, -23.8 ps | missed (at least +8 ps, +3 ps) |
-| hold at every corner, mode and flat run | met | met (+5.5 ps at FF in the sign-off, +5.6 ps flat) | met |
-| hand-off views read back | pass | 5 of the top's 6 Liberty views fail | missed |
+| flat timing, and filled | +13.8 ps, +5.0 ps | +1.0 ps, -3.8 ps | missed (at least +8 ps, +3 ps) |
+| hold at every corner, mode and flat run | met | met (+5.1 ps at FF in the sign-off, +5.1 ps flat filled) | met |
+| hand-off views read back | pass | pass | met |
 
-What limits the misses, and what was tried (records 023 and 024):
+What limits the misses, and what was tried (records 023 to 025):
 
 - Slice power: the registers take 0.945 mW, nearly all clock-edge energy of
-  the RVT scan flop (already the lowest of the three thresholds), and 0.17
-  mW is the switching of the ungated clock pins. Tried: the re-stitch (1.753
-  mW), a 70 ps clock slew aim (1.684 mW, kept), 60 and 90 ps aims (1.664 mW
-  at +28.3 ps of setup, under the slice's floor; 1.718 mW with 125 more hold
-  buffers), cluster sizes, diameters and buffer lists (no gain), and the
-  layout tool's power recovery (setup from 30.1 to 16.5 ps in the flow).
-- The top's setup: the worst path is the clock gate check of setup stage 6's
-  enable, 0.61 ns of buffered wire and logic across the west column against
-  a gate clocked 220 ps ahead of its registers. The threshold ECO had no
-  cell left to swap on it. The setup unit swings by 30 ps and more between
-  runs that differ only in their placement (runs 053 to 056, record 023).
-- Flat timing: the func-mode budget of scan_out[34], whose chain now ends
-  far from its port, and, with the reserved tracks filled, the setup unit.
-  A re-stitch that gives each part of the walk to the chain whose ports lie
-  nearest its ends removed the scan_out[34] miss on a trial, whose setup
-  unit then ended at -28.7 ps (record 023); it is not kept.
+  the RVT scan flop (already the lowest of the three thresholds), and the
+  clock tree 0.497 mW. Tried: the re-stitch (1.753 mW), a 70 ps clock slew
+  aim (1.684 mW, kept), 60 and 90 ps aims (1.664 mW at +28.3 ps of setup,
+  under the slice's floor; 1.718 mW with 125 more hold buffers), cluster
+  sizes, diameters and buffer lists (no gain), and the layout tool's power
+  recovery (setup from 30.1 to 16.5 ps in the flow). Clock gates come from
+  the RTL only, and the slice's RTL is unchanged.
+- The top's setup and flat timing: the worst sign-off path is scan_in[22]'s
+  func-mode budget into setup's packet register (+2.9 ps), then axi_wready
+  through the outstanding count (+5.6 ps), which the AXI writer change
+  lengthened, and drain 0's beat into the AXI queue (+16.0 ps). With the reserved tracks filled the
+  last two miss by 2.2 and 3.8 ps. Run 057, the first layout after the
+  change, lost the setup unit (-39.1 ps in the sign-off) to registers that
+  the first scan stitch had pulled to the east edge; the stitch now follows
+  the main placement, and the setup unit's worst paths no longer lead
+  (record 025).
 - Global route overflow and the west column: ten floorplans of the column
   were judged at placement and global route (record 024). The best reached
-  411 tracks with worse setup and hold buffers, and none is kept. The
-  re-stitch alone took the present floorplan from 1,053 to 252 tracks.
-- Views: the layout tool's model writer times axi_bvalid's paths through the
-  outstanding counter's full-adder carries wrongly (1.4 to 1.9 ps optimistic
-  for setup in func mode, up to 28.8 ps pessimistic for hold in shift mode;
-  tools/README.rst).
+  411 tracks with worse setup and hold buffers, and none is kept. Run 062
+  ends global route with 246 tracks, tightest at (24, 143) um in the west
+  column, just south of the FIFO data macro.
 
 ## Status
 
@@ -126,8 +126,15 @@ Closed:
   closed with the runs that cover them.
 - Bit-exact model with its self-test, generated test cases, and the
   self-checking testbench. Its sign-off runs pass on the present RTL, and
-  the mutation runs of both levels catch every mutant. The testbench and its
-  cases are locked for release 1.3 and unchanged.
+  the mutation runs of both levels catch every mutant. The testbench's fabric
+  model has a mode in which it drops what it holds at fabric_rst_n, and two
+  cases of ``reset_and_flush_cases`` use it (fabric_reset_half_pair and
+  fabric_reset_window_answers); both fail on the RTL before the AXI writer's
+  mend and pass on the present RTL (record 025).
+- AXI writer under fabric_rst_n alone: a pair with one half taken before the
+  reset is offered again whole, and the answers to writes taken at edges 1
+  and 2 are not stale whatever their BID. The interface document, the
+  specification's reset table and the integration notes say so.
 - Lone-point latency: the interface document gives it stage by stage, 33
   cycles from the link handshake to the first AXI beat in an idle unit
   (the list macro is written at 19), and the bench checks both exactly.
@@ -155,39 +162,36 @@ Closed:
   the offset table or a supply net, none stays when the tile grid is moved,
   and with tiles that no window edge crosses the checker reports none over
   the die while it still reports a planted spacing fault. They are artefacts
-  of the checker's tiling, not layout faults (record 022). On run 056 it
-  reports 706 markers, every one on a tile window edge; three lie within
-  0.3 um of a slice's edge, on top-level signal wires.
+  of the checker's tiling, not layout faults (record 022). On run 061 (whose
+  final DEF equals run 062's) it reports 800 markers, every one on a tile
+  window edge; four lie within 0.3 um of a slice's edge, on top-level
+  signal wires.
 - The floorplan log's warning that the FIFO tag macro's supplies are cut off
   describes its grid before the post-PDN step: the M6 supply columns join its
   straps to M7 afterwards, and its pins are connected in the final layout
   (record 024).
-- Slice and top: SIGNOFF PASS in the working build of commit e97c8a1 (27
-  and 29 checks, --record). Own checks in the same build: every one passes
-  but the top's flat timing (under Open), the scan shift through all 168 and
-  16 chains, the scan DEF read-back, the trial route, the step loop, SLVT
-  share, channels and the lost-cycle report included. `make views` builds
-  every view and fails on the top's Liberty read-back (under Open).
-  Excerpts are in runs/023_signoff_excerpts.txt.
+- Slice and top: SIGNOFF PASS in `make signoff` on a clean clone of commit
+  f02a186 (26 and 28 checks, --record; the lock check does not apply outside
+  the project's own checkout, and `signoff lock` passes in it). The filled
+  copy's DRC, LVS and routing checks pass. Own checks in the same build:
+  every one passes but the top's flat timing with the reserved tracks
+  filled (under Open), the scan shift through all 168 and 16 chains, the
+  scan DEF read-back, the trial route, the step loop, SLVT share, channels
+  and the lost-cycle report included. `make views` builds every view, and
+  every read-back passes. Excerpts are in
+  runs/025_signoff_excerpts.txt.
 
 Open:
 
 - The misses listed under Release 1.3, in progress: slice power, the top's
-  setup margin, flat timing, global route overflow with the west column's
-  rowless gap, and the top's Liberty views of axi_bvalid.
-- Flat timing of the top fails, empty and filled (-12.9 and -23.8 ps), on
-  the func-mode budget of scan_out[34]. The scan ports were placed for the
-  chains as first stitched, and after the re-stitch chain 34 ends at
-  u_list_0's drain, 12 buffers from its scan output. The sign-off reads that
-  path at +60.7 ps. The two take their port reference at different
-  registers near the mean clock arrival (the sign-off at
-  u_list_5.u_drain.g_slot[0].row1_q[17], flat timing at
-  u_regs.gen_pattern[14].pattern_value[29]); the 74 ps between the two
-  readings was not broken down further.
-  With the reserved tracks filled, stage gate 6's enable (-13.1 ps) and a
-  stage 3 to 4 path (-11.5 ps) of the setup unit miss as well.
-- The slice's minimum input budgets are not all met by the top of run 056
-  at FF. Measured from the slice pin to that slice's mean clock arrival in
+  setup margin, flat timing with the reserved tracks filled (-3.8 ps), and
+  global route overflow with the west column's rowless gap.
+- The testbench's AXI checker forgets a half that the fabric takes at edge
+  1 or 2 of a fabric reset, which the interface keeps. No case takes a half
+  there, so it does not misfire, but a case that does would need the
+  checker changed.
+- The slice's minimum input budgets were not all met by the top of run 056
+  at FF (not measured again on run 062). Measured from the slice pin to that slice's mean clock arrival in
   flat timing, core_rst_n reaches slice 6 after 40.2 ps (budget 45 ps) and
   da_valid after 59.3 ps (budget 60 ps); the broadcast beats keep 14 ps or
   more. Flat hold still passes in all eight instances (+5.6 ps), since the
@@ -290,8 +294,9 @@ lost-cycle report from the workload run, and the trial route of the return
 buses over the hand-off LEF, `make trial-route`). Excerpts of both
 sign-offs, the filled copy's checks, the view read-backs, both loop reports
 and the trial route from the clean build of release 1.2 are in
-runs/019_signoff_excerpts.txt, those of the working build of commit e97c8a1
-in runs/023_signoff_excerpts.txt (those of release 1.1 in
+runs/019_signoff_excerpts.txt, those of the clean build of commit f02a186
+in runs/025_signoff_excerpts.txt, those of the working build of commit
+e97c8a1 in runs/023_signoff_excerpts.txt (those of release 1.1 in
 runs/017_signoff_excerpts.txt, of release 1.0 in
 runs/015_signoff_excerpts.txt). `make proof-port-ready` runs the port
 register's proof (SymbiYosys) outside CI. `make hold-classes-slice` and `make
