@@ -121,6 +121,7 @@ include scripts/ci.mk
 include flow/views.mk
 include scripts/trial_route.mk
 include scripts/router_markers.mk
+include scripts/slice_budgets.mk
 
 # SIGN-OFF
 # PORT REGISTER PROOF

@@ -153,7 +153,11 @@ Not done
   +2.9 ps, on scan_in[22]'s func-mode budget into setup's packet register,
   and the AXI input path through the outstanding count, which the mend
   lengthened, follows at +5.6 ps. No attempt at either was made.
-- The slice's minimum input budgets were not measured against run 062.
+- The slice's minimum input budgets against run 062 at FF (earliest arrival
+  at a slice pin less that slice's mean clock arrival, flat timing): da_valid
+  reaches slice 7 after 56.3 ps, under its 60 ps budget; core_rst_n keeps
+  48.2 ps (budget 45 ps), the broadcast beats 48.9 ps and da_block 74.0 ps.
+  The budgets were not changed.
 - The testbench's AXI checker forgets a half taken at edge 1 or 2 of a
   fabric reset, which the interface keeps. No case takes a half there, so it
   does not misfire today, but such a case would need the checker changed.

@@ -190,14 +190,17 @@ Open:
   1 or 2 of a fabric reset, which the interface keeps. No case takes a half
   there, so it does not misfire, but a case that does would need the
   checker changed.
-- The slice's minimum input budgets were not all met by the top of run 056
-  at FF (not measured again on run 062). Measured from the slice pin to that slice's mean clock arrival in
-  flat timing, core_rst_n reaches slice 6 after 40.2 ps (budget 45 ps) and
-  da_valid after 59.3 ps (budget 60 ps); the broadcast beats keep 14 ps or
-  more. Flat hold still passes in all eight instances (+5.6 ps), since the
-  slice's own hold margin covers the difference, but the budgets claim more
-  than the top delivers. The reset copy reached 65.9 ps on run 052, so its
-  budget needs a figure of its own.
+- The slice's minimum input budgets are not all met by the top of run 062
+  at FF. Measured in flat timing from the earliest arrival at a slice's pin
+  to that slice's mean clock arrival at its registers (`make
+  slice-budgets`, a report outside the own checks), da_valid reaches
+  slice 7 after 56.3 ps (budget 60 ps); core_rst_n keeps 48.2 ps (slice 5,
+  budget 45 ps), the broadcast beats 48.9 ps and da_block 74.0 ps. Flat hold
+  passes in all eight instances (+5.1 ps with the reserved tracks filled),
+  since the slice's own hold margin covers the difference, but the drain
+  notice budget claims more than the top delivers. On run 056 core_rst_n
+  fell short instead (40.2 ps at slice 6), so the reset and the drain
+  notices need budgets of their own.
 - The slice still puts 205 hold buffers on input port paths at global
   route: the capturing flops of `u_packet_in` sit behind `u_gate_in` and see
   24 to 28 ps more clock than the mean. A larger minimum budget would leave
