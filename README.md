@@ -269,7 +269,7 @@ clone of commit 307aa58 (release 1.0) ran both lanes in 1,088 s with every
 step passing. A clean clone of commit 88bcb52 ran both lanes in 980 s
 with every step passing, beside the clean sign-off build. A clean clone of commit d80ce29 (release 1.2) ran both
 lanes in 930 s with every step passing. A clean clone of commit 232600d ran both lanes in
-890 s with every step passing. Every step runs under a time limit, later steps still
+890 s with every step passing, and one of commit 4084c1c in 835 s. Every step runs under a time limit, later steps still
 run after a failure, and the run fails if any step failed. Logs go to
 build/ci/logs.
 
