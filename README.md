@@ -24,7 +24,8 @@ finish stage takes SLVT cells back to LVT. The AXI writer was then mended for
 two faults under fabric_rst_n asserted alone, with a testbench case for each,
 and the top's first scan stitch moved after its main placement (record 025).
 The figures below are from `make signoff` on a clean clone of commit f02a186
-(slice run 024, top run 062), which gives SIGNOFF PASS on both levels. Release
+(slice run 024, top run 062), which gives SIGNOFF PASS on both levels; later
+commits change only documents, records and reports. Release
 1.3 is not made: the slice's power, the top's setup margin, flat timing with
 the reserved tracks filled and global route overflow miss their targets
 (section Release 1.3, in progress). The RTL was frozen at commit 2e3ac20 and
