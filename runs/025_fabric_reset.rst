@@ -146,6 +146,44 @@ report and the trial route. The filled copy's DRC, LVS and routing checks
 pass, and every Liberty view of both levels reads back within 1 ps. Excerpts
 are in runs/025_signoff_excerpts.txt.
 
+Lower slice minimums, tried (runs 025 and 063)
+----------------------------------------------
+
+From ``make slice-budgets`` on run 062, a copy of the flow was run with the
+slice's minimum input delays at 35 ps for core_rst_n (45 before) and 50 ps
+for da_valid and da_block (60 before), in the SDC and the sign-off's port
+entries, the broadcast beats staying at 45 ps. Slice run 025 and top run 063
+were laid out on it, and both levels signed off in that build, not from a
+clean clone:
+
+=========================================  =================  =================
+figure                                     runs 024 and 062   runs 025 and 063
+=========================================  =================  =================
+slice setup and hold (sign-off)            +36.0, +10.4 ps    +38.9, +9.4 ps
+slice power at the workload, TT            1.684 mW           1.688 mW
+top setup at SS, hold at FF (sign-off)     +2.9, +5.1 ps      +32.4, +7.5 ps
+top flat setup, empty and filled           +1.0, -3.8 ps      +29.3, +4.5 ps
+top flat hold, empty and filled            +5.4, +5.1 ps      +8.5, +8.0 ps
+global route overflow                      246                190
+power at the workload, TT                  376.1 mW           362.5 mW
+least delivered minimum (slice-budgets)    da_valid 56.3 ps   core_rst_n 43.9
+                                           (budget 60)        ps (budget 35)
+=========================================  =================  =================
+
+The slice signs off (26 checks). The top's sign-off fails on two checks. Its
+electrical check finds four pins over the 320 ps slew limit at SS on slice
+2's perf_stall net (u_slice_2/perf_stall 337.9 ps, rebuffer130233/A 338.2
+ps), which the flow's post-route repair had read under the limit. Its levels
+check fails because the slice's own sign-off was still running beside it. Every
+budget of the new minimums is delivered with 4 ps or more to spare.
+
+The new minimums changed the slice's views, so the top was placed anew, and
+much of the gain in its setup is a different placement rather than the
+budgets themselves. The run is not kept. A full ``make signoff`` did not fit in
+the time left, and the slew misses need a repair first. The change is two
+lines of the slice SDC and two port entries of the slice's sign-off
+configuration.
+
 Not done
 --------
 

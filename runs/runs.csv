@@ -61,10 +61,12 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 054,faaborg_bin,final,-22.9,-116.3,6.4,243,,,,slice run 023 and the threshold recovery stage; setup -22.9 ps in the flow (s4 to s5); the stage stopped the finish step on a 0.06 ps loss; not kept
 055,faaborg_bin,final,9.6,0,5.6,252,,,,the top tree's slew aim at 70 ps (519 clock buffers for 1062) and the recovery stage with its restore (9560 cells to LVT; SLVT 27.1% to 15.0%); 6 threads; sign-off +13.2 ps setup (stage gate 6 enable) and +5.5 ps hold; own cells 14.92 mW
 056,faaborg_bin,final,9.6,0,5.6,252,,,,run 055's commit at 8 threads; its final DEF equals run 055's byte for byte; make signoff in the working build (record 023)
-024,bin_slice,final (sign-off),36.0,0,10.4,0,0,3959.6,58.1,clean build of commit f02a186 with run 023's flow (the re-stitch's port option is off in the slice); every sign-off figure equals run 023's; SIGNOFF PASS (record 025)
+024,bin_slice,final (sign-off),36.0,0,10.4,12,0,3959.6,58.1,clean build of commit f02a186 with run 023's flow (the re-stitch's port option is off in the slice); every sign-off figure equals run 023's; SIGNOFF PASS (record 025)
 057,faaborg_bin,final,-55.4,-994.9,3.5,242,,,,first AXI writer mend on run 056's flow; the first scan stitch pulled s3_b[59] and s4_box[13] to the east edge and the tree moved stage gates 3 and 4 to the die's middle; sign-off -39.1 ps setup (s1 to s3 in the setup unit) and +2.3 ps hold; not kept
 058,faaborg_bin,final,-46.6,-401.6,5.0,339,,,,and each re-stitched part to the chain whose scan ports lie nearest its ends; the strays stay; a list macro's write mask and the setup unit miss; not kept
 059,faaborg_bin,final,3.3,0,5.5,358,,,,and the first stitch after the main global placement; 7 threads; no setup register east of 132 um; sign-off +4.6 ps setup (s4 to s5) and +5.0 ps hold; flat +3.3 ps and +5.1 ps; filled -14.1 ps and +2.7 ps
 060,faaborg_bin,final,3.3,0,5.5,358,,,,clean clone of commit adf9540 at 8 threads; final DEF equals run 059's byte for byte; shift views of axi_bvalid fail their read-back; stopped when the second mend was made
 061,faaborg_bin,final,-0.4,-0.5,5.4,246,,,,second AXI writer mend (the window writes' ID taken at the reset); sign-off +2.9 ps setup and +5.1 ps hold; flat +1.0 ps and +5.4 ps; filled -3.8 ps and +5.1 ps; 3432 hold buffers
 062,faaborg_bin,final (sign-off),-0.4,-0.5,5.4,246,0,11133,51.5,make signoff on a clean clone of commit f02a186; final DEF equals run 061's byte for byte; SIGNOFF PASS with +2.9 ps setup and +5.1 ps hold; all six Liberty views read back (record 025)
+025,bin_slice,final (sign-off),38.9,0,9.4,2,0,3959.8,58.1,run 024's flow with minimum input delays of 35 ps on core_rst_n and 50 ps on da_*; 338 hold buffers; 1.688 mW; SIGNOFF PASS in the working build; not kept (record 025)
+063,faaborg_bin,final,32.9,0,8.5,190,,11360.5,51.5,on slice run 025; sign-off +32.4 ps setup and +7.5 ps hold but electrical fails on four pins of slice 2's perf_stall net (338 ps slew for 320); flat +29.3 ps and +8.5 ps; filled +4.5 ps and +8.0 ps; 362.5 mW; not kept (record 025)

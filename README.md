@@ -110,7 +110,10 @@ What limits the misses, and what was tried (records 023 to 025):
   change, lost the setup unit (-39.1 ps in the sign-off) to registers that
   the first scan stitch had pulled to the east edge; the stitch now follows
   the main placement, and the setup unit's worst paths no longer lead
-  (record 025).
+  (record 025). A later copy with lower slice minimum input delays (runs 025
+  and 063) was placed anew and reached +32.4 ps in the sign-off, with flat
+  timing +29.3 ps and +4.5 ps filled. Its sign-off failed on four pins over
+  the slew limit (338 ps for 320), and it is not kept.
 - Global route overflow and the west column: ten floorplans of the column
   were judged at placement and global route (record 024). The best reached
   411 tracks with worse setup and hold buffers, and none is kept. Run 062
@@ -201,7 +204,10 @@ Open:
   since the slice's own hold margin covers the difference, but the drain
   notice budget claims more than the top delivers. On run 056 core_rst_n
   fell short instead (40.2 ps at slice 6), so the reset and the drain
-  notices need budgets of their own.
+  notices need budgets of their own. Minimums of 35 ps (core_rst_n) and 50
+  ps (drain notices) were tried (runs 025 and 063, record 025). Every budget
+  was delivered with 4 ps or more to spare, and the slice signed off, but the
+  top's sign-off failed on slew, so the change is not kept.
 - The slice still puts 205 hold buffers on input port paths at global
   route: the capturing flops of `u_packet_in` sit behind `u_gate_in` and see
   24 to 28 ps more clock than the mean. A larger minimum budget would leave
