@@ -95,6 +95,12 @@ export POST_GLOBAL_PLACE_TCL         = $(TOP_DIR)/scan_stitch.tcl
 export PORT_REGISTER_PORTS           = axi_* prim_ready
 export PORT_REGISTER_REACH           = 8.0
 export POST_DETAIL_PLACE_TCL         = $(TOP_DIR)/post_place.tcl
+# Each list mask net takes one strong buffer beside its macro pins, and a net
+# that a weak slice output drives takes a buffer beside the slice's pin
+# (post_place.tcl).
+export LIST_MASK_BUFFER              = BUFx16f_ASAP7_75t_L
+export SLICE_OUTPUT_BUFFER           = BUFx6f_ASAP7_75t_L
+export SLICE_OUTPUT_SLEW             = 240
 export AXI_PIN_SPAN                  = 100.0
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5

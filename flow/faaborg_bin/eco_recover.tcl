@@ -327,9 +327,44 @@ for {set round 0} {$round < 20 && [recover_short $setup_floor $hold_floor]} {inc
         if {[dict exists $::recover_swaps $name]} { lappend back $name }
       }
     }
+    # The timer carries the worst slew over all of a pin's inputs, so a swap
+    # that slows a side input of a cell on the path slows the path too (0.42
+    # ps on run 065, through an XNOR's other input). The drivers of the side
+    # inputs, and theirs, go back as well.
+    set side {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell]} { lappend side [get_full_name $cell] }
+    }
+    set side [lsort -unique $side]
+    for {set level 0} {$level < 2} {incr level} {
+      set drivers {}
+      foreach name $side {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { lappend drivers [[$other getInst] getName] }
+          }
+        }
+      }
+      set side [lsort -unique $drivers]
+      foreach name $side {
+        if {[dict exists $::recover_swaps $name]} { lappend back $name }
+      }
+    }
   }
   set back [lsort -unique $back]
-  if {![llength $back]} break
+  if {![llength $back]} {
+    foreach path [lrange $paths 0 2] {
+      utl::info FLW 957 [format "recover: nothing left to restore on %s to %s (%.2f ps)" \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack]]
+    }
+    break
+  }
   foreach name $back {
     [$block findInst $name] swapMaster [$db findMaster [dict get $::recover_swaps $name]]
     dict unset ::recover_swaps $name
