@@ -181,11 +181,13 @@ Edges below are rising edges of core_clk, counted from the pin's change.
      - AWVALID and WVALID are low at edges 1 and 2, and BREADY at edges 1 to
        3. The held pair is offered with AWID 0, without the halves that the
        fabric took at edges 1 and 2, so a half that the fabric dropped with
-       its reset is offered again with the other. Writes taken at edges 1
+       its reset is offered again, alone or with the other, ahead of every
+       later pair. Writes taken at edges 1
        and 2 stay counted, and their answers are not stale whatever their
        BID. Older writes are forgotten, and answers to them count as stale.
-     - ``fabric_reset_alone``, ``fabric_reset_half_pair`` and
-       ``fabric_reset_window_answers`` in ``+test=reset_and_flush_cases``
+     - ``fabric_reset_alone``, ``fabric_reset_half_pair``,
+       ``fabric_reset_window_answers`` and ``fabric_reset_split_pair`` in
+       ``+test=reset_and_flush_cases``
 
 The interface document (*faaborg-bin interface*, Where requests meet) gives
 each case in full. The link and AXI checkers of every testbench run also check

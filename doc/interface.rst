@@ -100,8 +100,10 @@ AW and W are issued as a pair. AWVALID and WVALID rise in the same cycle.
 Each stays high, with its address or data stable, until its own handshake,
 and is then low unless a new pair starts. A new pair can start in the cycle
 after the last handshake of the one before, so the port can carry one beat a
-cycle. The fabric never holds half a write. A half that a fabric reset made
-the fabric drop is offered again with the other half (Fabric reset).
+cycle. If the two halves of a pair were taken at different edges, the next
+pair starts two cycles later. The fabric never holds half a write. A half
+that a fabric reset made the fabric drop is offered again ahead of every
+later pair (Fabric reset).
 
 Outstanding writes
 ------------------
@@ -154,7 +156,11 @@ sets AXI_ERROR if its BRESP is not OKAY. The fabric answers one ID in order,
 so while such writes are unanswered, the first responses with their AWID
 are taken as theirs. A half of a pair that the fabric takes at edge 1 or 2
 stays with the fabric, and a half that it took before edge 1 is dropped by
-its reset. The fabric must therefore answer a write that it takes at those
+its reset. The dropped half is offered again after the reset, with the other
+half if that was not taken and alone if the fabric took it at edge 1 or 2,
+and it counts as outstanding. No later pair comes before it, because a pair
+whose halves were taken at different edges holds back the next one (Pairs),
+so the next one can't be taken at edge 2. The fabric must therefore answer a write that it takes at those
 edges, or hold AWREADY low from the fall of fabric_rst_n. Otherwise the write stays
 in the count, and FLUSH can't reach DONE until the next fabric reset. After
 fabric_rst_n rises, AWVALID and WVALID are low at edges 1 and 2, and BREADY at
@@ -424,10 +430,12 @@ Where requests meet
        beats queued in the writer are kept, and the writer issues no pair
        during the reset. AWVALID, WVALID and BREADY behave as under Fabric
        reset above. The last pair is held with its VALIDs low if a half of
-       it is not yet taken or was taken at edge 1 or 2. It is offered
-       afterwards with AWID 0, without the halves that the fabric took at
-       edges 1 and 2, so a half taken before edge 1 is offered again with
-       the other. The epoch bit restarts at 0. The count of outstanding
+       it is not yet taken or was taken at edge 1 or 2. When its last half
+       was taken at edge 1 or 2, no later pair has been loaded, since the
+       next pair waits two cycles after a pair taken in two parts. The held
+       pair is offered afterwards with AWID 0, without the halves that the
+       fabric took at edges 1 and 2 and ahead of the queued beats, so a half
+       taken before edge 1 is offered again, alone or with the other. The epoch bit restarts at 0. The count of outstanding
        writes restarts from the held pair and the writes that the fabric
        took at the first two edges of the reset, less the responses taken
        there. Answers to those writes are not stale, whatever their BID.

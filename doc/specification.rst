@@ -517,8 +517,8 @@ What each reset does
        WVALID are masked, and the pair is dropped if the core is in reset
        too.
      - Alone, the core runs on, the last pair is held and offered again
-       without the halves that the fabric kept, and the queued beats are
-       written after the reset. Writes that the fabric takes at the first
+       without the halves that the fabric kept, ahead of the queued beats,
+       which are written after the reset. Writes that the fabric takes at the first
        two edges stay counted, and their answers are not stale. Older writes
        in flight are forgotten, and answers to them count as stale. The
        outcome is given in full in the interface document.
@@ -1057,6 +1057,16 @@ these:
   offered again without the halves that the fabric keeps, and those answers
   are not stale (interface document, Fabric reset). A stale response no
   longer completes a write outside the wait after a core reset.
+- AXI writer's next pair after a pair taken in two parts, for the failing
+  case fabric_reset_split_pair of ``reset_and_flush_cases``. When the fabric
+  took at edge 1 or 2 of its reset the half that completed a pair whose other
+  half it had taken before edge 1, the writer loaded the next queued beat at
+  that edge, so the dropped half was never offered again, and the next pair
+  could reach the fabric at edge 2 ahead of it. After a pair whose halves
+  are taken at different edges, the next pair is now loaded two cycles
+  later, so the held pair is still the one with the dropped half when the
+  reset reaches the writer. With both READYs high the port still carries one
+  beat a cycle.
 
 The outline is derived from the placed layouts of the frozen netlists (slice
 run 020, top run 025), with utilization counted as in the Area section.

@@ -142,6 +142,9 @@ module axi_writer (
 
   // AXI PAIR
   logic              pair_free;
+  logic              pair_whole;         // both halves taken at this edge
+  logic              split_fire;         // the later half taken at this edge, the other before it
+  logic              split_q;            // split_fire at the last edge
   logic              pair_allowed;
   logic              pair_load;
   logic              pair_clk;
@@ -500,9 +503,15 @@ module axi_writer (
   // AW and W are loaded together from the beat queue and each VALID stays
   // high until its own handshake, through a core reset too. The fabric reset
   // masks both VALIDs, so a handshake counts only outside it.
+  // After a pair whose halves were taken at different edges, the next pair
+  // is loaded two cycles later. A fabric reset that falls between those edges
+  // drops the earlier half, and the pair register must still hold it at edge
+  // 3, while the next pair must not reach the fabric at edge 2 ahead of it.
   assign aw_fire      = awvalid_q && fabric_rst_n && axi_awready;
   assign w_fire       = wvalid_q && fabric_rst_n && axi_wready;
-  assign pair_free    = !(awvalid_q && !aw_fire) && !(wvalid_q && !w_fire);
+  assign pair_whole   = awvalid_q && wvalid_q && aw_fire && w_fire;
+  assign split_fire   = (aw_fire && !wvalid_q) || (w_fire && !awvalid_q);
+  assign pair_free    = !split_q && ((!awvalid_q && !wvalid_q) || pair_whole);
   assign pair_allowed = core_rst_n && fabric_rst_n && !drain_old_q && outstanding_q != 8'hff;
   assign pair_load    = pair_free && pair_allowed && queue_count_q != 2'd0;
 
@@ -534,6 +543,10 @@ module axi_writer (
   // and is forgotten. With the core in reset too the pair is dropped.
   assign aw_gone = !awvalid_q && aw_window_q == 2'b00 && (wvalid_q || w_window_q != 2'b00);
   assign w_gone  = !wvalid_q && w_window_q == 2'b00 && (awvalid_q || aw_window_q != 2'b00);
+
+  always_ff @(posedge core_clk) begin
+    split_q <= split_fire;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!fabric_rst_n) begin
