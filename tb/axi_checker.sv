@@ -55,7 +55,10 @@ module axi_checker (
     core_reset_cycles   = core_rst_n ? 0 : core_reset_cycles + 1;
     fabric_reset_cycles = fabric_rst_n ? 0 : fabric_reset_cycles + 1;
     running_cycles      = (core_rst_n && fabric_rst_n) ? running_cycles + 1 : 0;
-    if (!fabric_rst_n) begin
+
+    // The fabric's reset drops a half taken before edge 1 and keeps one taken at edge 1 or 2, so
+    // the writer offers the dropped half again alone after a fabric reset without a core reset.
+    if (fabric_reset_cycles == 1) begin
       aw_done = 0;
       w_done  = 0;
     end
@@ -97,11 +100,7 @@ module axi_checker (
     // pair bookkeeping: the edge ahead
     if (axi_awvalid && axi_awready) aw_done = 1;
     if (axi_wvalid && axi_wready) w_done = 1;
-    if (aw_done && w_done) begin
-      aw_done = 0;
-      w_done  = 0;
-    end
-    if (!fabric_rst_n) begin
+    if (aw_done && w_done || !fabric_rst_n && !core_rst_n) begin
       aw_done = 0;
       w_done  = 0;
     end

@@ -897,6 +897,7 @@ module faaborg_bin_tb;
     held_aw        = 0;
     check_awid     = 0;
     fabric_alone   = 0;
+    split_watch    = 0;
     log_handshakes = 0;
     core_was_low   = 1;
     case_pass      = 0;
@@ -926,6 +927,7 @@ module faaborg_bin_tb;
       "reset_and_flush_cases":       test_reset_and_flush_cases();
       "fabric_reset_half_pair":      test_fabric_reset_half_pair();
       "fabric_reset_window_answers": test_fabric_reset_window_answers();
+      "fabric_reset_split_pair":     test_fabric_reset_split_pair();
       default:                       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1188,9 +1188,10 @@
   // Every case starts from its own power-up. The fabric reset cases go last because they can
   // leave the writer hung.
   task automatic test_reset_and_flush_cases();
-    string names [8];
+    string names [9];
     names = '{"flush_end", "flush_padding", "flush_slices", "flush_slice_behind", "fabric_reset_valid",
-              "fabric_reset_alone", "fabric_reset_half_pair", "fabric_reset_window_answers"};
+              "fabric_reset_alone", "fabric_reset_half_pair", "fabric_reset_window_answers",
+              "fabric_reset_split_pair"};
     foreach (names[n]) begin
       int unsigned errors_before;
       int unsigned found;
@@ -1210,6 +1211,7 @@
         "fabric_reset_alone":          case_fabric_reset_alone();
         "fabric_reset_half_pair":      test_fabric_reset_half_pair();
         "fabric_reset_window_answers": test_fabric_reset_window_answers();
+        "fabric_reset_split_pair":     test_fabric_reset_split_pair();
       endcase
       found = error_total() - errors_before;
       $display("case %s: %s, %0d error(s), end at %0d ns", names[n], found == 0 ? "pass" : "FAIL", found, $time);
@@ -1894,4 +1896,267 @@
       fail($sformatf("%0d write(s) unanswered after the pass", u_axi.outstanding(0) + u_axi.outstanding(1)));
     u_axi.drop_at_reset = 0;
     u_axi.reset_bresp   = 2'b00;
+  endtask
+
+  // PAIR SPLIT ACROSS A FABRIC RESET
+  // One half of the first pair is taken before fabric_rst_n falls alone and the other at edge 1
+  // or 2, with more beats queued in the writer. The fabric model drops the early half and keeps
+  // the late one. A pair whose halves were taken at different edges holds off the next pair's
+  // VALIDs until the third edge after its later handshake, so no half of a later pair can reach
+  // the fabric at edge 2 ahead of the dropped half. That half must be offered again alone, with
+  // the payload that the fabric dropped and AWID 0, before any later pair.
+  bit           split_watch;
+  int           split_low_edge;        // rising edges since fabric_rst_n fell, 0 while it is high
+  longint       split_aw_cycle;        // handshakes of the open pair, -1 before
+  longint       split_w_cycle;
+  longint       split_quiet_until;     // first edge at which the next pair may be valid
+  int           split_aw_edges [$];    // reset edges with an AW handshake
+  int           split_w_edges [$];
+  logic [39:0]  split_aw_address;      // last halves taken with fabric_rst_n high
+  logic [127:0] split_w_data;
+  bit           split_pending;         // the dropped half is not yet taken again
+  bit           split_dropped_aw;
+  bit           split_alone_failed;
+  longint       split_rise_cycle;
+  longint       split_offer_cycle;     // first edge with the dropped half offered again
+  longint       split_taken_cycle;
+  longint       split_next_cycle;      // first edge with a later pair valid
+
+  always @(posedge core_clk)
+    if (split_watch) begin
+      split_low_edge = fabric_rst_n ? 0 : split_low_edge + 1;
+      if (!fabric_rst_n)
+        split_rise_cycle = -1;
+      else if (split_rise_cycle < 0)
+        split_rise_cycle = cycle;
+
+      // a half taken before edge 1 is dropped
+      if (split_low_edge == 1 && (split_aw_cycle >= 0) != (split_w_cycle >= 0)) begin
+        split_pending    = 1;
+        split_dropped_aw = split_aw_cycle >= 0;
+      end
+
+      // the dropped half offered again alone, then spacing after a split pair
+      if (split_pending && fabric_rst_n) begin
+        if ((split_dropped_aw ? axi_awvalid : axi_wvalid) && split_offer_cycle < 0)
+          split_offer_cycle = cycle;
+        if ((split_dropped_aw ? axi_wvalid : axi_awvalid) && !split_alone_failed) begin
+          split_alone_failed = 1;
+          fail($sformatf("AWVALID %0d WVALID %0d at cycle %0d, %0d edges after the rise, while the dropped %s is not yet taken again, expected the %s valid alone",
+                         axi_awvalid, axi_wvalid, cycle, cycle - split_rise_cycle + 1, split_dropped_aw ? "AW" : "W",
+                         split_dropped_aw ? "AW" : "W"));
+        end
+      end else if ((axi_awvalid || axi_wvalid) && split_aw_cycle < 0 && split_w_cycle < 0) begin
+        if (cycle < split_quiet_until)
+          fail($sformatf("AWVALID %0d WVALID %0d at cycle %0d (fabric reset edge %0d), %0d edge(s) after a pair whose halves were taken at different edges, expected none before the third",
+                         axi_awvalid, axi_wvalid, cycle, split_low_edge, cycle - split_quiet_until + 3));
+        if (split_taken_cycle >= 0 && split_next_cycle < 0)
+          split_next_cycle = cycle;
+      end
+
+      // handshakes of this edge
+      if (split_pending && fabric_rst_n && (split_dropped_aw ? axi_awvalid && axi_awready : axi_wvalid && axi_wready)) begin
+        if (split_dropped_aw && (axi_awaddr !== split_aw_address || axi_awid !== 1'b0))
+          fail($sformatf("dropped AW offered again as 0x%010h id %0d, expected 0x%010h id 0", axi_awaddr, axi_awid,
+                         split_aw_address));
+        if (!split_dropped_aw && axi_wdata !== split_w_data)
+          fail($sformatf("dropped W offered again as %032h, expected %032h", axi_wdata, split_w_data));
+        split_pending     = 0;
+        split_taken_cycle = cycle;
+        if (!(split_dropped_aw ? axi_wvalid && axi_wready : axi_awvalid && axi_awready))
+          split_quiet_until = cycle + 3;
+      end else begin
+        if (axi_awvalid && axi_awready) begin
+          split_aw_cycle = cycle;
+          if (fabric_rst_n)
+            split_aw_address = axi_awaddr;
+          else
+            split_aw_edges.push_back(split_low_edge);
+        end
+        if (axi_wvalid && axi_wready) begin
+          split_w_cycle = cycle;
+          if (fabric_rst_n)
+            split_w_data = axi_wdata;
+          else
+            split_w_edges.push_back(split_low_edge);
+        end
+        if (split_aw_cycle >= 0 && split_w_cycle >= 0) begin
+          if (split_aw_cycle != split_w_cycle)
+            split_quiet_until = (split_aw_cycle > split_w_cycle ? split_aw_cycle : split_w_cycle) + 3;
+          split_aw_cycle = -1;
+          split_w_cycle  = -1;
+        end
+      end
+    end
+
+  function automatic logic [159:0] small_in_bin(input int bx, input int by, input int kind, input int id);
+    longint x, y;
+    logic [3:0] pattern_select;
+    x = longint'(bx) * BIN + random.range(16 * PIXEL, 48 * PIXEL);
+    y = longint'(by) * BIN + random.range(16 * PIXEL, 48 * PIXEL);
+    pattern_select = 4'(random.range(0, 15));
+    case (kind % 3)
+      0: return link_word(pattern_select, PTYPE_TRIANGLE, 28'(id), x - 6 * PIXEL, y - 5 * PIXEL, x + 7 * PIXEL,
+                          y + random.range(-6 * PIXEL, 0), x + random.range(-6 * PIXEL, 6 * PIXEL), y + 6 * PIXEL);
+      1: return link_word(pattern_select, PTYPE_LINE, 28'(id), x - 8 * PIXEL, y + random.range(-8 * PIXEL, 8 * PIXEL),
+                          x + 8 * PIXEL, y + random.range(-8 * PIXEL, 8 * PIXEL), 2 * PIXEL, 0);
+      default: return point_at(x, y, random.range(PIXEL, 4 * PIXEL), pattern_select, id);
+    endcase
+  endfunction
+
+  function automatic void set_readys(input bit aw, input bit w);
+    u_axi.hold_aw = !aw;
+    u_axi.hold_w  = !w;
+  endfunction
+
+  function automatic string edge_list(input int edges [$]);
+    string text;
+    text = "";
+    foreach (edges[i])
+      text = {text, $sformatf(" %0d", edges[i])};
+    return edges.size() == 0 ? " none" : text;
+  endfunction
+
+  task automatic test_fabric_reset_split_pair();
+    int id;
+    id = 1;
+    for (int round = 0; round < 6; round++) begin
+      bit          aw_first;          // the AW is taken before the reset, the W in it
+      int          late_edge;
+      bit          high_at_edge_2;
+      string       early, late, what;
+      logic [39:0] base;
+      bit          target_bins [int];
+      int          late_edges [$];
+      int          early_edges [$];
+      bit          reached;
+      longint      aw_before, w_before;
+      realtime     fall;
+      logic [31:0] status;
+      aw_first       = round < 3;
+      late_edge      = round % 3 == 2 ? 2 : 1;
+      high_at_edge_2 = round % 3 != 0;
+      early = aw_first ? "AW" : "W";
+      late  = aw_first ? "W" : "AW";
+      what  = $sformatf("%s taken before edge 1, %s at edge %0d", early, late, late_edge);
+      if (late_edge == 1)
+        what = {what, high_at_edge_2 ? ", READYs high at edge 2" : ", READYs low at edge 2"};
+      if (round > 0)
+        power_up();
+      watchdog_ns = longint'($time) + watchdog_case_ns;
+
+      // fabric that drops with its reset, answers at once
+      u_axi.drop_at_reset    = 1;
+      u_axi.reset_bresp      = 2'b00;
+      u_axi.dropped_halves   = 0;
+      u_axi.dropped_pairs    = 0;
+      u_axi.aw_ready_percent = 100;
+      u_axi.w_ready_percent  = 100;
+      u_axi.b_delay_min      = 1;
+      u_axi.b_delay_max      = 1;
+      u_axi.hold_b           = 0;
+      base = {8'(random.range(0, 255)), 28'(random.range(0, 28'hFFF_FFFF)), 4'h0};
+      configure(SCISSOR_RESET, 10, base);
+      clear_counters();
+      clear_status();
+      start_pass();
+      aw_before = u_axi.aw_count;
+      w_before  = u_axi.w_count;
+      set_readys(aw_first, !aw_first);
+
+      // watch from the first pair on
+      split_low_edge     = 0;
+      split_aw_cycle     = -1;
+      split_w_cycle      = -1;
+      split_quiet_until  = 0;
+      split_pending      = 0;
+      split_alone_failed = 0;
+      split_rise_cycle   = 0;
+      split_offer_cycle  = -1;
+      split_taken_cycle  = -1;
+      split_next_cycle   = -1;
+      split_aw_edges.delete();
+      split_w_edges.delete();
+      split_watch = 1;
+
+      // four small primitives in each of 12 bins
+      while (target_bins.num() < 12)
+        target_bins[int'(random.range(0, NUM_BINS - 1))] = 1;
+      foreach (target_bins[bin])
+        for (int k = 0; k < 4; k++)
+          send(small_in_bin(bin % 32, bin / 32, k + bin, id++));
+
+      // first pair with one half taken
+      reached = 0;
+      for (int waited = 0; waited < 20000 && !reached; waited++) begin
+        @(negedge core_clk);
+        reached = aw_first ? u_axi.aw_queue.size() == 1 && axi_wvalid && !axi_awvalid
+                           : u_axi.w_queue.size() == 1 && axi_awvalid && !axi_wvalid;
+      end
+      if (!reached)
+        fail($sformatf("round %0d: no pair had its %s taken and its %s waiting", round, early, late));
+      wait_core(200);
+      if (u_axi.aw_queue.size() + u_axi.w_queue.size() != 1 || u_axi.aw_count - aw_before + u_axi.w_count - w_before != 1 ||
+          !(aw_first ? axi_wvalid : axi_awvalid))
+        fail($sformatf("round %0d: fabric holds %0d AW and %0d W before its reset, expected the %s of one pair",
+                       round, u_axi.aw_queue.size(), u_axi.w_queue.size(), early));
+      if (!u_link.idle())
+        fail($sformatf("round %0d: %0d primitive(s) not yet taken at the fabric reset", round, u_link.queue.size()));
+
+      // fabric_rst_n alone, falling between two edges
+      @(posedge core_clk);
+      #(0.3 * core_period_ns);
+      fall = $realtime;
+      fabric_rst_n = 0;
+      valid_rule   = 1;
+      set_readys(1, 1);
+      if (late_edge == 2)
+        set_readys(aw_first, !aw_first);
+      @(posedge core_clk);
+      #(0.3 * core_period_ns);
+      set_readys(high_at_edge_2, high_at_edge_2);
+      @(posedge core_clk);
+      #(0.3 * core_period_ns);
+      set_readys(0, 0);
+      #(fall + 100.0 * core_period_ns - $realtime);
+      fabric_rst_n = 1;
+      valid_rule   = 0;
+      repeat (10) @(posedge core_clk);
+      #(0.3 * core_period_ns);
+      set_readys(1, 1);
+
+      finish_pass($sformatf("round %0d, %s", round, what));
+      split_watch = 0;
+      reg_read(REG_STATUS, status);
+      $display("round %0d, %s: AW taken at reset edges%s, W at%s, the dropped %s offered again from edge %0d after the rise and taken at edge %0d, the next pair valid %0d edge(s) later, %0d half and %0d pair(s) dropped, STATUS 0x%08h",
+               round, what, edge_list(split_aw_edges), edge_list(split_w_edges), early,
+               split_offer_cycle - split_rise_cycle + 1, split_taken_cycle - split_rise_cycle + 1,
+               split_next_cycle - split_taken_cycle, u_axi.dropped_halves, u_axi.dropped_pairs, status);
+
+      // halves taken in the reset
+      late_edges  = aw_first ? split_w_edges : split_aw_edges;
+      early_edges = aw_first ? split_aw_edges : split_w_edges;
+      if (late_edges.size() == 0 || late_edges[0] != late_edge)
+        fail($sformatf("round %0d: %s taken at reset edges%s, expected at edge %0d, so the case was not reached", round,
+                       late, edge_list(late_edges), late_edge));
+      if (late_edges.size() > 1 || early_edges.size() != 0)
+        fail($sformatf("round %0d: AW taken at reset edges%s and W at%s, so a later pair reached the fabric ahead of the dropped %s",
+                       round, edge_list(split_aw_edges), edge_list(split_w_edges), early));
+      if (split_taken_cycle < 0)
+        fail($sformatf("round %0d: the dropped %s was not offered again alone", round, early));
+
+      // nothing left at the fabric
+      if (u_axi.dropped_halves != 1 || u_axi.dropped_pairs != 0)
+        fail($sformatf("round %0d: fabric dropped %0d half and %0d pair(s) at its reset, expected the %s alone", round,
+                       u_axi.dropped_halves, u_axi.dropped_pairs, early));
+      if (u_axi.aw_queue.size() + u_axi.w_queue.size() != 0)
+        fail($sformatf("round %0d: %0d AW and %0d W left at the fabric after the pass", round, u_axi.aw_queue.size(),
+                       u_axi.w_queue.size()));
+      if (u_axi.outstanding(0) + u_axi.outstanding(1) != 0)
+        fail($sformatf("round %0d: %0d write(s) unanswered after the pass", round,
+                       u_axi.outstanding(0) + u_axi.outstanding(1)));
+      reg_expect(REG_STALE_B_COUNT, 32'h0, $sformatf("STALE_B_COUNT after round %0d", round));
+    end
+    set_readys(1, 1);
+    u_axi.drop_at_reset = 0;
   endtask
