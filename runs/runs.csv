@@ -70,3 +70,9 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 062,faaborg_bin,final (sign-off),-0.4,-0.5,5.4,246,0,11133,51.5,make signoff on a clean clone of commit f02a186; final DEF equals run 061's byte for byte; SIGNOFF PASS with +2.9 ps setup and +5.1 ps hold; all six Liberty views read back (record 025)
 025,bin_slice,final (sign-off),38.9,0,9.4,2,0,3959.8,58.1,run 024's flow with minimum input delays of 35 ps on core_rst_n and 50 ps on da_*; 338 hold buffers; 1.688 mW; SIGNOFF PASS in the working build; not kept (record 025)
 063,faaborg_bin,final,32.9,0,8.5,190,,11360.5,51.5,on slice run 025; sign-off +32.4 ps setup and +7.5 ps hold but electrical fails on four pins of slice 2's perf_stall net (338 ps slew for 320); flat +29.3 ps and +8.5 ps; filled +4.5 ps and +8.0 ps; 362.5 mW; not kept (record 025)
+026,bin_slice,final (sign-off),36.0,0,10.4,12,0,3959.6,58.1,clean build of commit 79f68f2; final DEF equals run 024's byte for byte; 1.684 mW; SIGNOFF PASS (record 026)
+064,faaborg_bin,final,-29.7,-59.5,5.2,195,,,,AXI writer mended for a pair split across a fabric reset; flow of run 062; sign-off -22.0 ps on slice 2's lw_mask[2] through a 16-buffer chain and 2 pins over slew on slice 6's flush_done (326 ps); not kept (record 026)
+065,faaborg_bin,final,17.1,0,7.2,269,,,,one BUFx16f per list mask net and buffers beside weak slice pins; the repairs rebuilt the chains and removed the pin buffers; recovery stopped on a 0.42 ps loss until its restore took side inputs; not signed off (record 026)
+066,faaborg_bin,final,13.0,0,5.1,231,,,,and the buffers and their nets dont_touch; the setup repair moved the slice-pin buffers to x 27 um and 8 pins missed slew in the flow; not signed off (record 026)
+067,faaborg_bin,final,16.2,0,5.5,193,,,,and the kept buffers fixed once legalized; every mask net one buffer deep; sign-off slack and electrical pass (+35.7 ps setup and +5.4 ps hold); flat +16.2 ps and +5.5 ps; filled +12.2 ps and +4.6 ps (record 026)
+068,faaborg_bin,final (sign-off),16.2,0,5.5,193,0,11161,51.2,make signoff on a clean clone of commit 79f68f2; final DEF equals run 067's byte for byte; SIGNOFF PASS with +35.7 ps setup and +5.4 ps hold; 1355 hold buffers (record 026)

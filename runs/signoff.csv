@@ -50,16 +50,16 @@ faaborg_bin,bench_walker_lost_cycles,0
 faaborg_bin,bench_walker_stall_cycles,2
 faaborg_bin,bench_workload_end_ns,59289
 faaborg_bin,bench_workload_start_ns,459
-faaborg_bin,cell_area_um2,11133.1
+faaborg_bin,cell_area_um2,11161.1
 faaborg_bin,core_area_um2,100343
 faaborg_bin,die_area_um2,101785
 faaborg_bin,excepted_endpoints,340
 faaborg_bin,exceptions,13
-faaborg_bin,hold_slack_ns,0.005144
+faaborg_bin,hold_slack_ns,0.005444
 faaborg_bin,max_delays_ns,10.8889
 faaborg_bin,period_ns,0.8889
-faaborg_bin,power_mw,376.128
-faaborg_bin,setup_slack_ns,0.002866
-faaborg_bin,synth_cells,50312
-faaborg_bin,timed_endpoints,69856
-faaborg_bin,wire_length_um,913645
+faaborg_bin,power_mw,376.195
+faaborg_bin,setup_slack_ns,0.035714
+faaborg_bin,synth_cells,50295
+faaborg_bin,timed_endpoints,69860
+faaborg_bin,wire_length_um,901225
