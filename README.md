@@ -8,9 +8,9 @@ memory over AXI4. It is hardened on ASAP7 at 1.125 GHz as one top,
 `faaborg_bin`, with eight instances of a hardened slice, `bin_slice`, and
 35 SRAM macros, and is handed to chip integration as a hard macro.
 
-![Floorplan of the top, run 062](doc/images/faaborg_bin_floorplan.png)
+![Floorplan of the top, run 068](doc/images/faaborg_bin_floorplan.png)
 
-The picture is the final layout of run 062 (436.32 x 233.28 um) with the
+The picture is the final layout of run 068 (436.32 x 233.28 um) with the
 wires left out: the eight slices in one row, their 32 list macros in the band
 above them, the FIFO macros at the west and the offset table at the
 south-east. The routed layout of the same run is doc/images/faaborg_bin.png.
@@ -23,35 +23,38 @@ are what the row delivers, both clock trees aim at a slower slew, and a last
 finish stage takes SLVT cells back to LVT. The AXI writer was then mended for
 two faults under fabric_rst_n asserted alone, with a testbench case for each,
 and the top's first scan stitch moved after its main placement (record 025).
-The figures below are from `make signoff` on a clean clone of commit f02a186
-(slice run 024, top run 062), which gives SIGNOFF PASS on both levels; later
-commits change only documents, records and reports. Release
-1.3 is not made: the slice's power, the top's setup margin, flat timing with
-the reserved tracks filled and global route overflow miss their targets
-(section Release 1.3, in progress). The RTL was frozen at commit 2e3ac20 and
-has changed since for six listed reasons (specification, RTL freeze and
+It was mended once more for a pair whose halves the fabric takes on either
+side of its reset, and the top's flow now gives each list mask net one
+buffer and buffers the weak slice outputs at their pins (record 026).
+The figures below are from `make signoff` on a clean clone of commit 79f68f2
+(slice run 026, top run 068), which gives SIGNOFF PASS on both levels; later
+commits change only documents, records and reports. Release 1.3 is not made:
+the slice's power and global route overflow miss their targets (section
+Release 1.3, in progress). The RTL was frozen at commit 2e3ac20 and has
+changed since for seven listed reasons (specification, RTL freeze and
 outline), the last being the AXI writer's.
 
 ## Targets and results
 
-Slice figures are from run 024, top figures from run 062, both from `make
-signoff` on a clean clone of commit f02a186 (record 025). The slice's layout
-gives the same figures as run 023's.
+Slice figures are from run 026, top figures from run 068, both from `make
+signoff` on a clean clone of commit 79f68f2 (record 026). The slice's layout
+gives the same figures as runs 023 and 024, and the top's final DEF equals
+that of run 067 in the working build.
 
-| target | limit | slice (run 024) | top (run 062) |
+| target | limit | slice (run 026) | top (run 068) |
 |---|---|---|---|
-| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +36.0 ps | +2.9 ps (scan_in[22] to setup's packet register in func mode); +129.4 ps at TT |
-| hold | 8 ps uncertainty | +10.4 ps | +9.5 ps SS, +9.9 ps TT, +5.1 ps FF |
-| max transition | 320 ps | passes | passes |
-| clock slew | 60 ps | passes, 46.1 ps at TT | passes, 52.3 ps at TT |
-| port register skew | 44.4 ps | passes | passes, 25.5 ps at worst (SS) |
+| core_clk setup at SS, extracted, 5% OCV | 888.9 ps, 27 ps uncertainty | +36.0 ps | +35.7 ps (s1_y[28] to s2_forward[31] in the setup unit); +167.9 ps at TT |
+| hold | 8 ps uncertainty | +10.4 ps | +15.4 ps SS, +12.0 ps TT, +5.4 ps FF |
+| max transition | 320 ps | passes | passes, 301 ps at worst (SS) |
+| clock slew | 60 ps | passes, 46.1 ps at TT | passes, 53.2 ps at TT |
+| port register skew | 44.4 ps | passes | passes, 25.1 ps at worst (FF) |
 | step loop, flat, each of the eight instances | meets setup and hold | +39.6 ps setup, +20.3 ps hold alone | +39.6 ps setup, +20.3 ps hold in every instance (+35.3 ps, +19.8 ps filled) |
-| flat timing of top and slices | meets setup and hold | +28.9 ps, +10.4 ps | +1.0 ps, +5.4 ps |
-| flat timing with the reserved M6 tracks filled | meets setup and hold | +14.5 ps, +10.5 ps | fails: -3.8 ps on drain 0's beat into the AXI queue, -2.2 ps on axi_wready to the outstanding count; hold +5.1 ps |
+| flat timing of top and slices | meets setup and hold | +28.9 ps, +10.4 ps | +16.2 ps, +5.5 ps |
+| flat timing with the reserved M6 tracks filled | meets setup and hold | +14.5 ps, +10.5 ps | +12.2 ps, +4.6 ps |
 | die area | 99,800 to 101,800 um2 | 7,054 um2 | 101,785 um2 |
-| starting utilization | slice 58%, top 52% flat | 58.1% | 51.5% |
+| starting utilization | slice 58%, top 52% flat | 58.1% | 51.2% |
 | channels between slices | at most 10 um | | 3.0 um |
-| SLVT share | at most 32% of cells | 7.2% | 12.9% of the top's own cells, 8.8% flat |
+| SLVT share | at most 32% of cells | 7.2% | 10.8% of the top's own cells, 8.2% flat |
 | static IR drop | slice 1.0%, top 2.0% | passes | 1.73% VDD, 1.71% VSS |
 | scan chains | at most 450 flops (limit 500) | 16 x 382 to 383, stitched after the tree, shift passes | 168 chains of 124 to 383, shift passes |
 | scan DEF | written from the final layout, read back | 16 of 16 chains equal the netlist's | 168 of 168 chains equal the netlist's |
@@ -61,11 +64,11 @@ gives the same figures as run 023's.
 | walker_lost_cycles (workload, AXI always ready) | 0 | 0 | 0 (lost-cycle report) |
 | bin_tests_per_cycle (elapsed cycles, walkers fed) | at least 32 | 32.00 | 32.00 |
 | lone-point latency, idle unit, AXI ready | 33 cycles to the first beat (interface document) | 33 | 33 (list macro write at 19) |
-| power at the workload, TT | printed | 1.684 mW | 376.1 mW, of which 15.34 mW the top's own cells (SRAMs and slices estimates) |
+| power at the workload, TT | printed | 1.684 mW | 376.2 mW, of which 15.41 mW the top's own cells (SRAMs and slices estimates) |
 | mutants | 26 of 30, 14 of 20 | 100% of both sets | 100% of both sets |
 | coverage | 90% lines and branches | passes | passes |
 | hand-off views | built and read back | LEF, Liberty (func and shift at SS, TT, FF) and netlist pass | LEF, Liberty (six views) and netlist pass |
-| hold buffers | | 332 | 3,432; 6,088 flat |
+| hold buffers | | 332 | 1,355; 4,011 flat |
 
 Figures that rest on the fakeram models are estimates, since those macros
 have only one timing view.
@@ -73,26 +76,26 @@ have only one timing view.
 ## Release 1.3, in progress
 
 The targets of release 1.3, with release 1.2's figures (slice run 020, top
-run 052) and those of the clean build above (slice run 024, top run 062).
+run 052) and those of the clean build above (slice run 026, top run 068).
 
 | target | release 1.2 | now | |
 |---|---|---|---|
-| hold buffers, flat (eight slices and the top's own) | 38,128 | 6,088 | met (at most 19,064) |
+| hold buffers, flat (eight slices and the top's own) | 38,128 | 4,011 | met (at most 19,064) |
 | scan shift hold buffers, slice | 3,244 | 27 | met (at most 811) |
-| scan shift hold buffers, top | 3,489 | 217 | met (at most 872) |
+| scan shift hold buffers, top | 3,489 | 88 | met (at most 872) |
 | slice power at the workload, TT | 1.78 mW | 1.684 mW | missed (at most 1.65 mW) |
-| the top's own cells' power at the workload, TT | 16.50 mW | 15.34 mW | met (at most 16.0 mW) |
-| SLVT share, the top's own cells | 22.6% | 12.9% | met (at most 18%) |
-| SLVT share, slice and flat | 8.4%, 12.3% | 7.2%, 8.8% | met |
-| the top's global route overflow | 1,053 tracks | 246 tracks | missed (none) |
-| setup at SS in the sign-off, top | +20.5 ps | +2.9 ps | missed (at least +15 ps) |
+| the top's own cells' power at the workload, TT | 16.50 mW | 15.41 mW | met (at most 16.0 mW) |
+| SLVT share, the top's own cells | 22.6% | 10.8% | met (at most 18%) |
+| SLVT share, slice and flat | 8.4%, 12.3% | 7.2%, 8.2% | met |
+| the top's global route overflow | 1,053 tracks | 193 tracks | missed (none) |
+| setup at SS in the sign-off, top | +20.5 ps | +35.7 ps | met (at least +15 ps) |
 | setup at SS in the sign-off, slice | +35.7 ps | +36.0 ps | met (at least +30 ps) |
 | step loop in all eight instances, and filled | +41.7 ps, +39.7 ps | +39.6 ps, +35.3 ps | met (at least +35 ps, +33 ps) |
-| flat timing, and filled | +13.8 ps, +5.0 ps | +1.0 ps, -3.8 ps | missed (at least +8 ps, +3 ps) |
-| hold at every corner, mode and flat run | met | met (+5.1 ps at FF in the sign-off, +5.1 ps flat filled) | met |
+| flat timing, and filled | +13.8 ps, +5.0 ps | +16.2 ps, +12.2 ps | met (at least +8 ps, +3 ps) |
+| hold at every corner, mode and flat run | met | met (+5.4 ps at FF in the sign-off, +4.6 ps flat filled) | met |
 | hand-off views read back | pass | pass | met |
 
-What limits the misses, and what was tried (records 023 to 025):
+What limits the misses, and what was tried (records 023 to 026):
 
 - Slice power: the registers take 0.945 mW, nearly all clock-edge energy of
   the RVT scan flop (already the lowest of the three thresholds), and the
@@ -102,23 +105,19 @@ What limits the misses, and what was tried (records 023 to 025):
   sizes, diameters and buffer lists (no gain), and the layout tool's power
   recovery (setup from 30.1 to 16.5 ps in the flow). Clock gates come from
   the RTL only, and the slice's RTL is unchanged.
-- The top's setup and flat timing: the worst sign-off path is scan_in[22]'s
-  func-mode budget into setup's packet register (+2.9 ps), then axi_wready
-  through the outstanding count (+5.6 ps), which the AXI writer change
-  lengthened, and drain 0's beat into the AXI queue (+16.0 ps). With the reserved tracks filled the
-  last two miss by 2.2 and 3.8 ps. Run 057, the first layout after the
-  change, lost the setup unit (-39.1 ps in the sign-off) to registers that
-  the first scan stitch had pulled to the east edge; the stitch now follows
-  the main placement, and the setup unit's worst paths no longer lead
-  (record 025). A later copy with lower slice minimum input delays (runs 025
-  and 063) was placed anew and reached +32.4 ps in the sign-off, with flat
-  timing +29.3 ps and +4.5 ps filled. Its sign-off failed on four pins over
-  the slew limit (338 ps for 320), and it is not kept.
 - Global route overflow and the west column: ten floorplans of the column
   were judged at placement and global route (record 024). The best reached
-  411 tracks with worse setup and hold buffers, and none is kept. Run 062
-  ends global route with 246 tracks, tightest at (24, 143) um in the west
-  column, just south of the FIFO data macro.
+  411 tracks with worse setup and hold buffers, and none is kept. Run 068
+  ends global route with 193 tracks on 191 gcell edges: 66 of the congested
+  edges in the north band's east end (x 400 to 436 um, the AXI queue and the
+  end of the beat chain), 67 at the west end (x under 50 um, in the column
+  and the band), and the rest spread along the band.
+- The top's setup margin, met on run 068 (+35.7 ps), moves with the
+  placement draw: run 064, the first layout of the last writer mend, missed
+  by 22 ps on a chain of 16 buffers that the flow's repairs had built on a
+  list macro's write mask. Each mask net now has one buffer (record 026).
+  The worst sign-off path is now inside the setup unit (s1_y to s2_forward),
+  and at TT axi_wready through the outstanding count.
 
 ## Status
 
@@ -131,14 +130,19 @@ Closed:
 - Bit-exact model with its self-test, generated test cases, and the
   self-checking testbench. Its sign-off runs pass on the present RTL, and
   the mutation runs of both levels catch every mutant. The testbench's fabric
-  model has a mode in which it drops what it holds at fabric_rst_n, and two
-  cases of ``reset_and_flush_cases`` use it (fabric_reset_half_pair and
-  fabric_reset_window_answers); both fail on the RTL before the AXI writer's
-  mend and pass on the present RTL (record 025).
+  model has a mode in which it drops what it holds at fabric_rst_n, and three
+  cases of ``reset_and_flush_cases`` use it (fabric_reset_half_pair,
+  fabric_reset_window_answers and fabric_reset_split_pair); each fails on the
+  RTL before the AXI writer's mend for it and passes on the present RTL
+  (records 025 and 026). The AXI checker keeps a half that the fabric takes
+  at edge 1 or 2 of a fabric reset.
 - AXI writer under fabric_rst_n alone: a pair with one half taken before the
-  reset is offered again whole, and the answers to writes taken at edges 1
-  and 2 are not stale whatever their BID. The interface document, the
-  specification's reset table and the integration notes say so.
+  reset is offered again whole, the answers to writes taken at edges 1
+  and 2 are not stale whatever their BID, and a half dropped from a pair
+  whose other half the fabric took at edge 1 or 2 is offered again alone,
+  ahead of the queued beats, because the next pair waits two cycles after a
+  pair taken in two parts. The interface document, the specification's reset
+  table and the integration notes say so.
 - Lone-point latency: the interface document gives it stage by stage, 33
   cycles from the link handshake to the first AXI beat in an idle unit
   (the list macro is written at 19), and the bench checks both exactly.
@@ -175,36 +179,37 @@ Closed:
   straps to M7 afterwards, and its pins are connected in the final layout
   (record 024).
 - Slice and top: SIGNOFF PASS in `make signoff` on a clean clone of commit
-  f02a186 (26 and 28 checks, --record; the lock check does not apply outside
+  79f68f2 (26 and 28 checks, --record; the lock check does not apply outside
   the project's own checkout, and `signoff lock` passes in it). The filled
-  copy's DRC, LVS and routing checks pass. Own checks in the same build:
-  every one passes but the top's flat timing with the reserved tracks
-  filled (under Open), the scan shift through all 168 and 16 chains, the
-  scan DEF read-back, the trial route, the step loop, SLVT share, channels
-  and the lost-cycle report included. `make views` builds every view, and
-  every read-back passes. Excerpts are in
-  runs/025_signoff_excerpts.txt.
+  copy's DRC, LVS and routing checks pass. Every own check of the same
+  build passes: scan shift through all 168 and 16 chains, the scan DEF
+  read-back, flat timing with and without the reserved tracks filled, the
+  step loop, SLVT share, channels, the lost-cycle report and the trial
+  route. `make views` builds
+  every view, and every read-back passes. Excerpts are in
+  runs/026_signoff_excerpts.txt.
+- The top's setup target (+15 ps in the sign-off) and flat timing targets
+  are met on run 068 (record 026).
 
 Open:
 
-- The misses listed under Release 1.3, in progress: slice power, the top's
-  setup margin, flat timing with the reserved tracks filled (-3.8 ps), and
-  global route overflow with the west column's rowless gap.
-- The testbench's AXI checker forgets a half that the fabric takes at edge
-  1 or 2 of a fabric reset, which the interface keeps. No case takes a half
-  there, so it does not misfire, but a case that does would need the
-  checker changed.
-- The slice's minimum input budgets are not all met by the top of run 062
-  at FF. Measured in flat timing from the earliest arrival at a slice's pin
-  to that slice's mean clock arrival at its registers (`make
-  slice-budgets`, a report outside the own checks), da_valid reaches
-  slice 7 after 56.3 ps (budget 60 ps); core_rst_n keeps 48.2 ps (slice 5,
-  budget 45 ps), the broadcast beats 48.9 ps and da_block 74.0 ps. Flat hold
-  passes in all eight instances (+5.1 ps with the reserved tracks filled),
-  since the slice's own hold margin covers the difference, but the drain
-  notice budget claims more than the top delivers. On run 056 core_rst_n
-  fell short instead (40.2 ps at slice 6), so the reset and the drain
-  notices need budgets of their own. Minimums of 35 ps (core_rst_n) and 50
+- The misses listed under Release 1.3, in progress: slice power, and
+  global route overflow with the west column's rowless gap and the north
+  band's east end.
+- The testbench's AXI checker does not hold every run to the two-cycle wait
+  after a pair taken in two parts. Only the case fabric_reset_split_pair
+  checks it, so the split handshakes of the back-pressure runs are not
+  checked against it.
+- The slice's minimum input budgets depend on the top's placement draw.
+  Measured in flat timing from the earliest arrival at a slice's pin to that
+  slice's mean clock arrival at its registers (`make slice-budgets`, a
+  report outside the own checks, run on run 067, whose final DEF equals run
+  068's), every one is delivered: da_valid 67.3
+  ps at slice 6 (budget 60 ps), core_rst_n 57.2 ps at slice 6 (budget 45
+  ps), the broadcast beats 72.4 ps and da_block 80.7 ps. But on run 062
+  da_valid reached slice 7 after 56.3 ps, and on run 056 core_rst_n fell to
+  40.2 ps at slice 6, so the reset and the drain notices need budgets of
+  their own. Flat hold passed in all eight instances on each of these runs. Minimums of 35 ps (core_rst_n) and 50
   ps (drain notices) were tried (runs 025 and 063, record 025). Every budget
   was delivered with 4 ps or more to spare, and the slice signed off, but the
   top's sign-off failed on slew, so the change is not kept.
@@ -212,8 +217,9 @@ Open:
   route: the capturing flops of `u_packet_in` sit behind `u_gate_in` and see
   24 to 28 ps more clock than the mean. A larger minimum budget would leave
   the row no margin over what it delivers.
-- The top's register-to-register hold buffers rose from 674 to 1,552,
-  between the setup unit's stage-gate subtrees. Not looked into further.
+- The top's register-to-register hold buffers rose from 674 to 1,552 on run
+  055, between the setup unit's stage-gate subtrees, and are 500 on run 068.
+  The cause of the spread was not looked into further.
 
 ## Release 1.2
 
@@ -276,7 +282,8 @@ clone of commit 307aa58 (release 1.0) ran both lanes in 1,088 s with every
 step passing. A clean clone of commit 88bcb52 ran both lanes in 980 s
 with every step passing, beside the clean sign-off build. A clean clone of commit d80ce29 (release 1.2) ran both
 lanes in 930 s with every step passing. A clean clone of commit 232600d ran both lanes in
-890 s with every step passing, and one of commit 4084c1c in 835 s. Every step runs under a time limit, later steps still
+890 s with every step passing, one of commit 4084c1c in 835 s, and one of
+commit 79f68f2 in 927 s beside the clean sign-off build. Every step runs under a time limit, later steps still
 run after a failure, and the run fails if any step failed. Logs go to
 build/ci/logs.
 
@@ -304,8 +311,9 @@ lost-cycle report from the workload run, and the trial route of the return
 buses over the hand-off LEF, `make trial-route`). Excerpts of both
 sign-offs, the filled copy's checks, the view read-backs, both loop reports
 and the trial route from the clean build of release 1.2 are in
-runs/019_signoff_excerpts.txt, those of the clean build of commit f02a186
-in runs/025_signoff_excerpts.txt, those of the working build of commit
+runs/019_signoff_excerpts.txt, those of the clean build of commit 79f68f2
+in runs/026_signoff_excerpts.txt, of commit f02a186 in
+runs/025_signoff_excerpts.txt, those of the working build of commit
 e97c8a1 in runs/023_signoff_excerpts.txt (those of release 1.1 in
 runs/017_signoff_excerpts.txt, of release 1.0 in
 runs/015_signoff_excerpts.txt). `make proof-port-ready` runs the port
