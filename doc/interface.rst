@@ -430,12 +430,13 @@ Where requests meet
        beats queued in the writer are kept, and the writer issues no pair
        during the reset. AWVALID, WVALID and BREADY behave as under Fabric
        reset above. The last pair is held with its VALIDs low if a half of
-       it is not yet taken or was taken at edge 1 or 2. When its last half
-       was taken at edge 1 or 2, no later pair has been loaded, since the
-       next pair waits two cycles after a pair taken in two parts. The held
-       pair is offered afterwards with AWID 0, without the halves that the
-       fabric took at edges 1 and 2 and ahead of the queued beats, so a half
-       taken before edge 1 is offered again, alone or with the other. The epoch bit restarts at 0. The count of outstanding
+       it is not yet taken or was taken at edge 1 or 2. A pair with one half
+       taken before edge 1 and the other at edge 1 or 2 is still the last
+       pair, since the next pair waits two cycles after a pair taken in two
+       parts. The held pair is offered afterwards with AWID 0, without the
+       halves that the fabric took at edges 1 and 2 and ahead of the queued
+       beats, so a half taken before edge 1 is offered again, alone or with
+       the other. The epoch bit restarts at 0. The count of outstanding
        writes restarts from the held pair and the writes that the fabric
        took at the first two edges of the reset, less the responses taken
        there. Answers to those writes are not stale, whatever their BID.
